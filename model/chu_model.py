@@ -212,12 +212,17 @@ def power_basis(p):
     return (p[0], 3 * (p[1] - p[0]), 3 * (p[0] - 2 * p[1] + p[2]), p[3] - p[0] + 3 * (p[1] - p[2]))
 
 
-def f_coefficients(us, vs):
-    """Normalized coefficients c0..c5 of f(t) = u u' + v v'."""
+def normalized_points(us, vs):
+    """Ray-space u and v points shifted right together to 14 bits, and the shift."""
     largest = max(abs(x) for x in us + vs)
     shift = max(0, bitlen(largest) - 13)
-    a = power_basis([x >> shift for x in us])
-    b = power_basis([x >> shift for x in vs])
+    return [x >> shift for x in us], [x >> shift for x in vs], shift
+
+
+def f_coefficients(us, vs):
+    """Normalized coefficients c0..c5 of f(t) = u u' + v v', from normalized points."""
+    a = power_basis(us)
+    b = power_basis(vs)
     c = [
         a[1] * a[0] + b[1] * b[0],
         2 * (a[2] * a[0] + b[2] * b[0]) + a[1] * a[1] + b[1] * b[1],
@@ -276,27 +281,15 @@ def cubic(p, t):
     return acc
 
 
-def cubic_slope(p, t):
-    a = power_basis(p)
-    acc = 3 * a[3]
-    acc = ((acc * t) >> 14) + 2 * a[2]
-    return ((acc * t) >> 14) + a[1]
-
-
 def normalize(values, keep):
     largest = max(abs(x) for x in values)
     shift = max(0, bitlen(largest) - keep)
     return [x >> shift for x in values]
 
 
-def unnormalized_normal(u, v, slope):
-    """e (T.T) - (e.T) T with e = (-u, -v, 0) and T the tangent, to 16 bits."""
-    tx, ty, tz = normalize(list(slope), 11)
-    ex, ey = normalize([-u, -v], 11)
-    tt = tx * tx + ty * ty + tz * tz
-    et = ex * tx + ey * ty
-    n = [ex * tt - et * tx, ey * tt - et * ty, -et * tz]
-    return normalize(n, 15)
+def unnormalized_normal(u, v):
+    """Ray-space normal from the curve's axis toward the ray, scaled to 16 bits."""
+    return normalize([-u, -v, 0], 15)
 
 
 TOKEN_FIELDS = (("slot", 0, 5), ("hit", 5, 1), ("t", 6, 18), ("u", 24, 16), ("index", 40, 11),
@@ -314,32 +307,39 @@ def empty_token(slot):
     return {"slot": slot, "hit": 0, "t": 0, "u": 0, "index": 0, "nx": 0, "ny": 0, "nz": 0}
 
 
+def transform_pair(bezier, ray, scale):
+    points = [transform_point(p, ray, scale) for p in bezier]
+    return [p[0] for p in points], [p[1] for p in points], [p[2] for p in points], [p[3] for p in points]
+
+
+def hit_token(t, nus, nvs, shift, ws, radii, scale, tmax, index, slot):
+    """Hit test and normal at the secant's final parameter t (Q1.14)."""
+    u = cubic(nus, t)
+    v = cubic(nvs, t)
+    w = cubic(ws, t)
+    r = cubic(radii, t) << scale
+    if (u * u + v * v) << (2 * shift) > r * r or w < 0 or w > tmax:
+        return empty_token(slot)
+    nx, ny, nz = unnormalized_normal(u, v)
+    return {"slot": slot, "hit": 1, "t": w, "u": min(65535, t << 2), "index": index, "nx": nx, "ny": ny, "nz": nz}
+
+
 def tile_pair(bezier, index, slot, ray, scale, trace=None):
     """One pair through cull, secant unit, hit test and normal; returns its token."""
-    points = [transform_point(p, ray, scale) for p in bezier]
-    us = [p[0] for p in points]
-    vs = [p[1] for p in points]
-    ws = [p[2] for p in points]
-    rs = [p[3] for p in points]
+    us, vs, ws, rs = transform_pair(bezier, ray, scale)
     if trace is not None:
-        trace["points"] = points
+        trace["points"] = list(zip(us, vs, ws, rs))
     if culled(us, vs, ws, rs, ray["tmax"]):
         if trace is not None:
             trace["culled"] = True
         return empty_token(slot), "culled"
-    c = f_coefficients(us, vs)
+    nus, nvs, shift = normalized_points(us, vs)
+    c = f_coefficients(nus, nvs)
     t, passes = secant(c)
-    u = cubic(us, t)
-    v = cubic(vs, t)
-    w = cubic(ws, t)
-    r = cubic(rs, t)
+    radii = [p[3] for p in bezier]
+    token = hit_token(t, nus, nvs, shift, ws, radii, scale, ray["tmax"], index, slot)
     if trace is not None:
-        trace.update(culled=False, c=c, passes=passes, t=t, u=u, v=v, w=w, r=r)
-    if u * u + v * v > r * r or w < 0 or w > ray["tmax"]:
-        return empty_token(slot), "refined"
-    slope = (cubic_slope(us, t), cubic_slope(vs, t), cubic_slope(ws, t))
-    nx, ny, nz = unnormalized_normal(u, v, slope)
-    token = {"slot": slot, "hit": 1, "t": w, "u": min(65535, t << 2), "index": index, "nx": nx, "ny": ny, "nz": nz}
+        trace.update(culled=False, c=c, passes=passes, t=t, shift=shift, nus=nus, nvs=nvs)
     return token, "refined"
 
 
