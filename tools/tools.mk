@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# tools.mk : tool names, versions and command lines
+# -----------------------------------------------------------------------------
+
+# Programs
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+SIGNOFF_TOOL := signoff
+
+# Synthesis
+# The script reads every setting from the environment that the Makefile exports.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD     = $(SYNTH_TOOL) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT)
+
+# Place and route
+# Each flow/*.tcl stage runs in one session, which exits at the end of the script.
+PNR_CMD       = $(PNR_TOOL) -exit -no_splash
+
+# Versions, recorded with each run
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
