@@ -1,0 +1,191 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis and layout of chu_tile and chu
+# -----------------------------------------------------------------------------
+
+LEVEL   ?= chu_tile
+RTL_DIR ?= rtl
+THREADS ?= 4
+TILE_REBUILD ?= 1
+
+include tools/tools.mk
+include flow/settings/platform.mk
+include flow/settings/outline.mk
+include flow/settings/$(LEVEL).mk
+
+LEVEL_DIR := build/$(LEVEL)
+LOG_DIR   := $(LEVEL_DIR)/logs
+TILE_DIR  := build/chu_tile
+VIEW_DIR  := $(TILE_DIR)/views
+TILE_VIEWS = $(VIEW_DIR)/chu_tile.lef $(VIEW_DIR)/chu_tile_SS.lib $(VIEW_DIR)/chu_tile_TT.lib $(VIEW_DIR)/chu_tile_FF.lib
+PYTHON    ?= python3
+
+export LEVEL LEVEL_DIR THREADS DESIGN_TOP RTL_FILES SDC_FILE
+export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEFS RC_FILE TRACKS_FILE
+export SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS
+export SITE TAP_CELL PORT_BUFFER DONT_USE_CELLS
+export SCAN_FROM SCAN_TO
+export SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN
+export SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_BLACKBOXES SLVT_MAX_SHARE SLVT_TARGET_SHARE SLVT_SWAP_MIN_SLACK
+export CORE_UTILIZATION CORE_MARGIN PIN_EDGE PIN_LAYER CLOCK_PORT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_DISTANCE PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP MACRO_ROW_HALO
+export BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH SRAM_SECOND NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS
+export SCAN_ENABLE SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCK SCAN_SYNC_FIRST
+export PDN_PIN_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_SRAM_M5_PITCH
+export PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH
+export PLACE_DENSITY PLACE_REPAIR SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_PORT_BASE SCAN_ROW_BIN CASE_PORT_BUFFERS
+
+.PHONY: synth floorplan scan pdn place record abstract tile top place-all early early-all \
+        check-floorplan check-floorplan-all clean FORCE
+
+# -----------------------------------------------------------------------------
+# Content keys
+# -----------------------------------------------------------------------------
+# A key holds the hashes of a stage's input files and the values of its
+# settings. It is rewritten only when these change, so a stage reruns only after
+# a change of content, whatever the dates of the files.
+define write_key
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ sha256sum $(1) | sed 's/ .*//'; printf '%s\n' '$(foreach name,$(2),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+define run_pnr
+	@rm -f $(LEVEL_DIR)/$(2).odb $(LEVEL_DIR)/$(2).def
+	$(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/$(2).log flow/$(1).tcl > /dev/null
+	@test -f $(LEVEL_DIR)/$(2).odb -a -f $(LEVEL_DIR)/$(2).def
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS)
+SYNTH_SETTINGS = DESIGN_TOP SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_BLACKBOXES DONT_USE_CELLS \
+                 SLOW_LIB_FILES SLOW_MACRO_LIB_FILES SLVT_MAX_SHARE
+
+$(LEVEL_DIR)/synth.key: $(SYNTH_EXTRA_INPUTS) FORCE
+	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.key
+	@rm -f $@
+	$(call SYNTH_CMD,$(LEVEL_DIR)) > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; false)
+	$(PYTHON) scripts/vt_share.py --max $(SLVT_MAX_SHARE) $(LEVEL_DIR)/synth_cells.rpt
+
+synth: $(LEVEL_DIR)/synth.v
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# -----------------------------------------------------------------------------
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN PIN_EDGE PIN_LAYER CLOCK_PORT TAP_DISTANCE \
+                     SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP MACRO_ROW_HALO \
+                     BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH SRAM_SECOND NORTH_PORTS WEST_PORTS SOUTH_PORTS \
+                     NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS SCAN_FROM SCAN_TO
+
+$(LEVEL_DIR)/1_floorplan.key: $(LEVEL_DIR)/synth.v FORCE
+	$(call write_key,$< flow/common.tcl flow/floorplan.tcl $(FLOORPLAN_EXTRA_SCRIPTS) $(MACRO_LEFS),$(FLOORPLAN_SETTINGS))
+
+$(LEVEL_DIR)/1_floorplan.odb: $(LEVEL_DIR)/1_floorplan.key
+	$(call run_pnr,floorplan,1_floorplan)
+
+$(LEVEL_DIR)/2_scan.key: $(LEVEL_DIR)/1_floorplan.odb FORCE
+	$(call write_key,$< flow/common.tcl flow/scan_swap.tcl,SCAN_FROM SCAN_TO SCAN_ENABLE)
+
+$(LEVEL_DIR)/2_scan.odb: $(LEVEL_DIR)/2_scan.key
+	$(call run_pnr,scan_swap,2_scan)
+
+PDN_SETTINGS = PDN_PIN_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_SRAM_M5_PITCH \
+               PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH
+
+$(LEVEL_DIR)/3_pdn.key: $(LEVEL_DIR)/2_scan.odb FORCE
+	$(call write_key,$< flow/common.tcl flow/pdn.tcl $(PDN_EXTRA_SCRIPTS),$(PDN_SETTINGS))
+
+$(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/3_pdn.key
+	$(call run_pnr,pdn,3_pdn)
+
+floorplan: $(LEVEL_DIR)/1_floorplan.odb
+scan: $(LEVEL_DIR)/2_scan.odb
+pdn: $(LEVEL_DIR)/3_pdn.odb
+
+# -----------------------------------------------------------------------------
+# Placement and scan stitching
+# -----------------------------------------------------------------------------
+PLACE_SETTINGS = PORT_BUFFER DONT_USE_CELLS SLVT_TARGET_SHARE SLVT_SWAP_MIN_SLACK PLACE_DENSITY PLACE_REPAIR \
+                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER CASE_PORT_BUFFERS \
+                 SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_PORT_BASE SCAN_ROW_BIN SCAN_ENABLE \
+                 SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCK SCAN_SYNC_FIRST
+
+$(LEVEL_DIR)/4_place.key: $(LEVEL_DIR)/3_pdn.odb FORCE
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_cap.tcl,$(PLACE_SETTINGS))
+
+$(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/4_place.key
+	$(call run_pnr,place,4_place)
+	@cat $(LEVEL_DIR)/reports/place.metrics
+	$(PYTHON) scripts/vt_share.py --max $(SLVT_MAX_SHARE) $(LEVEL_DIR)/4_place.def
+
+place: $(LEVEL_DIR)/4_place.odb
+
+# -----------------------------------------------------------------------------
+# Tile views
+# -----------------------------------------------------------------------------
+ifeq ($(LEVEL),chu_tile)
+$(LEVEL_DIR)/abstract.key: $(LEVEL_DIR)/4_place.odb FORCE
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP)
+
+$(TILE_VIEWS) &: $(LEVEL_DIR)/abstract.key
+	@mkdir -p $(VIEW_DIR)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+	@test -f $(VIEW_DIR)/chu_tile.lef
+
+abstract: $(TILE_VIEWS)
+else ifeq ($(TILE_REBUILD),0)
+# The top takes the tile views as they stand, for work on the top alone.
+$(TILE_VIEWS):
+	@test -f $@ || (echo "$@ is missing: build the tile first"; false)
+else
+$(TILE_VIEWS) &: FORCE
+	$(MAKE) LEVEL=chu_tile RTL_DIR=$(RTL_DIR) abstract
+endif
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+tile:
+	$(MAKE) LEVEL=chu_tile RTL_DIR=$(RTL_DIR) place abstract
+
+top: tile
+	$(MAKE) LEVEL=chu RTL_DIR=$(RTL_DIR) place
+
+place-all: tile top
+
+# Adds the last placement's figures to the run table; NOTE says what the run decided.
+record:
+	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage place --rtl $(RTL_DIR) --note "$(NOTE)" \
+	  --metrics $(LEVEL_DIR)/reports/place.metrics runs/runs.csv
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+
+early: $(LEVEL_DIR)/4_place.odb
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(LEVEL_DIR)/4_place.def
+
+early-all:
+	$(MAKE) LEVEL=chu_tile early
+	$(MAKE) LEVEL=chu early
+
+check-floorplan: $(LEVEL_DIR)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(LEVEL_DIR)/4_place.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF_FILE) $(MACRO_LEFS) \
+	  --settings flow/settings/platform.mk flow/settings/outline.mk flow/settings/$(LEVEL).mk
+
+check-floorplan-all:
+	$(MAKE) LEVEL=chu_tile check-floorplan
+	$(MAKE) LEVEL=chu check-floorplan
+
+clean:
+	rm -rf $(LEVEL_DIR)

@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# chu.mk : top settings by stage
+# -----------------------------------------------------------------------------
+
+DESIGN_TOP        := chu
+RTL_FILES          = $(wildcard $(RTL_DIR)/common/*.sv) $(wildcard $(RTL_DIR)/tile/*pkg.sv) $(wildcard $(RTL_DIR)/top/*.sv)
+SDC_FILE          := constraints/chu.sdc
+
+# The tile enters as its placed views, which stand for its RTL module.
+TILE_VIEW_DIR     := build/chu_tile/views
+SLOW_MACRO_LIB_FILES    := $(TILE_VIEW_DIR)/chu_tile_SS.lib $(SRAM_LIB_FILE)
+TYPICAL_MACRO_LIB_FILES := $(TILE_VIEW_DIR)/chu_tile_TT.lib $(SRAM_LIB_FILE)
+FAST_MACRO_LIB_FILES    := $(TILE_VIEW_DIR)/chu_tile_FF.lib $(SRAM_LIB_FILE)
+MACRO_LEFS        := $(TILE_VIEW_DIR)/chu_tile.lef $(SRAM_LEF_FILE)
+SYNTH_EXTRA_INPUTS = $(TILE_VIEWS)
+FLOORPLAN_EXTRA_SCRIPTS := flow/floorplan_top.tcl
+PDN_EXTRA_SCRIPTS := flow/pdn_top.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_EFFORT      := medium
+SYNTH_LEAK_PRICE  := 0.04
+SYNTH_BLACKBOXES  := none
+SLVT_MAX_SHARE    := 0.25
+SLVT_TARGET_SHARE := 0.23
+SLVT_SWAP_MIN_SLACK := 10.0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+CORE_UTILIZATION  := 0.0
+CORE_MARGIN       := 1.08
+CLOCK_PORT        := clk
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+TAP_DISTANCE      := 25
+MACRO_ROW_HALO    := 2.0
+BANK_CHANNEL      := 14.0
+CENTRE_WIDTH      := 90.0
+WEST_PORT_WIDTH   := 36.0
+SRAM_SECOND       := *high*
+NORTH_PORTS       := fill_* rst_n
+WEST_PORTS        := ray_* hit_*
+SOUTH_PORTS       := ring_* scan_*
+NORTH_PIN_SPAN    := 160.0
+SOUTH_PIN_SPAN    := 120.0
+PIN_HOR_LAYERS    := M6
+PIN_VER_LAYERS    := M7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains 0 to 31 run through the tiles in the RTL; the top stitches eight core
+# chains and one ring chain after them.
+SCAN_ENABLE       := scan_en
+SCAN_IN_PORT      := scan_in
+SCAN_OUT_PORT     := scan_out
+SCAN_CHAIN_CLOCK  := clk clk clk clk clk clk clk clk ring_clk
+SCAN_SYNC_FIRST   := *stage_first* *sample_first*
+SCAN_PORT_BASE    := 32
+SCAN_ROW_BIN      := 2.16
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+PDN_PIN_LAYER     := M9
+PDN_M5_WIDTH      := 0.12
+PDN_M5_PITCH      := 5.4
+PDN_M6_WIDTH      := 0.288
+PDN_M6_PITCH      := 5.4
+PDN_SRAM_M5_PITCH := 2.7
+PDN_M7_WIDTH      := 0.544
+PDN_M7_PITCH      := 10.8
+PDN_M8_WIDTH      := 1.6
+PDN_M8_PITCH      := 21.6
+PDN_M9_WIDTH      := 1.6
+PDN_M9_PITCH      := 21.6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+PLACE_DENSITY     := 0.70
+PLACE_REPAIR      := timing
+SCAN_ENABLE_FANOUT := 24
+SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
+CASE_PORT_BUFFERS := scan_mode
