@@ -18,5 +18,12 @@ SYNTH_CMD     = $(SYNTH_TOOL) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT)
 # Each flow/*.tcl stage runs in one session, which exits at the end of the script.
 PNR_CMD       = $(PNR_TOOL) -exit -no_splash
 
+# Equivalence
+# The script reads its settings from the environment, as synthesis does, and
+# exits with the checker's own code.
+EQUIV_SCRIPT := tools/equiv.py
+EQUIV_WALL_S := 1800
+EQUIV_CMD     = $(PYTHON) $(EQUIV_SCRIPT)
+
 # Versions, recorded with each run
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
