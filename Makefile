@@ -10,6 +10,17 @@ TILE_REBUILD ?= 1
 include tools/tools.mk
 include flow/settings/platform.mk
 include flow/settings/outline.mk
+
+# Settings that only one level has start empty, so that a recursive make for
+# the other level never takes them from the environment.
+LEVEL_ONLY_SETTINGS = SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS \
+                      SYNTH_EXTRA_INPUTS FLOORPLAN_EXTRA_SCRIPTS PDN_EXTRA_SCRIPTS TILE_VIEW_DIR \
+                      BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH MACRO_ROW_HALO SRAM_SECOND \
+                      NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
+                      PIN_EDGE PIN_LAYER PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP \
+                      PDN_SRAM_M5_PITCH PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH
+$(foreach name,$(LEVEL_ONLY_SETTINGS),$(eval $(name) :=))
+
 include flow/settings/$(LEVEL).mk
 
 LEVEL_DIR := build/$(LEVEL)
@@ -33,9 +44,11 @@ export SCAN_ENABLE SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCK SCAN_SYNC_FIRST
 export PDN_PIN_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_SRAM_M5_PITCH
 export PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH
 export PLACE_DENSITY PLACE_REPAIR SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_PORT_BASE SCAN_ROW_BIN CASE_PORT_BUFFERS
+export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_WALL_S
 
-.PHONY: synth floorplan scan pdn place record abstract tile top place-all early early-all \
-        check-floorplan check-floorplan-all clean FORCE
+.PHONY: synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
+        bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
+        spine-cut spine-cut-bad images ci clean FORCE
 
 # -----------------------------------------------------------------------------
 # Content keys
@@ -127,6 +140,29 @@ $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/4_place.key
 place: $(LEVEL_DIR)/4_place.odb
 
 # -----------------------------------------------------------------------------
+# Placed netlists
+# -----------------------------------------------------------------------------
+$(LEVEL_DIR)/4_place.v $(LEVEL_DIR)/4_place_func.v &: $(LEVEL_DIR)/4_place.odb flow/netlist.tcl
+	$(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/netlist.log flow/netlist.tcl > /dev/null
+	@test -f $(LEVEL_DIR)/4_place.v -a -f $(LEVEL_DIR)/4_place_func.v
+
+netlist: $(LEVEL_DIR)/4_place.v
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+GROUTE_SETTINGS = GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(LEVEL_DIR)/5_groute.key: $(LEVEL_DIR)/$(GROUTE_FROM).odb FORCE
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/groute.tcl,$(GROUTE_SETTINGS))
+
+$(LEVEL_DIR)/5_groute.odb: $(LEVEL_DIR)/5_groute.key
+	$(call run_pnr,groute,5_groute)
+	@cat $(LEVEL_DIR)/reports/groute.metrics
+
+groute: $(LEVEL_DIR)/5_groute.odb
+
+# -----------------------------------------------------------------------------
 # Tile views
 # -----------------------------------------------------------------------------
 ifeq ($(LEVEL),chu_tile)
@@ -161,18 +197,29 @@ top: tile
 
 place-all: tile top
 
-# Adds the last placement's figures to the run table; NOTE says what the run decided.
+# Adds the figures of a stage's last run (STAGE, place by default) to the run
+# table; NOTE says what the run decided.
+STAGE ?= place
+
 record:
-	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage place --rtl $(RTL_DIR) --note "$(NOTE)" \
-	  --metrics $(LEVEL_DIR)/reports/place.metrics runs/runs.csv
+	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage $(STAGE) --rtl $(RTL_DIR) --note "$(NOTE)" \
+	  --metrics $(LEVEL_DIR)/reports/$(STAGE).metrics runs/runs.csv
 
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
+# Sign-off of the sources and the testbench, in an output folder of the level's own
+bench:
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_$(LEVEL)
+
+bench-all:
+	$(MAKE) LEVEL=chu_tile bench
+	$(MAKE) LEVEL=chu bench
+
 early: $(LEVEL_DIR)/4_place.odb
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(LEVEL_DIR)/4_place.def
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(LEVEL_DIR)/4_place.def -j $(THREADS)
 
 early-all:
 	$(MAKE) LEVEL=chu_tile early
@@ -186,6 +233,60 @@ check-floorplan: $(LEVEL_DIR)/4_place.odb
 check-floorplan-all:
 	$(MAKE) LEVEL=chu_tile check-floorplan
 	$(MAKE) LEVEL=chu check-floorplan
+
+# The checker must find every fault of the bad tile case, and fail (exit 1).
+check-floorplan-bad:
+	@status=0; $(PYTHON) scripts/check_floorplan.py --level chu_tile --def tests/cases/floorplan_bad_tile.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) --settings tests/cases/floorplan_bad_tile.mk || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the checker gave $$status on the bad tile, 1 expected"; exit 1; fi; \
+	echo "check-floorplan-bad: the checker failed the bad tile, as it must"
+
+# Proof of the placed netlist against the RTL
+equiv: $(LEVEL_DIR)/4_place_func.v
+	$(EQUIV_CMD)
+
+equiv-all:
+	$(MAKE) LEVEL=chu_tile equiv
+	$(MAKE) LEVEL=chu equiv
+
+# Signal bits across the cuts beside the center block of the placed top
+SPINE_LEFS = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF_FILE) $(VIEW_DIR)/chu_tile.lef
+
+SPINE_CONGESTION = $(wildcard build/chu/reports/groute_congestion.rpt)
+
+spine-cut:
+	$(PYTHON) scripts/spine_cut.py --def build/chu/4_place.def --lef $(SPINE_LEFS) \
+	  --settings flow/settings/chu.mk --detail 8 $(if $(SPINE_CONGESTION),--congestion $(SPINE_CONGESTION))
+
+# A tile is no top, so the count must refuse it.
+spine-cut-bad:
+	@status=0; $(PYTHON) scripts/spine_cut.py --def tests/cases/floorplan_bad_tile.def --lef $(SPINE_LEFS) \
+	  --settings flow/settings/chu.mk || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "spine-cut-bad: the count took the bad tile"; exit 1; fi; \
+	echo "spine-cut-bad: the count refused the bad tile, as it must"
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# OpenROAD draws them, since the router has no picture command. Each level's
+# picture comes from its placed DEF as it stands.
+IMAGE_TOOL  := openroad
+IMAGE_WIDTH := 480
+IMAGE_LEFS   = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF_FILE) $(VIEW_DIR)/chu_tile.lef
+
+doc/images/%_place.png: build/%/4_place.def flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) -exit -no_splash -threads $(THREADS) -log build/$*/logs/image.log flow/image.tcl > /dev/null
+	@test -f $@
+
+images: doc/images/chu_tile_place.png doc/images/chu_place.png
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+ci:
+	$(PYTHON) scripts/ci.py
 
 clean:
 	rm -rf $(LEVEL_DIR)

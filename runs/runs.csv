@@ -3,3 +3,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 2,chu_tile,place,7.4,0.0,23.7,,,24368.5,144990,0.7006,rtl,repair_timing added at placement
 3,chu,place,-253.0,-111143.0,26.7,,,18682.6,117896,0.1576,rtl,first placement of the top RTL on the placed tile views
 4,chu_tile,place,2.4,0.0,19.7,,,24251.3,144402,0.6986,rtl,rerun on the tile RTL of the next revision
+5,chu_tile,place,8.7,0.0,15.2,,,17822.6,89820,0.6992,rtl,"cut-down tile RTL, 85,273 synthesized cells, placed netlist proved equal to the RTL"
+6,chu,place,-176.2,-50027.0,26.7,,,19071.4,121290,0.1851,rtl,top on the views of the cut-down tile
+7,chu,groute,-254.2,-75814.2,26.8,12381,,,,,rtl,"first top global route (160 um spine): 99% of the overflow at x 340-370 um, over bank 3 beside the center block"
+8,chu_tile,place,25.8,0.0,18.4,,,17890.8,90357,0.7013,rtl,"tile outline for a 190 um spine (212.1 x 123.7 um), netlist proved equal to the RTL"
+9,chu,place,-210.2,-67590.2,30.9,,,19391.7,123921,0.1427,rtl,"top with a 190 um spine, die 894.2 x 447.1 um"
+10,chu,groute,-180.9,-61875.3,23.2,1081,,,,,rtl,"190 um spine: overflow 12381 to 1081 tracks, spine height kept at 190 um"

@@ -60,3 +60,17 @@ PLACE_REPAIR      := timing
 SCAN_ENABLE_FANOUT := 24
 SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 CASE_PORT_BUFFERS := scan_mode
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+GROUTE_FROM       := 4_place
+GROUTE_ADJUSTMENT := 0.25
+GROUTE_ITERATIONS := 30
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+EQUIV_RESETS       := rst_n=0
+EQUIV_RESET_CYCLES := 8
+EQUIV_CLOCKS       := clk

@@ -5,6 +5,6 @@
 # margin of m, a 2:1 die needs 4w + 3c + 2m = 2(2h + S + 2m), so
 # w = h + (2S - 3c + 2m) / 4. The tile floorplan solves this with its own area.
 
-SPINE_HEIGHT    := 160.0
+SPINE_HEIGHT    := 190.0
 TILE_CHANNEL    := 12.0
 EDGE_MARGIN     := 5.0

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# ci.py : continuous-integration steps and their summary
+# -----------------------------------------------------------------------------
+"""Runs every CI step through make and exits 1 if any step failed."""
+
+import os
+import subprocess
+import sys
+import threading
+import time
+
+# Lanes run side by side and the steps of a lane in order. A step is a name,
+# the make arguments, and whether the rest of its lane needs it to pass; a list
+# of lanes in a lane forks them. The sign-off runs of the sources share no file
+# with the flow. After the flow each level has a lane of its own, and the
+# top's steps take the tile views as they stand, so that the two lanes never
+# write the same checkpoint key. A step after a failed flow is counted as
+# failed without running, because it would only repeat the flow.
+TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
+LANES = [
+    [("sign-off chu_tile",    ["LEVEL=chu_tile", "bench"],           False)],
+    [("sign-off chu",         ["LEVEL=chu", "bench"],                False)],
+    [("floorplan bad input",  ["check-floorplan-bad"],               False)],
+    [("flow",                 ["place-all"],                         True),
+     [[("early chu_tile",       ["LEVEL=chu_tile", "early"],           False),
+       ("equivalence chu_tile", ["LEVEL=chu_tile", "equiv"],           False),
+       ("floorplan chu_tile",   ["LEVEL=chu_tile", "check-floorplan"], False)],
+      [("early chu",            TOP + ["early"],                       False),
+       ("equivalence chu",      TOP + ["equiv"],                       False),
+       ("floorplan chu",        TOP + ["check-floorplan"],             False)]]],
+]
+
+
+def steps_of(lane):
+    for item in lane:
+        if isinstance(item, tuple):
+            yield item
+        else:
+            for branch in item:
+                yield from steps_of(branch)
+
+
+ORDER = [step[0] for lane in LANES for step in steps_of(lane)]
+VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "SIGNOFF ERROR")
+
+printing = threading.Lock()
+results = {}
+
+
+# Each step's output goes to build/ci and is printed whole when the step ends.
+def run(name, arguments):
+    log_path = os.path.join("build", "ci", name.replace(" ", "_") + ".log")
+    command = ["make", "--no-print-directory"] + arguments
+    start = time.time()
+    with open(log_path, "w") as log:
+        log.write(f"=== {name}: {' '.join(command)}\n")
+        log.flush()
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    verdicts = [line.split(" (")[0].strip() for line in text.splitlines() if line.startswith(VERDICTS)]
+
+    # A sign-off step passes on its exit code, and must also have printed a verdict.
+    passed = status == 0
+    note = verdicts[-1] if verdicts else ""
+    if "bench" in arguments and passed and not verdicts:
+        passed, note = False, "no sign-off verdict"
+    if not passed and not note:
+        note = f"exit {status}"
+    with printing:
+        sys.stdout.write(text)
+        print(f"=== {name}: {'PASS' if passed else 'FAIL'} after {seconds:.0f} s  {note}\n", flush=True)
+    return passed, seconds, note
+
+
+def run_lane(lane, blocked=None):
+    for item in lane:
+        if not isinstance(item, tuple):
+            run_lanes(item, blocked)
+            continue
+        name, arguments, needed = item
+        if blocked:
+            results[name] = (False, 0.0, f"not run, {blocked} failed")
+            continue
+        results[name] = run(name, arguments)
+        if needed and not results[name][0]:
+            blocked = name
+
+
+def run_lanes(lanes, blocked=None):
+    threads = [threading.Thread(target=run_lane, args=(lane, blocked)) for lane in lanes]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
+
+def main():
+    os.makedirs(os.path.join("build", "ci"), exist_ok=True)
+    start = time.time()
+    run_lanes(LANES)
+
+    # Summary
+    print("=== summary")
+    for name in ORDER:
+        passed, seconds, note = results.get(name, (False, 0.0, "not run"))
+        print(f"{'PASS' if passed else 'FAIL':<6}{name:<24}{seconds:>7.0f} s  {note}")
+    failed = sum(1 for name in ORDER if not results.get(name, (False,))[0])
+    print(f"wall time {time.time() - start:.0f} s")
+    print(f"{len(ORDER) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
