@@ -11,25 +11,23 @@ module chu_reset_sync (
 
   logic sample_first;
   logic sample_second;
-  logic reset_level_n;
   logic reset_request;
 
   // Reset sampling
+  // There is no test bypass: every register resets synchronously, so scan
+  // controls the reset through these flops, and a bypass would let the raw
+  // port reach the core reset in functional mode.
   always_ff @(posedge clk) begin
     sample_first <= rst_n;
     sample_second <= sample_first;
   end
 
-  // The raw port is selected in test so that the tester controls the reset
-  // without the synchronizer's latency.
-  assign reset_level_n = scan_mode ? rst_n : sample_second;
-
   // Port block and internal reset
   // The block rises one cycle ahead of the reset and falls with it, so it
   // covers every reset cycle, even of a reset one cycle long.
   always_ff @(posedge clk) begin
-    reset_request <= ~reset_level_n;
-    port_block <= ~reset_level_n | reset_request;
+    reset_request <= ~sample_second;
+    port_block <= ~sample_second | reset_request;
     rst <= reset_request;
   end
 

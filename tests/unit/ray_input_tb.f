@@ -1,0 +1,8 @@
+// ---------------------------------------------------------------------------
+// ray_input_tb.f : sources of the ray input bench
+// ---------------------------------------------------------------------------
+rtl/common/chu_clock_gate.sv
+rtl/common/chu_mul2.sv
+rtl/top/chu_g_table.sv
+rtl/top/chu_ray_input.sv
+tests/unit/ray_input_tb.sv
