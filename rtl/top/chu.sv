@@ -43,15 +43,17 @@ module chu (
   // -------------------------------------------------------------------------
   // Resets
   // -------------------------------------------------------------------------
-  logic core_block;
-  logic core_rst;
+  logic [2:0] core_block;
+  logic       core_rst;
   logic ring_block;
   logic ring_rst;
 
-  chu_reset_sync u_core_reset (
+  // Port blocks: fill, ray and hit
+  chu_reset_sync #(
+    .BLOCKS(3)
+  ) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
     .port_block(core_block),
     .rst(core_rst)
   );
@@ -59,7 +61,6 @@ module chu (
   chu_reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .scan_mode(scan_mode),
     .port_block(ring_block),
     .rst(ring_rst)
   );
@@ -82,6 +83,7 @@ module chu (
   logic        response_error;
   logic [31:0] response_data;
   logic        core_idle;
+  logic        core_quiet;
   logic        write_pending;
   logic        rays_done;
   logic        hits_done;
@@ -146,7 +148,7 @@ module chu (
   chu_feeder u_feeder (
     .clk(clk),
     .rst(core_rst),
-    .port_block(core_block),
+    .port_block(core_block[0]),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
@@ -190,20 +192,20 @@ module chu (
   logic [4:0]             alloc_slot;
   logic [15:0]            alloc_tag;
   logic                   alloc_empty;
-  logic                   ray_available;
-  logic [4:0]             ray_slot;
-  logic [RAY_POINTER-1:0] ray_pointer;
-  logic                   ray_pop;
+  logic                   ray_notice;
+  logic [RAY_POINTER-1:0] ray_notice_pointer;
+  logic [4:0]             ray_notice_slot;
   logic                   ray_release;
   logic [RAY_POINTER-1:0] ray_read_pointer;
   logic [181:0]           ray_read_record;
   logic [4:0]             ray_read_slot;
   logic                   beat_available;
+  logic                   beat_room;
   logic [131:0]           beat_indices;
   logic [3:0]             beat_count;
   logic                   beat_last;
-  logic                   beat_pop;
   logic                   candidates_queued;
+  logic                   ray_port_busy;
   logic                   ray_input_busy;
 
   chu_ray_input #(
@@ -211,7 +213,7 @@ module chu (
   ) u_ray_input (
     .clk(clk),
     .rst(core_rst),
-    .port_block(core_block),
+    .port_block(core_block[1]),
     .scan_en(scan_en),
     .ray_valid(ray_valid),
     .ray_ready(ray_ready),
@@ -226,20 +228,20 @@ module chu (
     .alloc_slot(alloc_slot),
     .alloc_tag(alloc_tag),
     .alloc_empty(alloc_empty),
-    .ray_available(ray_available),
-    .ray_slot(ray_slot),
-    .ray_pointer(ray_pointer),
-    .ray_pop(ray_pop),
+    .ray_notice(ray_notice),
+    .ray_notice_pointer(ray_notice_pointer),
+    .ray_notice_slot(ray_notice_slot),
     .ray_release(ray_release),
     .ray_read_pointer(ray_read_pointer),
     .ray_read_record(ray_read_record),
     .ray_read_slot(ray_read_slot),
     .beat_available(beat_available),
+    .beat_room(beat_room),
     .beat_indices(beat_indices),
     .beat_count(beat_count),
     .beat_last(beat_last),
-    .beat_pop(beat_pop),
     .candidates_queued(candidates_queued),
+    .port_busy(ray_port_busy),
     .busy(ray_input_busy)
   );
 
@@ -264,22 +266,21 @@ module chu (
   assign tile_credit = seg_credit;
 
   chu_issue #(
-    .RAY_POINTER(RAY_POINTER)
+    .RAY_DEPTH(RAY_DEPTH)
   ) u_issue (
     .clk(clk),
     .rst(core_rst),
     .scan_en(scan_en),
     .bank_map(bank_map),
     .tile_enable(tile_enable),
-    .ray_available(ray_available),
-    .ray_slot(ray_slot),
-    .ray_pointer(ray_pointer),
-    .ray_pop(ray_pop),
+    .ray_notice(ray_notice),
+    .ray_notice_pointer(ray_notice_pointer),
+    .ray_notice_slot(ray_notice_slot),
     .beat_available(beat_available),
+    .beat_room(beat_room),
     .beat_indices(beat_indices),
     .beat_count(beat_count),
     .beat_last(beat_last),
-    .beat_pop(beat_pop),
     .tile_credit(tile_credit),
     .rd_valid(rd_valid),
     .rd_row(rd_row),
@@ -305,7 +306,7 @@ module chu (
   logic [1023:0] seg_points;
   logic [43:0]   seg_index;
   logic [19:0]   seg_slot;
-  logic [363:0]  seg_ray;
+  logic [727:0]  seg_ray;
   logic          crossbar_busy;
 
   chu_crossbar #(
@@ -337,7 +338,6 @@ module chu (
   // Tiles
   // -------------------------------------------------------------------------
   // Column c feeds tile c in the north row and tile c + 4 in the south row.
-  // The west columns share one ray register and the east columns the other.
   logic [7:0]   res_valid;
   logic [791:0] res_data;
   logic [7:0]   cnt_culled;
@@ -370,7 +370,7 @@ module chu (
     .seg_points(seg_points[511:256]),
     .seg_index(seg_index[21:11]),
     .seg_slot(seg_slot[9:5]),
-    .seg_ray(seg_ray[181:0]),
+    .seg_ray(seg_ray[363:182]),
     .seg_credit(seg_credit[1]),
     .res_valid(res_valid[1]),
     .res_data(res_data[197:99]),
@@ -390,7 +390,7 @@ module chu (
     .seg_points(seg_points[767:512]),
     .seg_index(seg_index[32:22]),
     .seg_slot(seg_slot[14:10]),
-    .seg_ray(seg_ray[363:182]),
+    .seg_ray(seg_ray[545:364]),
     .seg_credit(seg_credit[2]),
     .res_valid(res_valid[2]),
     .res_data(res_data[296:198]),
@@ -410,7 +410,7 @@ module chu (
     .seg_points(seg_points[1023:768]),
     .seg_index(seg_index[43:33]),
     .seg_slot(seg_slot[19:15]),
-    .seg_ray(seg_ray[363:182]),
+    .seg_ray(seg_ray[727:546]),
     .seg_credit(seg_credit[3]),
     .res_valid(res_valid[3]),
     .res_data(res_data[395:297]),
@@ -450,7 +450,7 @@ module chu (
     .seg_points(seg_points[511:256]),
     .seg_index(seg_index[21:11]),
     .seg_slot(seg_slot[9:5]),
-    .seg_ray(seg_ray[181:0]),
+    .seg_ray(seg_ray[363:182]),
     .seg_credit(seg_credit[5]),
     .res_valid(res_valid[5]),
     .res_data(res_data[593:495]),
@@ -470,7 +470,7 @@ module chu (
     .seg_points(seg_points[767:512]),
     .seg_index(seg_index[32:22]),
     .seg_slot(seg_slot[14:10]),
-    .seg_ray(seg_ray[363:182]),
+    .seg_ray(seg_ray[545:364]),
     .seg_credit(seg_credit[6]),
     .res_valid(res_valid[6]),
     .res_data(res_data[692:594]),
@@ -490,7 +490,7 @@ module chu (
     .seg_points(seg_points[1023:768]),
     .seg_index(seg_index[43:33]),
     .seg_slot(seg_slot[19:15]),
-    .seg_ray(seg_ray[363:182]),
+    .seg_ray(seg_ray[727:546]),
     .seg_credit(seg_credit[7]),
     .res_valid(res_valid[7]),
     .res_data(res_data[791:693]),
@@ -539,7 +539,7 @@ module chu (
   chu_hit_output u_hit_output (
     .clk(clk),
     .rst(core_rst),
-    .port_block(core_block),
+    .port_block(core_block[2]),
     .scan_en(scan_en),
     .record_valid(record_valid),
     .record_data(record_data),
@@ -572,13 +572,16 @@ module chu (
   end
 
   // Idle for configuration writes
-  // Records that wait for hit_ready do not hold a write back.
+  // Records that wait for hit_ready do not hold a write back. A ray beat
+  // taken in the last cycle counts through the ray port register.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      core_idle <= 1'b0;
+      core_quiet <= 1'b0;
     end else begin
-      core_idle <= ~(ray_input_busy | issue_busy | crossbar_busy | reduction_busy | fill_busy | strand_open);
+      core_quiet <= ~(ray_input_busy | issue_busy | crossbar_busy | reduction_busy | fill_busy | strand_open);
     end
   end
+
+  assign core_idle = core_quiet & ~ray_port_busy;
 
 endmodule

@@ -111,7 +111,7 @@ module chu_bank (
   end
 
   // Exclusion of fill writes and reads
-  assert property (@(posedge clk) disable iff (rst) ~(wr_valid & rd_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(wr_valid & rd_valid))
     else $error("chu_bank: read of row %0d met a fill write", rd_row);
 
 endmodule

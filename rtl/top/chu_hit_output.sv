@@ -21,9 +21,9 @@ module chu_hit_output #(
   output logic         hits_done
 );
 
-  // The reduction holds one credit for every place below, the output
-  // register included, so the queue never overflows.
-  localparam int QUEUE_DEPTH = DEPTH - 1;
+  // The reduction holds one credit for every place below, the two output
+  // registers included, so the queue never overflows.
+  localparam int QUEUE_DEPTH = DEPTH - 2;
   localparam int QUEUE_POINTER = $clog2(QUEUE_DEPTH);
 
   // -------------------------------------------------------------------------
@@ -53,40 +53,35 @@ module chu_hit_output #(
   end
 
   // -------------------------------------------------------------------------
-  // Record queue at the port
+  // Record queue
   // -------------------------------------------------------------------------
-  logic [127:0]             queue_data [QUEUE_DEPTH];
-  logic [QUEUE_POINTER-1:0] write_pointer;
-  logic [QUEUE_POINTER-1:0] read_pointer;
-  logic [QUEUE_POINTER:0]   used;
-  logic [QUEUE_DEPTH-1:0]   queue_clk;
-  logic                     output_valid;
-  logic                     advance;
-  logic                     pop;
+  logic [QUEUE_DEPTH-1:0][127:0] queue_data;
+  logic [QUEUE_POINTER-1:0]      write_pointer;
+  logic [QUEUE_POINTER-1:0]      read_pointer;
+  logic [QUEUE_POINTER:0]        used;
+  logic                          load;
 
   function automatic logic [QUEUE_POINTER-1:0] queue_step(input logic [QUEUE_POINTER-1:0] pointer);
     queue_step = (pointer == QUEUE_POINTER'(QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] data_q;
+
     chu_clock_gate u_entry_gate (
       .clk(clk),
       .enable(transit_valid & (write_pointer == QUEUE_POINTER'(e))),
       .scan_en(scan_en),
-      .gated_clk(queue_clk[e])
+      .gated_clk(entry_clk)
     );
 
-    logic [127:0] data_q;
-
-    always_ff @(posedge queue_clk[e]) begin
+    always_ff @(posedge entry_clk) begin
       data_q <= transit_data;
     end
 
     assign queue_data[e] = data_q;
   end
-
-  assign advance = ~output_valid | hit_ready;
-  assign pop = advance & (used != '0) & ~port_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,37 +92,64 @@ module chu_hit_output #(
       if (transit_valid) begin
         write_pointer <= queue_step(write_pointer);
       end
-      if (pop) begin
+      if (load) begin
         read_pointer <= queue_step(read_pointer);
       end
-      used <= used + {{QUEUE_POINTER{1'b0}}, transit_valid} - {{QUEUE_POINTER{1'b0}}, pop};
+      used <= used + (QUEUE_POINTER+1)'(transit_valid) - (QUEUE_POINTER+1)'(load);
     end
   end
 
   // -------------------------------------------------------------------------
   // Output registers
   // -------------------------------------------------------------------------
-  // hit_valid falls with the reset request, one cycle before the internal
+  // Two registers take turns on the port. The one behind is loaded while it
+  // is empty, which registered state alone decides, so that hit_ready only
+  // steers the turn and the valid flags and never the 128 data enables.
+  // hit_valid falls with the port block, one cycle before the internal
   // reset, so that no record leaves while the logic behind the port resets.
-  logic taken;
+  logic [1:0][127:0] output_data;
+  logic [1:0]        output_valid;
+  logic              fill_turn;
+  logic              show_turn;
+  logic              taken;
 
+  assign load = (used != '0) & ~output_valid[fill_turn];
+
+  for (genvar e = 0; e < 2; e++) begin : g_output
+    logic         output_clk;
+    logic [127:0] data_q;
+
+    chu_clock_gate u_output_gate (
+      .clk(clk),
+      .enable(load & (fill_turn == 1'(e))),
+      .scan_en(scan_en),
+      .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      data_q <= queue_data[read_pointer];
+    end
+
+    assign output_data[e] = data_q;
+  end
+
+  assign hit_valid = output_valid[show_turn] & ~port_block;
+  assign hit_data = output_data[show_turn];
   assign taken = hit_valid & hit_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_valid <= 1'b0;
-    end else if (advance) begin
-      output_valid <= pop;
+      output_valid <= '0;
+      fill_turn <= 1'b0;
+      show_turn <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        output_valid[e] <= (output_valid[e] & ~(taken & (show_turn == 1'(e)))) | (load & (fill_turn == 1'(e)));
+      end
+      fill_turn <= fill_turn ^ load;
+      show_turn <= show_turn ^ taken;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      hit_data <= queue_data[read_pointer];
-    end
-  end
-
-  assign hit_valid = output_valid & ~port_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin

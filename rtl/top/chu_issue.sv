@@ -2,7 +2,7 @@
 // chu_issue.sv : pair issue to banks and tile columns
 // ---------------------------------------------------------------------------
 module chu_issue #(
-  parameter int RAY_POINTER = 3
+  parameter int RAY_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -11,16 +11,15 @@ module chu_issue #(
   input  logic [1:0]   bank_map,
   input  logic [7:0]   tile_enable,
 
-  input  logic         ray_available,
-  input  logic [4:0]   ray_slot,
-  input  logic [RAY_POINTER-1:0] ray_pointer,
-  output logic         ray_pop,
+  input  logic         ray_notice,
+  input  logic [$clog2(RAY_DEPTH)-1:0] ray_notice_pointer,
+  input  logic [4:0]   ray_notice_slot,
 
   input  logic         beat_available,
+  output logic         beat_room,
   input  logic [131:0] beat_indices,
   input  logic [3:0]   beat_count,
   input  logic         beat_last,
-  output logic         beat_pop,
 
   input  logic [7:0]   tile_credit,
 
@@ -31,7 +30,7 @@ module chu_issue #(
   output logic [3:0]   column_south,
   output logic [11:0]  column_bank,
   output logic [43:0]  column_index,
-  output logic [RAY_POINTER-1:0] column_ray,
+  output logic [$clog2(RAY_DEPTH)-1:0] column_ray,
 
   output logic         issued_valid,
   output logic [4:0]   issued_slot,
@@ -41,8 +40,9 @@ module chu_issue #(
   output logic         busy
 );
 
+  localparam int RAY_POINTER = $clog2(RAY_DEPTH);
   localparam int WINDOW = 12;
-  localparam logic [2:0] TILE_CREDITS = 3'd5;
+  localparam int TILE_CREDITS = 5;
 
   // -------------------------------------------------------------------------
   // Configuration
@@ -63,39 +63,101 @@ module chu_issue #(
   end
 
   // -------------------------------------------------------------------------
-  // Next beat
+  // Rays ready for issue
   // -------------------------------------------------------------------------
-  // The queue head is registered first, so that the window below is loaded
-  // from a register and not through the queue's read multiplexer.
-  logic         next_valid;
-  logic [131:0] next_indices;
-  logic [3:0]   next_count;
-  logic         next_last;
-  logic         next_load;
-  logic         next_clk;
-  logic         window_load;
+  // The ray input announces each ray whose derived terms are written, in
+  // queue order. The head ray's entry and slot are kept here, so that the
+  // issue pops rays without a path back to the ray input.
+  logic [RAY_DEPTH-1:0][4:0] ray_slots;
+  logic [RAY_POINTER-1:0]    ray_pointer;
+  logic [RAY_POINTER:0]      ray_count;
+  logic                      ray_available;
+  logic [4:0]                ray_slot;
+  logic                      ray_pop;
 
-  assign next_load = beat_available & (~next_valid | window_load);
-  assign beat_pop = next_load;
+  function automatic logic [RAY_POINTER-1:0] ray_step(input logic [RAY_POINTER-1:0] pointer);
+    ray_step = (pointer == RAY_POINTER'(RAY_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
-  chu_clock_gate u_next_gate (
-    .clk(clk),
-    .enable(next_load),
-    .scan_en(scan_en),
-    .gated_clk(next_clk)
-  );
+  for (genvar e = 0; e < RAY_DEPTH; e++) begin : g_ray_slot
+    logic [4:0] slot_q;
 
-  always_ff @(posedge next_clk) begin
-    next_indices <= beat_indices;
-    next_count <= beat_count;
-    next_last <= beat_last;
+    always_ff @(posedge clk) begin
+      if (ray_notice & (ray_notice_pointer == RAY_POINTER'(e))) begin
+        slot_q <= ray_notice_slot;
+      end
+    end
+
+    assign ray_slots[e] = slot_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid <= 1'b0;
+      ray_pointer <= '0;
+      ray_count <= '0;
     end else begin
-      next_valid <= next_load | (next_valid & ~window_load);
+      if (ray_pop) begin
+        ray_pointer <= ray_step(ray_pointer);
+      end
+      ray_count <= ray_count + (RAY_POINTER+1)'(ray_notice) - (RAY_POINTER+1)'(ray_pop);
+    end
+  end
+
+  assign ray_available = (ray_count != '0);
+  assign ray_slot = ray_slots[ray_pointer];
+
+  // -------------------------------------------------------------------------
+  // Beat buffer
+  // -------------------------------------------------------------------------
+  // Two beats wait here ahead of the window. A beat moves from the ray
+  // input's queue when that queue holds one and the registered room says it
+  // fits, and both sides decide it from these two registers alone.
+  logic [1:0][136:0] next_entry;
+  logic              beat_send;
+  logic              next_write;
+  logic              next_read;
+  logic [1:0]        next_count;
+  logic [1:0]        next_count_next;
+  logic              next_valid;
+  logic [131:0]      next_indices;
+  logic [3:0]        next_count_field;
+  logic              next_last;
+  logic              window_load;
+
+  for (genvar e = 0; e < 2; e++) begin : g_next
+    logic         next_clk;
+    logic [136:0] entry_q;
+
+    chu_clock_gate u_next_gate (
+      .clk(clk),
+      .enable(beat_send & (next_write == 1'(e))),
+      .scan_en(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      entry_q <= {beat_last, beat_count, beat_indices};
+    end
+
+    assign next_entry[e] = entry_q;
+  end
+
+  assign beat_send = beat_available & beat_room;
+  assign next_valid = (next_count != 2'd0);
+  assign next_count_next = next_count + 2'(beat_send) - 2'(window_load);
+  assign {next_last, next_count_field, next_indices} = next_entry[next_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_write <= 1'b0;
+      next_read <= 1'b0;
+      next_count <= 2'd0;
+      beat_room <= 1'b0;
+    end else begin
+      next_write <= next_write ^ beat_send;
+      next_read <= next_read ^ window_load;
+      next_count <= next_count_next;
+      beat_room <= (next_count_next != 2'd2);
     end
   end
 
@@ -104,23 +166,22 @@ module chu_issue #(
   // -------------------------------------------------------------------------
   // The next beat is loaded with its banks and a matrix of equal banks, so
   // that the selection below needs no comparators.
-  logic                    window_valid;
-  logic                    window_last;
-  logic [10:0]             window_index [WINDOW];
-  logic [2:0]              window_bank [WINDOW];
-  logic [WINDOW-1:0]       window_left;
-  logic [WINDOW-1:0]       window_same [WINDOW];
-
-  logic [10:0]             load_index [WINDOW];
-  logic [2:0]              load_bank [WINDOW];
-  logic [WINDOW-1:0]       load_left;
-  logic [WINDOW-1:0]       load_same [WINDOW];
-  logic                    window_done;
-  logic                    window_clk;
+  logic                          window_valid;
+  logic                          window_last;
+  logic [WINDOW-1:0][10:0]       window_index;
+  logic [WINDOW-1:0][2:0]        window_bank;
+  logic [WINDOW-1:0]             window_left;
+  logic [WINDOW-1:0][WINDOW-1:0] window_same;
+  logic [WINDOW-1:0][10:0]       load_index;
+  logic [WINDOW-1:0][2:0]        load_bank;
+  logic [WINDOW-1:0]             load_left;
+  logic [WINDOW-1:0][WINDOW-1:0] load_same;
+  logic                          window_done;
+  logic                          window_clk;
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_load
     assign load_index[i] = next_indices[11*i +: 11];
-    assign load_left[i] = (next_count > 4'(i));
+    assign load_left[i] = (next_count_field > 4'(i));
 
     always_comb begin
       case (map)
@@ -150,25 +211,25 @@ module chu_issue #(
 
   always_ff @(posedge window_clk) begin
     window_last <= next_last;
-    for (int i = 0; i < WINDOW; i++) begin
-      window_index[i] <= load_index[i];
-      window_bank[i] <= load_bank[i];
-      window_same[i] <= load_same[i];
-    end
+    window_index <= load_index;
+    window_bank <= load_bank;
+    window_same <= load_same;
   end
 
   // -------------------------------------------------------------------------
   // Credits and columns
   // -------------------------------------------------------------------------
-  logic [2:0] credit [8];
-  logic [7:0] tile_open;
-  logic [3:0] column_open;
-  logic [3:0] column_turn;
-  logic [2:0] column_rank [4];
-  logic [2:0] open_count;
+  // Each tile's credits are a thermometer code, one bit a credit, so that a
+  // late credit return or issue only shifts it.
+  logic [7:0][TILE_CREDITS-1:0] credit;
+  logic [7:0]      tile_open;
+  logic [3:0]      column_open;
+  logic [3:0]      column_turn;
+  logic [3:0][2:0] column_rank;
+  logic [2:0]      open_count;
 
   for (genvar t = 0; t < 8; t++) begin : g_open
-    assign tile_open[t] = (credit[t] != 3'd0) & enabled[t];
+    assign tile_open[t] = credit[t][0] & enabled[t];
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_column_open
@@ -186,12 +247,16 @@ module chu_issue #(
   // -------------------------------------------------------------------------
   // An entry is a candidate when no earlier remaining entry shares its bank.
   // Candidates are taken in order, as many as there are open columns, and the
-  // k-th one goes to the k-th open column.
-  logic [WINDOW-1:0] first;
-  logic [3:0]        rank [WINDOW];
-  logic [WINDOW-1:0] take;
-  logic [WINDOW-1:0] left_next;
-  logic              issue_enable;
+  // k-th one goes to the k-th open column. The window is done when every
+  // remaining entry is a candidate and they fit the open columns, and the
+  // k-th open column is used when there are more than k candidates, which
+  // keeps both decisions clear of the ranks.
+  logic [WINDOW-1:0]      first;
+  logic [WINDOW-1:0][3:0] rank;
+  logic [3:0]             first_count;
+  logic [3:0]             left_count;
+  logic [WINDOW-1:0]      take;
+  logic                   issue_enable;
 
   assign issue_enable = window_valid & ray_available;
 
@@ -208,12 +273,14 @@ module chu_issue #(
     end
   end
 
+  assign first_count = 4'($countones(first));
+  assign left_count = 4'($countones(window_left));
+
   for (genvar i = 0; i < WINDOW; i++) begin : g_take
     assign take[i] = issue_enable & first[i] & (rank[i] < {1'b0, open_count});
   end
 
-  assign left_next = window_left & ~take;
-  assign window_done = issue_enable & (left_next == '0);
+  assign window_done = issue_enable & (first == window_left) & (left_count <= {1'b0, open_count});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,7 +292,7 @@ module chu_issue #(
         window_left <= load_left;
       end else begin
         window_valid <= window_valid & ~window_done;
-        window_left <= left_next;
+        window_left <= window_left & ~take;
       end
     end
   end
@@ -235,53 +302,51 @@ module chu_issue #(
   // -------------------------------------------------------------------------
   // Column and bank routing
   // -------------------------------------------------------------------------
-  logic [3:0]  route_valid;
-  logic [3:0]  route_south;
-  logic [2:0]  route_bank [4];
-  logic [10:0] route_index [4];
-  logic [7:0]  bank_valid;
-  logic [7:0]  bank_row [8];
-  logic [2:0]  take_count;
+  logic [3:0]       route_valid;
+  logic [3:0]       route_south;
+  logic [3:0][2:0]  route_bank;
+  logic [3:0][10:0] route_index;
+  logic [7:0]       bank_valid;
+  logic [7:0][7:0]  bank_row;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      route_valid[c] = 1'b0;
+  for (genvar c = 0; c < 4; c++) begin : g_route
+    logic [WINDOW-1:0] pick;
+
+    for (genvar i = 0; i < WINDOW; i++) begin : g_pick
+      assign pick[i] = first[i] & (rank[i] == {1'b0, column_rank[c]});
+    end
+
+    assign route_valid[c] = issue_enable & column_open[c] & ({1'b0, column_rank[c]} < first_count);
+
+    always_comb begin
       route_bank[c] = 3'd0;
       route_index[c] = 11'd0;
       for (int i = 0; i < WINDOW; i++) begin
-        if (take[i] & column_open[c] & (rank[i] == {1'b0, column_rank[c]})) begin
-          route_valid[c] = 1'b1;
-          route_bank[c] = route_bank[c] | window_bank[i];
-          route_index[c] = route_index[c] | window_index[i];
-        end
+        route_bank[c] = route_bank[c] | (window_bank[i] & {3{pick[i]}});
+        route_index[c] = route_index[c] | (window_index[i] & {11{pick[i]}});
       end
     end
-  end
 
-  // The south tile is used when the north one is closed, when it holds more
-  // credits, or in turn when both hold the same number.
-  for (genvar c = 0; c < 4; c++) begin : g_south
-    assign route_south[c] = tile_open[c+4] & (~tile_open[c] | (credit[c+4] > credit[c])
+    // The south tile is used when the north one is closed, when it holds more
+    // credits, or in turn when both hold the same number.
+    assign route_south[c] = tile_open[c+4] & (~tile_open[c] | ((credit[c+4] & ~credit[c]) != '0)
                           | ((credit[c+4] == credit[c]) & column_turn[c]));
   end
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_valid[b] = 1'b0;
+  for (genvar b = 0; b < 8; b++) begin : g_bank_route
+    logic [WINDOW-1:0] hit;
+
+    for (genvar i = 0; i < WINDOW; i++) begin : g_hit
+      assign hit[i] = take[i] & (window_bank[i] == 3'(b));
+    end
+
+    assign bank_valid[b] = (hit != '0);
+
+    always_comb begin
       bank_row[b] = 8'd0;
       for (int i = 0; i < WINDOW; i++) begin
-        if (take[i] & (window_bank[i] == 3'(b))) begin
-          bank_valid[b] = 1'b1;
-          bank_row[b] = bank_row[b] | ((map == 2'd1) ? window_index[i][7:0] : window_index[i][10:3]);
-        end
+        bank_row[b] = bank_row[b] | (((map == 2'd1) ? window_index[i][7:0] : window_index[i][10:3]) & {8{hit[i]}});
       end
-    end
-  end
-
-  always_comb begin
-    take_count = 3'd0;
-    for (int i = 0; i < WINDOW; i++) begin
-      take_count = take_count + {2'd0, take[i]};
     end
   end
 
@@ -297,29 +362,23 @@ module chu_issue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int t = 0; t < 8; t++) begin
-        credit[t] <= TILE_CREDITS;
-      end
+      credit <= '1;
       column_turn <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        credit[t] <= credit[t] + {2'd0, tile_credit[t]} - {2'd0, tile_issue[t]};
-      end
-      for (int c = 0; c < 4; c++) begin
-        if (route_valid[c] & tile_open[c] & tile_open[c+4]) begin
-          column_turn[c] <= ~column_turn[c];
+        if (tile_credit[t] & ~tile_issue[t]) begin
+          credit[t] <= {credit[t][TILE_CREDITS-2:0], 1'b1};
+        end else if (~tile_credit[t] & tile_issue[t]) begin
+          credit[t] <= {1'b0, credit[t][TILE_CREDITS-1:1]};
         end
       end
+      column_turn <= column_turn ^ (route_valid & tile_open[3:0] & tile_open[7:4]);
     end
   end
 
   // -------------------------------------------------------------------------
   // Output registers
   // -------------------------------------------------------------------------
-  logic any_take;
-
-  assign any_take = (take != '0);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= '0;
@@ -328,22 +387,18 @@ module chu_issue #(
     end else begin
       rd_valid <= bank_valid;
       column_valid <= route_valid;
-      issued_valid <= any_take | ray_pop;
+      issued_valid <= (route_valid != '0) | ray_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      rd_row[8*b +: 8] <= bank_row[b];
-    end
-    for (int c = 0; c < 4; c++) begin
-      column_south[c] <= route_south[c];
-      column_bank[3*c +: 3] <= route_bank[c];
-      column_index[11*c +: 11] <= route_index[c];
-    end
+    rd_row <= bank_row;
+    column_south <= route_south;
+    column_bank <= route_bank;
+    column_index <= route_index;
     column_ray <= ray_pointer;
     issued_slot <= ray_slot;
-    issued_count <= take_count;
+    issued_count <= 3'($countones(route_valid));
     issued_close <= ray_pop;
   end
 

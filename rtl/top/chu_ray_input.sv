@@ -27,22 +27,22 @@ module chu_ray_input #(
   output logic [15:0]  alloc_tag,
   output logic         alloc_empty,
 
-  output logic         ray_available,
-  output logic [4:0]   ray_slot,
-  output logic [$clog2(RAY_DEPTH)-1:0] ray_pointer,
-  input  logic         ray_pop,
+  output logic         ray_notice,
+  output logic [$clog2(RAY_DEPTH)-1:0] ray_notice_pointer,
+  output logic [4:0]   ray_notice_slot,
   input  logic         ray_release,
   input  logic [$clog2(RAY_DEPTH)-1:0] ray_read_pointer,
   output logic [181:0] ray_read_record,
   output logic [4:0]   ray_read_slot,
 
   output logic         beat_available,
+  input  logic         beat_room,
   output logic [131:0] beat_indices,
   output logic [3:0]   beat_count,
   output logic         beat_last,
-  input  logic         beat_pop,
 
   output logic         candidates_queued,
+  output logic         port_busy,
   output logic         busy
 );
 
@@ -258,9 +258,9 @@ module chu_ray_input #(
   // operand of a header in one cycle and its y operand in the next. The
   // operands are chosen one stage ahead and registered, which keeps the
   // choice out of the first stage of the multiplier.
-  logic [DERIVE_STAGES:1] derive_valid;
-  logic signed [17:0]     shear_x_stage [1:8];
-  logic signed [17:0]     shear_y_stage [1:10];
+  logic [DERIVE_STAGES:1]   derive_valid;
+  logic [8:1][17:0]         shear_x_stage;
+  logic [10:1][17:0]        shear_y_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,14 +271,8 @@ module chu_ray_input #(
   end
 
   always_ff @(posedge clk) begin
-    shear_x_stage[1] <= shear_x_clamped;
-    shear_y_stage[1] <= shear_y_clamped;
-    for (int s = 2; s <= 8; s++) begin
-      shear_x_stage[s] <= shear_x_stage[s-1];
-    end
-    for (int s = 2; s <= 10; s++) begin
-      shear_y_stage[s] <= shear_y_stage[s-1];
-    end
+    shear_x_stage <= {shear_x_stage[7:1], shear_x_clamped};
+    shear_y_stage <= {shear_y_stage[9:1], shear_y_clamped};
   end
 
   // Squared length of the shear, stages 1 to 5
@@ -330,7 +324,7 @@ module chu_ray_input #(
   // Scaled shear and axis factor, stages 6 to 9
   logic signed [17:0] scale_shear;
   logic signed [15:0] scale_product;
-  logic signed [17:0] axis_product;
+  logic signed [15:0] axis_product;
 
   always_ff @(posedge clk) begin
     scale_shear <= derive_valid[6] ? shear_y_stage[6] : shear_x_stage[5];
@@ -350,17 +344,19 @@ module chu_ray_input #(
     .p(scale_product)
   );
 
+  // The axis factor k = 65536 + m is kept as m, which lies within -27728
+  // to 0, so that its products are 16 by 18 bits like the others.
   chu_mul2 #(
     .AW(16),
     .BW(19),
     .CW(34),
-    .PW(18),
+    .PW(16),
     .SHIFT(16)
   ) u_axis (
     .clk(clk),
     .a(table_value),
     .b({1'b0, length_high}),
-    .c(UNIT_PRODUCT),
+    .c(34'sd0),
     .p(axis_product)
   );
 
@@ -369,7 +365,7 @@ module chu_ray_input #(
   // stage 9; the scaled y shear is taken in stage 9.
   logic signed [15:0] scaled_x;
   logic signed [15:0] scaled_y;
-  logic signed [17:0] axis_factor;
+  logic signed [15:0] axis_factor;
   logic signed [17:0] cross_shear;
   logic signed [17:0] axis_shear;
   logic               cross_unit;
@@ -405,8 +401,10 @@ module chu_ray_input #(
     .p(cross_product)
   );
 
+  // (k s) >> 16 is s + ((m s) >> 16) exactly, since 65536 s has no
+  // fraction bits.
   chu_mul2 #(
-    .AW(18),
+    .AW(16),
     .BW(18),
     .CW(34),
     .PW(18),
@@ -415,7 +413,7 @@ module chu_ray_input #(
     .clk(clk),
     .a(axis_factor),
     .b(axis_shear),
-    .c(34'sd0),
+    .c({axis_shear, 16'd0}),
     .p(axis_term_product)
   );
 
@@ -444,21 +442,17 @@ module chu_ray_input #(
   // Ray queue
   // -------------------------------------------------------------------------
   // An entry is taken when its header leaves the port register, which writes
-  // the fields that need no arithmetic. The derived terms follow twelve cycles
-  // later, in the same order, and make the entry visible to the issue. The
+  // the fields that need no arithmetic. The derived terms follow in the same
+  // order, and the issue is told of the entry when they are written. The
   // crossbar reads an entry after the issue has moved past it, so the entry
   // is freed only by the crossbar's release.
-  logic [SIDE_WIDTH-1:0]    ray_side [RAY_DEPTH];
-  logic [DERIVED_WIDTH-1:0] ray_derived [RAY_DEPTH];
-  logic [RAY_POINTER-1:0]   ray_side_pointer;
-  logic [RAY_POINTER-1:0]   ray_derived_pointer;
-  logic [RAY_POINTER-1:0]   ray_head_pointer;
-  logic [RAY_POINTER:0]     ray_ready_count;
-  logic [RAY_POINTER:0]     ray_credit;
-  logic [RAY_POINTER:0]     ray_credit_next;
-  logic                     derived_write;
-  logic [RAY_DEPTH-1:0]     ray_side_clock;
-  logic [RAY_DEPTH-1:0]     ray_derived_clock;
+  logic [RAY_DEPTH-1:0][SIDE_WIDTH-1:0]    ray_side;
+  logic [RAY_DEPTH-1:0][DERIVED_WIDTH-1:0] ray_derived;
+  logic [RAY_POINTER-1:0]                  ray_side_pointer;
+  logic [RAY_POINTER-1:0]                  ray_derived_pointer;
+  logic [RAY_POINTER:0]                    ray_credit;
+  logic [RAY_POINTER:0]                    ray_credit_next;
+  logic                                    derived_write;
 
   function automatic logic [RAY_POINTER-1:0] ray_step(input logic [RAY_POINTER-1:0] pointer);
     ray_step = (pointer == RAY_POINTER'(RAY_DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -467,28 +461,30 @@ module chu_ray_input #(
   assign derived_write = derive_valid[DERIVE_STAGES];
 
   for (genvar e = 0; e < RAY_DEPTH; e++) begin : g_ray_entry
+    logic                     side_clk;
+    logic                     derived_clk;
+    logic [SIDE_WIDTH-1:0]    side_q;
+    logic [DERIVED_WIDTH-1:0] derived_q;
+
     chu_clock_gate u_side_gate (
       .clk(clk),
       .enable(header_full & (ray_side_pointer == RAY_POINTER'(e))),
       .scan_en(scan_en),
-      .gated_clk(ray_side_clock[e])
+      .gated_clk(side_clk)
     );
 
     chu_clock_gate u_derived_gate (
       .clk(clk),
       .enable(derived_write & (ray_derived_pointer == RAY_POINTER'(e))),
       .scan_en(scan_en),
-      .gated_clk(ray_derived_clock[e])
+      .gated_clk(derived_clk)
     );
 
-    logic [SIDE_WIDTH-1:0]    side_q;
-    logic [DERIVED_WIDTH-1:0] derived_q;
-
-    always_ff @(posedge ray_side_clock[e]) begin
+    always_ff @(posedge side_clk) begin
       side_q <= side_fields;
     end
 
-    always_ff @(posedge ray_derived_clock[e]) begin
+    always_ff @(posedge derived_clk) begin
       derived_q <= derived_fields;
     end
 
@@ -496,14 +492,12 @@ module chu_ray_input #(
     assign ray_derived[e] = derived_q;
   end
 
-  assign ray_credit_next = ray_credit - {{RAY_POINTER{1'b0}}, header_full} + {{RAY_POINTER{1'b0}}, ray_release};
+  assign ray_credit_next = ray_credit - (RAY_POINTER+1)'(header_full) + (RAY_POINTER+1)'(ray_release);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ray_side_pointer <= '0;
       ray_derived_pointer <= '0;
-      ray_head_pointer <= '0;
-      ray_ready_count <= '0;
       ray_credit <= (RAY_POINTER+1)'(RAY_DEPTH);
     end else begin
       if (header_full) begin
@@ -512,21 +506,17 @@ module chu_ray_input #(
       if (derived_write) begin
         ray_derived_pointer <= ray_step(ray_derived_pointer);
       end
-      if (ray_pop) begin
-        ray_head_pointer <= ray_step(ray_head_pointer);
-      end
-      ray_ready_count <= ray_ready_count + {{RAY_POINTER{1'b0}}, derived_write} - {{RAY_POINTER{1'b0}}, ray_pop};
       ray_credit <= ray_credit_next;
     end
   end
 
-  // Head for the issue, full entry for the crossbar
+  // Notice to the issue, full entry for the crossbar
   logic [SIDE_WIDTH-1:0]    read_side;
   logic [DERIVED_WIDTH-1:0] read_derived;
 
-  assign ray_available = (ray_ready_count != '0);
-  assign ray_pointer = ray_head_pointer;
-  assign ray_slot = ray_side[ray_head_pointer][96:92];
+  assign ray_notice = derived_write;
+  assign ray_notice_pointer = ray_derived_pointer;
+  assign ray_notice_slot = ray_side[ray_derived_pointer][96:92];
 
   assign read_side = ray_side[ray_read_pointer];
   assign read_derived = ray_derived[ray_read_pointer];
@@ -536,47 +526,53 @@ module chu_ray_input #(
   // -------------------------------------------------------------------------
   // Beat queue
   // -------------------------------------------------------------------------
-  logic [136:0]            beat_entry [BEAT_DEPTH];
-  logic [136:0]            beat_write_data;
-  logic [BEAT_POINTER-1:0] beat_write_pointer;
-  logic [BEAT_POINTER-1:0] beat_read_pointer;
-  logic [BEAT_POINTER:0]   beat_used;
-  logic [BEAT_POINTER:0]   beat_credit;
-  logic [BEAT_POINTER:0]   beat_credit_next;
-  logic [BEAT_DEPTH-1:0]   beat_clock;
+  // A beat leaves when the issue has room for it. The issue sees the same
+  // two registered terms and takes the beat in the same cycle.
+  logic [BEAT_DEPTH-1:0][136:0] beat_entry;
+  logic [136:0]                 beat_write_data;
+  logic [BEAT_POINTER-1:0]      beat_write_pointer;
+  logic [BEAT_POINTER-1:0]      beat_read_pointer;
+  logic [BEAT_POINTER:0]        beat_used;
+  logic [BEAT_POINTER:0]        beat_credit;
+  logic [BEAT_POINTER:0]        beat_credit_next;
+  logic                         beat_send;
 
   assign beat_write_data = close_write ? {1'b1, 4'd0, 132'd0} : {beat_end, count_clipped, beat_data[131:0]};
 
   for (genvar e = 0; e < BEAT_DEPTH; e++) begin : g_beat_entry
+    logic         beat_clk;
+    logic [136:0] entry_q;
+
     chu_clock_gate u_beat_gate (
       .clk(clk),
       .enable(beat_queue_write & (beat_write_pointer == BEAT_POINTER'(e))),
       .scan_en(scan_en),
-      .gated_clk(beat_clock[e])
+      .gated_clk(beat_clk)
     );
 
-    logic [136:0] entry_q;
-
-    always_ff @(posedge beat_clock[e]) begin
+    always_ff @(posedge beat_clk) begin
       entry_q <= beat_write_data;
     end
 
     assign beat_entry[e] = entry_q;
   end
 
-  // The credit of a popped entry returns one cycle late, which keeps the
-  // issue's selection logic out of the path to ray_ready.
-  logic beat_pop_late;
+  assign beat_available = (beat_used != '0);
+  assign beat_send = beat_available & beat_room;
+
+  // The credit of a sent entry returns one cycle late, which keeps the
+  // issue's room out of the path to ray_ready.
+  logic beat_send_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_pop_late <= 1'b0;
+      beat_send_late <= 1'b0;
     end else begin
-      beat_pop_late <= beat_pop;
+      beat_send_late <= beat_send;
     end
   end
 
-  assign beat_credit_next = beat_credit - {{BEAT_POINTER{1'b0}}, beat_queue_write} + {{BEAT_POINTER{1'b0}}, beat_pop_late};
+  assign beat_credit_next = beat_credit - (BEAT_POINTER+1)'(beat_queue_write) + (BEAT_POINTER+1)'(beat_send_late);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -588,18 +584,15 @@ module chu_ray_input #(
       if (beat_queue_write) begin
         beat_write_pointer <= beat_write_pointer + 1'b1;
       end
-      if (beat_pop) begin
+      if (beat_send) begin
         beat_read_pointer <= beat_read_pointer + 1'b1;
       end
-      beat_used <= beat_used + {{BEAT_POINTER{1'b0}}, beat_queue_write} - {{BEAT_POINTER{1'b0}}, beat_pop};
+      beat_used <= beat_used + (BEAT_POINTER+1)'(beat_queue_write) - (BEAT_POINTER+1)'(beat_send);
       beat_credit <= beat_credit_next;
     end
   end
 
-  assign beat_available = (beat_used != '0);
-  assign beat_last = beat_entry[beat_read_pointer][136];
-  assign beat_count = beat_entry[beat_read_pointer][135:132];
-  assign beat_indices = beat_entry[beat_read_pointer][131:0];
+  assign {beat_last, beat_count, beat_indices} = beat_entry[beat_read_pointer];
 
   // -------------------------------------------------------------------------
   // Ready
@@ -644,6 +637,9 @@ module chu_ray_input #(
   // Status
   // -------------------------------------------------------------------------
   assign candidates_queued = ready_reg | (beat_valid & ~beat_head) | beat_available;
-  assign busy = accept | beat_valid | alloc_valid | ray_open | (ray_credit != (RAY_POINTER+1)'(RAY_DEPTH)) | beat_available;
+  // A beat taken at the port shows one cycle later in port_busy, which the
+  // idle term adds after its own register, so no path runs from the port.
+  assign port_busy = beat_valid;
+  assign busy = beat_valid | alloc_valid | ray_open | (ray_credit != (RAY_POINTER+1)'(RAY_DEPTH)) | beat_available;
 
 endmodule

@@ -32,20 +32,39 @@ module chu_reduction #(
 );
 
   localparam int ENTRY_WIDTH = 94;
+  localparam int KEY_WIDTH = 30;
   localparam int COUNT_WIDTH = 10;
+  localparam int CREDIT_WIDTH = $clog2(OUTPUT_CREDITS + 1);
 
   // Hit record fields, lowest first: hit, t, u, index, nx, ny, nz
   function automatic logic [ENTRY_WIDTH-1:0] token_entry(input logic [98:0] token);
     token_entry = {token[98:51], token[50:40], token[39:24], token[23:6], token[5]};
   endfunction
 
+  // Comparison key: hit flag, then t and index
+  function automatic logic [KEY_WIDTH-1:0] entry_key(input logic [ENTRY_WIDTH-1:0] entry);
+    entry_key = {entry[0], entry[18:1], entry[45:35]};
+  endfunction
+
   // Closest hit first, then the lower segment index
-  function automatic logic closer(input logic [ENTRY_WIDTH-1:0] candidate, input logic [ENTRY_WIDTH-1:0] best);
-    logic [28:0] candidate_key;
-    logic [28:0] best_key;
-    candidate_key = {candidate[18:1], candidate[45:35]};
-    best_key = {best[18:1], best[45:35]};
-    closer = ~best[0] | (candidate_key < best_key);
+  // The comparison is a tree of bit pairs, lower and equal, merged upwards
+  // in five levels, because a carry chain over 29 bits misses the cycle.
+  function automatic logic closer(input logic [KEY_WIDTH-1:0] candidate, input logic [KEY_WIDTH-1:0] best);
+    logic [31:0] lower;
+    logic [31:0] equal;
+    lower = '0;
+    equal = '1;
+    for (int i = 0; i < KEY_WIDTH - 1; i++) begin
+      lower[i] = ~candidate[i] & best[i];
+      equal[i] = ~(candidate[i] ^ best[i]);
+    end
+    for (int width = 1; width < 32; width = 2 * width) begin
+      for (int i = 0; i < 32; i = i + 2 * width) begin
+        lower[i] = lower[i + width] | (equal[i + width] & lower[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+    closer = ~best[KEY_WIDTH-1] | lower[0];
   endfunction
 
   // -------------------------------------------------------------------------
@@ -53,43 +72,42 @@ module chu_reduction #(
   // -------------------------------------------------------------------------
   // The link register sits by its tile, since the tile's own output takes
   // half of the cycle. Hits go on to the center in the next cycle, and misses
-  // keep only their slot for the count.
-  logic [7:0]  lane_valid;
-  logic [98:0] lane_data [8];
-  logic [7:0]  lane_clk;
-  logic [7:0]  lane_hit;
-  logic [7:0]  miss_valid;
-  logic [4:0]  miss_slot [8];
+  // only count against their slot.
+  logic [7:0]             lane_valid;
+  logic [7:0][98:0]       lane_data;
+  logic [7:0]             lane_hit;
+  logic [7:0]             lane_miss;
+  logic [7:0][31:0]       lane_miss_select;
+  logic                   miss_pending;
 
   for (genvar l = 0; l < 8; l++) begin : g_link
+    logic        lane_clk;
     logic [98:0] lane_q;
 
     chu_clock_gate u_lane_gate (
       .clk(clk),
       .enable(res_valid[l]),
       .scan_en(scan_en),
-      .gated_clk(lane_clk[l])
+      .gated_clk(lane_clk)
     );
 
-    always_ff @(posedge lane_clk[l]) begin
+    always_ff @(posedge lane_clk) begin
       lane_q <= res_data[99*l +: 99];
     end
 
     assign lane_data[l] = lane_q;
     assign lane_hit[l] = lane_valid[l] & lane_q[5];
-
-    always_ff @(posedge clk) begin
-      miss_slot[l] <= lane_q[4:0];
-    end
+    assign lane_miss[l] = lane_valid[l] & ~lane_q[5];
+    assign lane_miss_select[l] = lane_miss[l] ? (32'd1 << lane_q[4:0]) : 32'd0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_valid <= '0;
-      miss_valid <= '0;
+      miss_pending <= 1'b0;
     end else begin
       lane_valid <= res_valid;
-      miss_valid <= lane_valid & ~lane_hit;
+      miss_pending <= (lane_miss != '0);
     end
   end
 
@@ -101,67 +119,59 @@ module chu_reduction #(
   // A hit that is not taken waits in its lane's hold register. Each tile
   // sends hits at least two cycles apart, less one cycle of delay in its
   // result merge, and under that rule one hold for each lane never overflows.
-  logic [3:0]             port_valid;
-  logic [4:0]             port_slot [4];
-  logic [31:0]            port_select [4];
-  logic [ENTRY_WIDTH-1:0] port_entry [4];
-  logic [7:0]             held;
-  logic [98:0]            hold_data [8];
-  logic [7:0]             hold_clk;
-  logic [7:0]             hold_load;
-  logic [7:0]             hold_taken;
-  logic [7:0]             lane_taken;
+  logic [7:0]                  held;
+  logic [7:0]                  hold_load;
+  logic [7:0]                  hold_taken;
+  logic [7:0]                  lane_taken;
+  logic [7:0][98:0]            hold_data;
+  logic [3:0]                  port_valid;
+  logic [3:0][4:0]             port_slot;
+  logic [3:0][31:0]            port_select;
+  logic [3:0][ENTRY_WIDTH-1:0] port_entry;
 
   for (genvar c = 0; c < 4; c++) begin : g_port_select
-    always_comb begin
-      hold_taken[c] = 1'b0;
-      hold_taken[c+4] = 1'b0;
-      lane_taken[c] = 1'b0;
-      lane_taken[c+4] = 1'b0;
-      if (held[c]) begin
-        hold_taken[c] = 1'b1;
-      end else if (held[c+4]) begin
-        hold_taken[c+4] = 1'b1;
-      end else if (lane_hit[c]) begin
-        lane_taken[c] = 1'b1;
-      end else if (lane_hit[c+4]) begin
-        lane_taken[c+4] = 1'b1;
-      end
-    end
+    assign hold_taken[c] = held[c];
+    assign hold_taken[c+4] = ~held[c] & held[c+4];
+    assign lane_taken[c] = ~held[c] & ~held[c+4] & lane_hit[c];
+    assign lane_taken[c+4] = ~held[c] & ~held[c+4] & ~lane_hit[c] & lane_hit[c+4];
   end
 
   assign hold_load = lane_hit & ~lane_taken;
 
   for (genvar l = 0; l < 8; l++) begin : g_hold
+    logic        hold_clk;
     logic [98:0] hold_q;
 
     chu_clock_gate u_hold_gate (
       .clk(clk),
       .enable(hold_load[l]),
       .scan_en(scan_en),
-      .gated_clk(hold_clk[l])
+      .gated_clk(hold_clk)
     );
 
-    always_ff @(posedge hold_clk[l]) begin
+    always_ff @(posedge hold_clk) begin
       hold_q <= lane_data[l];
     end
 
     assign hold_data[l] = hold_q;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        held[l] <= 1'b0;
-      end else begin
-        held[l] <= hold_load[l] | (held[l] & ~hold_taken[l]);
-      end
-    end
-
-    assert property (@(posedge clk) disable iff (rst) ~(hold_load[l] & held[l] & ~hold_taken[l]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(hold_load[l] & held[l] & ~hold_taken[l]))
       else $error("chu_reduction: hit hold %0d overflow", l);
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held <= hold_load | (held & ~hold_taken);
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_port_register
-    logic [98:0] chosen;
+    logic [98:0]            chosen;
+    logic [4:0]             slot_q;
+    logic [31:0]            select_q;
+    logic [ENTRY_WIDTH-1:0] entry_q;
 
     always_comb begin
       chosen = lane_data[c+4];
@@ -175,75 +185,118 @@ module chu_reduction #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        port_valid[c] <= 1'b0;
-      end else begin
-        port_valid[c] <= hold_taken[c] | hold_taken[c+4] | lane_taken[c] | lane_taken[c+4];
-      end
+      slot_q <= chosen[4:0];
+      select_q <= 32'd1 << chosen[4:0];
+      entry_q <= token_entry(chosen);
     end
 
-    always_ff @(posedge clk) begin
-      port_slot[c] <= chosen[4:0];
-      port_select[c] <= 32'd1 << chosen[4:0];
-      port_entry[c] <= token_entry(chosen);
+    assign port_slot[c] = slot_q;
+    assign port_select[c] = select_q;
+    assign port_entry[c] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= hold_taken[3:0] | hold_taken[7:4] | lane_taken[3:0] | lane_taken[7:4];
     end
   end
 
   // -------------------------------------------------------------------------
   // Table ports
   // -------------------------------------------------------------------------
-  // Ports that meet on one slot keep the closer hit only, the lower port on
-  // equal keys. Each survivor is compared with the slot's stored hit and is
-  // written over it in the next cycle when closer. A write still in that
-  // register is the newer stored hit of its slot, so it is forwarded.
-  logic [ENTRY_WIDTH-1:0] table_entry [32];
-  logic [3:0]             port_alive;
-  logic [3:0]             port_win;
-  logic [ENTRY_WIDTH-1:0] port_stored [4];
-  logic [3:0]             write_valid;
-  logic [4:0]             write_slot [4];
-  logic [ENTRY_WIDTH-1:0] write_entry [4];
+  // Each hit goes through two stages before it is written. In the read stage
+  // the slot's best key is read, from the write register when that holds the
+  // slot, since its write lands only at the end of the cycle. In the compare
+  // stage, hits that meet on one slot keep the closer one only (the lower
+  // port on equal keys), and it wins when it is closer than that key, or
+  // than the write register's entry when the compare stage has just won the
+  // same slot, which is then the newer best. The ports lie apart along the
+  // spine, so they meet only in the compare stage.
+  logic [31:0][ENTRY_WIDTH-1:0] table_entry;
+  logic [31:0][KEY_WIDTH-1:0]   table_key;
+  logic [3:0]                   compare_valid;
+  logic [3:0]                   compare_alive;
+  logic [3:0][4:0]              compare_slot;
+  logic [3:0][ENTRY_WIDTH-1:0]  compare_entry;
+  logic [3:0][KEY_WIDTH-1:0]    compare_best;
+  logic [3:0]                   port_win;
+  logic [3:0]                   write_valid;
+  logic [3:0][4:0]              write_slot;
+  logic [3:0][ENTRY_WIDTH-1:0]  write_entry;
 
-  always_comb begin
-    port_alive = port_valid;
-    for (int p = 0; p < 4; p++) begin
-      for (int q = p + 1; q < 4; q++) begin
-        if (port_valid[p] & port_valid[q] & (port_slot[p] == port_slot[q])) begin
-          if (closer(port_entry[q], port_entry[p])) begin
-            port_alive[p] = 1'b0;
-          end else begin
-            port_alive[q] = 1'b0;
-          end
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    logic [3:0]           write_match;
+    logic [KEY_WIDTH-1:0] forward_key;
+    logic [4:0]           slot_q;
+    logic [ENTRY_WIDTH-1:0] entry_q;
+    logic [KEY_WIDTH-1:0] best_q;
+
+    for (genvar q = 0; q < 4; q++) begin : g_match
+      assign write_match[q] = write_valid[q] & (write_slot[q] == port_slot[p]);
+    end
+
+    always_comb begin
+      forward_key = table_key[port_slot[p]];
+      for (int q = 0; q < 4; q++) begin
+        if (write_match[q]) begin
+          forward_key = entry_key(write_entry[q]);
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      slot_q <= port_slot[p];
+      entry_q <= port_entry[p];
+      best_q <= forward_key;
+    end
+
+    assign compare_slot[p] = slot_q;
+    assign compare_entry[p] = entry_q;
+    assign compare_best[p] = best_q;
   end
 
-  // The stored hit and the four writes in flight are compared in parallel,
-  // and the match of a write only picks among the results, so that no
-  // multiplexer sits between the table read and the comparator.
-  for (genvar p = 0; p < 4; p++) begin : g_compare
-    logic       table_closer;
-    logic [3:0] write_match;
-    logic [3:0] write_closer;
-    logic       forward_closer;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= '0;
+    end else begin
+      compare_valid <= port_valid;
+    end
+  end
 
-    always_comb begin
-      port_stored[p] = '0;
-      for (int s = 0; s < 32; s++) begin
-        port_stored[p] = port_stored[p] | (table_entry[s] & {ENTRY_WIDTH{port_select[p][s]}});
+  for (genvar p = 0; p < 4; p++) begin : g_alive
+    logic [3:0] beaten;
+
+    for (genvar q = 0; q < 4; q++) begin : g_pair
+      if (q < p) begin : g_lower
+        assign beaten[q] = compare_valid[q] & (compare_slot[q] == compare_slot[p])
+                         & ~closer(entry_key(compare_entry[p]), entry_key(compare_entry[q]));
+      end else if (q > p) begin : g_higher
+        assign beaten[q] = compare_valid[q] & (compare_slot[q] == compare_slot[p])
+                         & closer(entry_key(compare_entry[q]), entry_key(compare_entry[p]));
+      end else begin : g_self
+        assign beaten[q] = 1'b0;
       end
     end
 
-    assign table_closer = closer(port_entry[p], port_stored[p]);
+    assign compare_alive[p] = compare_valid[p] & (beaten == 4'd0);
+  end
+
+  // The stored key and the writes just decided are compared in parallel, and
+  // the match of a write only picks among the results.
+  for (genvar p = 0; p < 4; p++) begin : g_compare
+    logic [3:0] write_match;
+    logic [3:0] write_closer;
+    logic       best_closer;
 
     for (genvar q = 0; q < 4; q++) begin : g_forward
-      assign write_match[q] = write_valid[q] & (write_slot[q] == port_slot[p]);
-      assign write_closer[q] = closer(port_entry[p], write_entry[q]);
+      assign write_match[q] = write_valid[q] & (write_slot[q] == compare_slot[p]);
+      assign write_closer[q] = closer(entry_key(compare_entry[p]), entry_key(write_entry[q]));
     end
 
-    assign forward_closer = |(write_match & write_closer);
-    assign port_win[p] = port_alive[p] & ((write_match != 4'd0) ? forward_closer : table_closer);
+    assign best_closer = closer(entry_key(compare_entry[p]), compare_best[p]);
+    assign port_win[p] = compare_alive[p] & ((write_match != 4'd0) ? |(write_match & write_closer) : best_closer);
   end
 
   always_ff @(posedge clk) begin
@@ -255,117 +308,133 @@ module chu_reduction #(
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      write_slot[p] <= port_slot[p];
-      write_entry[p] <= port_entry[p];
-    end
+    write_slot <= compare_slot;
+    write_entry <= compare_entry;
   end
 
   // -------------------------------------------------------------------------
   // Slot state
   // -------------------------------------------------------------------------
-  logic [31:0]            allocated;
-  logic [31:0]            closed;
-  logic [COUNT_WIDTH-1:0] outstanding [32];
-  logic [31:0]            done;
-  logic [31:0]            table_write;
-  logic [ENTRY_WIDTH-1:0] table_data [32];
-  logic [31:0]            table_clk;
-  logic                   pick_valid;
-  logic [4:0]             pick_slot;
-  logic                   read_valid;
-  logic [4:0]             read_slot;
+  // A hit is counted when it reaches its port register, and a miss in the
+  // cycle after its link register. The hit's table write lands at the end of
+  // the second cycle after its count, and a record is read no earlier than
+  // the third, so the last hit of a ray is in the table when it is read.
+  logic [31:0]                  allocated;
+  logic [31:0]                  closed;
+  logic [31:0][COUNT_WIDTH-1:0] outstanding;
+  logic [31:0]                  done;
+  logic [31:0][15:0]            tag;
+  logic                         pick_valid;
+  logic [4:0]                   pick_slot;
+  logic                         read_valid;
+  logic [4:0]                   read_slot;
 
   for (genvar s = 0; s < 32; s++) begin : g_slot
-    logic [3:0]             returned;
+    logic [3:0]             miss_count;
+    logic [3:0]             miss_returned;
+    logic [3:0]             port_returned;
     logic [2:0]             added;
     logic [3:0]             port_match;
+    logic                   table_write;
+    logic [ENTRY_WIDTH-1:0] table_data;
+    logic                   table_clk;
+    logic                   tag_clk;
+    logic [ENTRY_WIDTH-1:0] entry_q;
+    logic [15:0]            tag_q;
+    logic                   allocated_q;
+    logic                   closed_q;
+    logic [COUNT_WIDTH-1:0] outstanding_q;
 
+    // Returned tokens
     always_comb begin
-      returned = 4'd0;
+      miss_count = 4'd0;
       for (int l = 0; l < 8; l++) begin
-        returned = returned + {3'd0, miss_valid[l] & (miss_slot[l] == 5'(s))};
-      end
-      for (int p = 0; p < 4; p++) begin
-        returned = returned + {3'd0, port_valid[p] & (port_slot[p] == 5'(s))};
+        miss_count = miss_count + {3'd0, lane_miss_select[l][s]};
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        miss_returned <= 4'd0;
+      end else begin
+        miss_returned <= miss_count;
+      end
+    end
+
+    assign port_returned = {3'd0, port_valid[0] & port_select[0][s]} + {3'd0, port_valid[1] & port_select[1][s]}
+                         + {3'd0, port_valid[2] & port_select[2][s]} + {3'd0, port_valid[3] & port_select[3][s]};
     assign added = (issued_valid & (issued_slot == 5'(s))) ? issued_count : 3'd0;
 
+    // Best hit
+    // A completed slot is cleared as it is read, so that a new ray starts
+    // with no hit. The reset also runs through this gate.
     for (genvar p = 0; p < 4; p++) begin : g_match
       assign port_match[p] = write_valid[p] & (write_slot[p] == 5'(s));
     end
 
-    // A completed slot is cleared as it is read, so that a new ray starts
-    // with no hit. The reset also runs through this gate.
-    assign table_write[s] = (port_match != 4'd0) | (read_valid & (read_slot == 5'(s))) | rst;
+    assign table_write = (port_match != 4'd0) | (read_valid & (read_slot == 5'(s))) | rst;
 
     always_comb begin
-      table_data[s] = '0;
+      table_data = '0;
       for (int p = 0; p < 4; p++) begin
         if (port_match[p]) begin
-          table_data[s] = table_data[s] | write_entry[p];
+          table_data = table_data | write_entry[p];
         end
       end
     end
 
     chu_clock_gate u_table_gate (
       .clk(clk),
-      .enable(table_write[s]),
+      .enable(table_write),
       .scan_en(scan_en),
-      .gated_clk(table_clk[s])
+      .gated_clk(table_clk)
     );
 
-    logic [ENTRY_WIDTH-1:0] entry_q;
-
-    always_ff @(posedge table_clk[s]) begin
-      entry_q <= table_data[s];
+    always_ff @(posedge table_clk) begin
+      entry_q <= table_data;
     end
 
     assign table_entry[s] = entry_q;
+    assign table_key[s] = entry_key(entry_q);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        allocated[s] <= 1'b0;
-        closed[s] <= 1'b0;
-        outstanding[s] <= '0;
-      end else begin
-        outstanding[s] <= outstanding[s] + COUNT_WIDTH'(added) - COUNT_WIDTH'(returned);
-        if (alloc_valid & (alloc_slot == 5'(s))) begin
-          allocated[s] <= 1'b1;
-          closed[s] <= alloc_empty;
-        end else if (pick_valid & (pick_slot == 5'(s))) begin
-          allocated[s] <= 1'b0;
-          closed[s] <= 1'b0;
-        end else if (issued_valid & issued_close & (issued_slot == 5'(s))) begin
-          closed[s] <= 1'b1;
-        end
-      end
-    end
-
-    assign done[s] = allocated[s] & closed[s] & (outstanding[s] == '0);
-  end
-
-  // Tags, written at allocation
-  logic [15:0] tag [32];
-  logic [31:0] tag_clk;
-
-  for (genvar s = 0; s < 32; s++) begin : g_tag
+    // Tag, written at allocation
     chu_clock_gate u_tag_gate (
       .clk(clk),
       .enable(alloc_valid & (alloc_slot == 5'(s))),
       .scan_en(scan_en),
-      .gated_clk(tag_clk[s])
+      .gated_clk(tag_clk)
     );
 
-    logic [15:0] tag_q;
-
-    always_ff @(posedge tag_clk[s]) begin
+    always_ff @(posedge tag_clk) begin
       tag_q <= alloc_tag;
     end
 
     assign tag[s] = tag_q;
+
+    // Ray state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        allocated_q <= 1'b0;
+        closed_q <= 1'b0;
+        outstanding_q <= '0;
+      end else begin
+        outstanding_q <= outstanding_q + COUNT_WIDTH'(added) - COUNT_WIDTH'(miss_returned) - COUNT_WIDTH'(port_returned);
+        if (alloc_valid & (alloc_slot == 5'(s))) begin
+          allocated_q <= 1'b1;
+          closed_q <= alloc_empty;
+        end else if (pick_valid & (pick_slot == 5'(s))) begin
+          allocated_q <= 1'b0;
+          closed_q <= 1'b0;
+        end else if (issued_valid & issued_close & (issued_slot == 5'(s))) begin
+          closed_q <= 1'b1;
+        end
+      end
+    end
+
+    assign allocated[s] = allocated_q;
+    assign closed[s] = closed_q;
+    assign outstanding[s] = outstanding_q;
+    assign done[s] = allocated_q & closed_q & (outstanding_q == '0);
   end
 
   // -------------------------------------------------------------------------
@@ -373,10 +442,10 @@ module chu_reduction #(
   // -------------------------------------------------------------------------
   // A done slot is picked only while the hit output has room for its record,
   // and it leaves the done set in the same cycle.
-  logic [31:0] pick_mask;
-  logic [4:0]  pick_next;
-  logic        pick_any;
-  logic [$clog2(OUTPUT_CREDITS+1)-1:0] credit;
+  logic [31:0]             pick_mask;
+  logic [4:0]              pick_next;
+  logic                    pick_any;
+  logic [CREDIT_WIDTH-1:0] credit;
 
   assign pick_mask = done & ~({31'd0, pick_valid} << pick_slot);
 
@@ -396,13 +465,12 @@ module chu_reduction #(
       pick_valid <= 1'b0;
       read_valid <= 1'b0;
       record_valid <= 1'b0;
-      credit <= ($clog2(OUTPUT_CREDITS+1))'(OUTPUT_CREDITS);
+      credit <= CREDIT_WIDTH'(OUTPUT_CREDITS);
     end else begin
       pick_valid <= pick_any;
       read_valid <= pick_valid;
       record_valid <= read_valid;
-      credit <= credit - {{($clog2(OUTPUT_CREDITS+1)-1){1'b0}}, pick_any}
-                       + {{($clog2(OUTPUT_CREDITS+1)-1){1'b0}}, record_taken};
+      credit <= credit - CREDIT_WIDTH'(pick_any) + CREDIT_WIDTH'(record_taken);
     end
   end
 
@@ -422,7 +490,7 @@ module chu_reduction #(
   // -------------------------------------------------------------------------
   // Status
   // -------------------------------------------------------------------------
-  assign busy = (lane_valid != '0) | (miss_valid != '0) | (held != '0) | (port_valid != '0) | (write_valid != '0)
-              | ((allocated & ~done) != '0);
+  assign busy = (lane_valid != '0) | miss_pending | (held != '0) | (port_valid != '0) | (compare_valid != '0)
+              | (write_valid != '0) | ((allocated & ~done) != '0);
 
 endmodule

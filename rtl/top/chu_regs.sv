@@ -32,6 +32,9 @@ module chu_regs (
   localparam logic [3:0] ADDR_HITS = 4'd7;
 
   logic        request_sync;
+  logic [7:0]  start_count;
+  logic        started;
+  logic        request_live;
   logic [2:0]  patch_scale_reg;
   logic [1:0]  bank_map_reg;
   logic [7:0]  tile_enable_reg;
@@ -59,9 +62,26 @@ module chu_regs (
     .sync_out(request_sync)
   );
 
+  // Start after a core reset
+  // New requests are taken only 128 cycles after the core reset. At power-on
+  // both resets start together, and the ring node's request stays undefined
+  // until the ring's own reset has passed its synchronizer, about five ring
+  // cycles later, so the core must not act on it before then.
+  assign started = start_count[7];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_count <= 8'd0;
+    end else if (~started) begin
+      start_count <= start_count + 8'd1;
+    end
+  end
+
+  assign request_live = request_sync & started;
+
   // Request decode
   // The snapshot fields are stable while request_sync is high.
-  assign request_new = request_sync & ~acknowledge & ~write_pending;
+  assign request_new = request_live & ~acknowledge & ~write_pending;
   assign idle_write = request_write & (request_address <= ADDR_TILE_ENABLE);
   assign respond_now = request_new & ~idle_write;
   assign write_apply = write_pending & request_sync & core_idle;

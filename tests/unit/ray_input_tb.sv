@@ -24,19 +24,20 @@ module ray_input_tb;
   logic [4:0]   alloc_slot;
   logic [15:0]  alloc_tag;
   logic         alloc_empty;
-  logic         ray_available;
-  logic [4:0]   ray_slot;
-  logic [2:0]   ray_pointer;
+  logic         ray_notice;
+  logic [2:0]   ray_notice_pointer;
+  logic [4:0]   ray_notice_slot;
   logic         ray_pop = 1'b0;
   logic         ray_release = 1'b0;
   logic [2:0]   ray_read_pointer = '0;
   logic [181:0] ray_read_record;
   logic [4:0]   ray_read_slot;
   logic         beat_available;
+  logic         beat_room = 1'b0;
   logic [131:0] beat_indices;
   logic [3:0]   beat_count;
   logic         beat_last;
-  logic         beat_pop = 1'b0;
+  logic         beat_pop;
   logic         candidates_queued;
   logic         busy;
 
@@ -58,19 +59,18 @@ module ray_input_tb;
     .alloc_slot(alloc_slot),
     .alloc_tag(alloc_tag),
     .alloc_empty(alloc_empty),
-    .ray_available(ray_available),
-    .ray_slot(ray_slot),
-    .ray_pointer(ray_pointer),
-    .ray_pop(ray_pop),
+    .ray_notice(ray_notice),
+    .ray_notice_pointer(ray_notice_pointer),
+    .ray_notice_slot(ray_notice_slot),
     .ray_release(ray_release),
     .ray_read_pointer(ray_read_pointer),
     .ray_read_record(ray_read_record),
     .ray_read_slot(ray_read_slot),
     .beat_available(beat_available),
+    .beat_room(beat_room),
     .beat_indices(beat_indices),
     .beat_count(beat_count),
     .beat_last(beat_last),
-    .beat_pop(beat_pop),
     .candidates_queued(candidates_queued),
     .busy(busy)
   );
@@ -240,17 +240,29 @@ module ray_input_tb;
   // -------------------------------------------------------------------------
   // Queue readers
   // -------------------------------------------------------------------------
+  // Rays are taken in the order of their notices, and a beat leaves
+  // whenever the queue holds one and the room is given.
   logic [3:0] release_delay = '0;
+  logic [2:0] notice_pointer [$];
+  logic [4:0] notice_slot [$];
+  logic [4:0] ray_slot;
+
+  assign beat_pop = beat_available & beat_room;
+
+  always @(posedge clk) begin
+    if (!rst && ray_notice) begin
+      notice_pointer.push_back(ray_notice_pointer);
+      notice_slot.push_back(ray_notice_slot);
+    end
+  end
 
   always @(negedge clk) begin
     ray_pop <= 1'b0;
-    beat_pop <= 1'b0;
-    if (!rst && ray_available && $urandom_range(0, 99) < 60) begin
+    beat_room <= !rst && $urandom_range(0, 99) < 60;
+    if (!rst && notice_pointer.size() > 0 && $urandom_range(0, 99) < 60) begin
       ray_pop <= 1'b1;
-      ray_read_pointer <= ray_pointer;
-    end
-    if (!rst && beat_available && $urandom_range(0, 99) < 60) begin
-      beat_pop <= 1'b1;
+      ray_read_pointer <= notice_pointer.pop_front();
+      ray_slot <= notice_slot.pop_front();
     end
   end
 

@@ -28,7 +28,6 @@ module ring_tb;
   // ------------------------------------------------------------------------
   logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
-  logic        scan_mode = 1'b0;
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_in_data = 8'd0;
   logic        ring_out_valid;
@@ -58,7 +57,6 @@ module ring_tb;
   chu_reset_sync u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
     .port_block(core_block),
     .rst(core_rst)
   );
@@ -66,7 +64,6 @@ module ring_tb;
   chu_reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .scan_mode(scan_mode),
     .port_block(ring_block),
     .rst(ring_rst)
   );
@@ -962,32 +959,6 @@ module ring_tb;
     expect_read(ADDR_TILE_ENABLE, response[47:16], 1'b0);
   endtask
 
-  task automatic test_scan_mode;
-    $display("TEST scan_mode");
-    @(negedge clk);
-    scan_mode = 1'b1;
-    rst_n = 1'b0;
-    @(negedge clk);
-    if (core_block !== 1'b1 || core_rst !== 1'b0) begin
-      fail("scan_mode: raw reset not selected");
-    end
-    @(negedge clk);
-    if (core_rst !== 1'b1) begin
-      fail("scan_mode: internal reset late");
-    end
-    rst_n = 1'b1;
-    @(negedge clk);
-    if (core_block !== 1'b1 || core_rst !== 1'b1) begin
-      fail("scan_mode: block must last as long as the reset");
-    end
-    @(negedge clk);
-    if (core_block !== 1'b0 || core_rst !== 1'b0) begin
-      fail("scan_mode: release late");
-    end
-    scan_mode = 1'b0;
-    wait_core_reset_end();
-  endtask
-
   // ------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------
@@ -1017,7 +988,6 @@ module ring_tb;
     test_core_reset();
     test_forwarding();
     test_stopped_core();
-    test_scan_mode();
 
     if (errors == 0) begin
       $display("BENCH PASS");
