@@ -5,6 +5,7 @@
 LEVEL   ?= chu_tile
 RTL_DIR ?= rtl
 THREADS ?= 4
+BUILD_ROOT ?= build
 TILE_REBUILD ?= 1
 
 include tools/tools.mk
@@ -23,9 +24,9 @@ $(foreach name,$(LEVEL_ONLY_SETTINGS),$(eval $(name) :=))
 
 include flow/settings/$(LEVEL).mk
 
-LEVEL_DIR := build/$(LEVEL)
+LEVEL_DIR := $(BUILD_ROOT)/$(LEVEL)
 LOG_DIR   := $(LEVEL_DIR)/logs
-TILE_DIR  := build/chu_tile
+TILE_DIR  := $(BUILD_ROOT)/chu_tile
 VIEW_DIR  := $(TILE_DIR)/views
 TILE_VIEWS = $(VIEW_DIR)/chu_tile.lef $(VIEW_DIR)/chu_tile_SS.lib $(VIEW_DIR)/chu_tile_TT.lib $(VIEW_DIR)/chu_tile_FF.lib
 PYTHON    ?= python3
@@ -212,7 +213,7 @@ SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
 # Sign-off of the sources and the testbench, in an output folder of the level's own
 bench:
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_$(LEVEL)
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_ROOT)/signoff_$(LEVEL)
 
 bench-all:
 	$(MAKE) LEVEL=chu_tile bench
@@ -252,10 +253,10 @@ equiv-all:
 # Signal bits across the cuts beside the center block of the placed top
 SPINE_LEFS = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF_FILE) $(VIEW_DIR)/chu_tile.lef
 
-SPINE_CONGESTION = $(wildcard build/chu/reports/groute_congestion.rpt)
+SPINE_CONGESTION = $(wildcard $(BUILD_ROOT)/chu/reports/groute_congestion.rpt)
 
 spine-cut:
-	$(PYTHON) scripts/spine_cut.py --def build/chu/4_place.def --lef $(SPINE_LEFS) \
+	$(PYTHON) scripts/spine_cut.py --def $(BUILD_ROOT)/chu/4_place.def --lef $(SPINE_LEFS) \
 	  --settings flow/settings/chu.mk --detail 8 $(if $(SPINE_CONGESTION),--congestion $(SPINE_CONGESTION))
 
 # A tile is no top, so the count must refuse it.

@@ -7,7 +7,7 @@ RTL_FILES          = $(wildcard $(RTL_DIR)/common/*.sv) $(wildcard $(RTL_DIR)/ti
 SDC_FILE          := constraints/chu.sdc
 
 # The tile enters as its placed views, which stand for its RTL module.
-TILE_VIEW_DIR     := build/chu_tile/views
+TILE_VIEW_DIR     := $(BUILD_ROOT)/chu_tile/views
 SLOW_MACRO_LIB_FILES    := $(TILE_VIEW_DIR)/chu_tile_SS.lib $(SRAM_LIB_FILE)
 TYPICAL_MACRO_LIB_FILES := $(TILE_VIEW_DIR)/chu_tile_TT.lib $(SRAM_LIB_FILE)
 FAST_MACRO_LIB_FILES    := $(TILE_VIEW_DIR)/chu_tile_FF.lib $(SRAM_LIB_FILE)
