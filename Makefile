@@ -49,7 +49,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 
 .PHONY: synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
-        spine-cut spine-cut-bad images ci clean FORCE
+        spine-cut spine-cut-bad check-slack check-slack-bad images ci clean FORCE
 
 # -----------------------------------------------------------------------------
 # Content keys
@@ -241,6 +241,18 @@ check-floorplan-bad:
 	  --lef $(TECH_LEF) $(SC_LEFS) --settings tests/cases/floorplan_bad_tile.mk || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the checker gave $$status on the bad tile, 1 expected"; exit 1; fi; \
 	echo "check-floorplan-bad: the checker failed the bad tile, as it must"
+
+# Negative slack of the placed level fails unless signoff/pending lists it.
+check-slack: $(LEVEL_DIR)/4_place.odb
+	$(PYTHON) scripts/check_slack.py --level $(LEVEL) --stage place --metrics $(LEVEL_DIR)/reports/place.metrics \
+	  --pending signoff/pending
+
+# The slack check must fail the bad case, which no open item lists (exit 1).
+check-slack-bad:
+	@status=0; $(PYTHON) scripts/check_slack.py --level bad_case --stage place --metrics tests/cases/slack_bad.metrics \
+	  --pending signoff/pending || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-slack-bad: the check gave $$status on the bad case, 1 expected"; exit 1; fi; \
+	echo "check-slack-bad: the check failed the bad case, as it must"
 
 # Proof of the placed netlist against the RTL
 equiv: $(LEVEL_DIR)/4_place_func.v

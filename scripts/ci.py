@@ -21,14 +21,17 @@ TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
 LANES = [
     [("sign-off chu_tile",    ["LEVEL=chu_tile", "bench"],           False)],
     [("sign-off chu",         ["LEVEL=chu", "bench"],                False)],
-    [("floorplan bad input",  ["check-floorplan-bad"],               False)],
+    [("floorplan bad input",  ["check-floorplan-bad"],               False),
+     ("slack bad input",      ["check-slack-bad"],                   False)],
     [("flow",                 ["place-all"],                         True),
      [[("early chu_tile",       ["LEVEL=chu_tile", "early"],           False),
        ("equivalence chu_tile", ["LEVEL=chu_tile", "equiv"],           False),
-       ("floorplan chu_tile",   ["LEVEL=chu_tile", "check-floorplan"], False)],
+       ("floorplan chu_tile",   ["LEVEL=chu_tile", "check-floorplan"], False),
+       ("slack chu_tile",       ["LEVEL=chu_tile", "check-slack"],     False)],
       [("early chu",            TOP + ["early"],                       False),
        ("equivalence chu",      TOP + ["equiv"],                       False),
-       ("floorplan chu",        TOP + ["check-floorplan"],             False)]]],
+       ("floorplan chu",        TOP + ["check-floorplan"],             False),
+       ("slack chu",            TOP + ["check-slack"],                 False)]]],
 ]
 
 
