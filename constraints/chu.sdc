@@ -135,8 +135,8 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[40]
 # In func each reset is asynchronous to its clock and enters a two-flop
 # synchronizer: its delay is bounded to one period of that clock, and hold is
 # not checked because the synchronizer resolves any arrival. In shift and
-# capture scan_mode routes the reset pins straight to the logic, so the tester
-# times them like any other input.
+# capture the tester drives the reset pins on the test clock, so they are timed
+# like any other input.
 if {$mode eq "func"} {
     # rst_n feeds only the clk reset synchronizer's first stage.
     set_max_delay $core_period -from [get_ports rst_n] -ignore_clock_latency

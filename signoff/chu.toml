@@ -50,13 +50,12 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
-# Test modes come first: scan_mode routes both reset ports past their
-# synchronizers, and the tester drives them with the test clock.
+# In shift and capture the tester drives both reset ports with the test clock.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift", "capture"]
-reason = "scan_mode selects each reset port directly, so the tester times it like any other input at 40% of the test clock"
+reason = "the tester drives each reset port on the test clock, and the SDC times it like any other input at 40% of that clock"
 
 [[crossing]]
 scheme = "reset"
