@@ -9,3 +9,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 8,chu_tile,place,25.8,0.0,18.4,,,17890.8,90357,0.7013,rtl,"tile outline for a 190 um spine (212.1 x 123.7 um), netlist proved equal to the RTL"
 9,chu,place,-210.2,-67590.2,30.9,,,19391.7,123921,0.1427,rtl,"top with a 190 um spine, die 894.2 x 447.1 um"
 10,chu,groute,-180.9,-61875.3,23.2,1081,,,,,rtl,"190 um spine: overflow 12381 to 1081 tracks, spine height kept at 190 um"
+11,chu_tile,place,-1.3,-1.3,15.3,,,17684.2,89220,0.7008,rtl,"tile with carry-save multipliers and the lean hit test, new machine"
+12,chu,place,-210.9,-19629.5,30.2,,,23163.0,148907,0.1712,rtl,"top after the port and reduction re-pipelining: 118,289 synthesized cells; worst paths are scan ports to north tiles (-211 ps), reduction to bank write (-161 ps), hit output select (-147 ps)"
