@@ -11,265 +11,225 @@ Hypostyle-CHU design review
 
 The plan was reviewed before any design work, against the requirements alone,
 for faults that a concrete case can show. Findings R1 to R18 come from that
-review, and S1 to S6 from a second review after the plan was fixed. T1 to T4
-come from the first syntheses and the first latency measurement of the tile,
-which changed the design. Every finding has a fix in the design, or a stated
-reason for none. A finding is serious when its case gives a wrong result, a
-hang or a missed target, and minor when it removes a margin or a corner case. A
-test or run that does not exist yet is marked planned.
+review, and S1 to S6 from a second review of the fixed plan. T1 to T4 come from
+the first syntheses and the first latency measurement of the tile, which
+changed the design. A finding is serious when its case gives a wrong result, a
+hang or a missed target, and minor when it removes a margin or a corner case.
 
-The findings are listed in the table below, with the failing case, the fix and
-the test or run that covers each.
+Bench runs are the ``+test`` runs of ``tb/chu_tb.sv``, unit benches are in
+``tests/unit``, and flow runs are numbered as in ``runs/runs.csv``. The
+findings are listed in the table below, with the failing case, the fix and the
+test or run that covers each.
 
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| ID   | Severity | Failing case                  | Fix                           | Covering test or run    |
-+======+==========+===============================+===============================+=========================+
-| R1   | serious  | The plan counted 1,536 bits   | Raw 529-bit fill beat         | Planned: cross-section  |
-|      |          | beside the center block, but  | broadcast with conversion in  | count from the          |
-|      |          | the feeder's write data, the  | each bank, every bus counted, | synthesized top, and    |
-|      |          | result tokens, the ray and    | spine of about 160 um, split  | the congestion map of   |
-|      |          | hit paths and the ray         | crossbar as the fallback. T1  | the first top global    |
-|      |          | broadcast also cross there,   | has since moved the           | route.                  |
-|      |          | about 3,400 bits against the  | conversion back to the        |                         |
-|      |          | 2,333 tracks of a 112 um      | center, so the cut counts     |                         |
-|      |          | spine.                        | 3,499 bits and the spine      |                         |
-|      |          |                               | needs at least 190 um         |                         |
-|      |          |                               | (specification, sections 8.2  |                         |
-|      |          |                               | and 8.3).                     |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R2   | serious  | 40 pairs in flight at N = 2   | Flops derived from the pair   | First synthesis of the  |
-|      |          | hold about 340 bits each, so  | state, tile outline of about  | tile, about 140,000     |
-|      |          | a tile has about 17,000 flops | 13,200 um2, die from the 2:1  | cells and 34,924 flops, |
-|      |          | against the 9,000 first       | formula (specification,       | taken up by T3.         |
-|      |          | planned. The first outline    | section 8.4).                 | Planned: the final      |
-|      |          | (516 x 240 um) was also not   |                               | count by unit against   |
-|      |          | 2:1.                          |                               | specification section   |
-|      |          |                               |                               | 14.                     |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R3   | serious  | A whole 18 x 18 multiply in   | Every multiply takes two      | Planned: placed timing  |
-|      |          | one stage needs 620 to 690 ps | stages, in a 20-stage secant  | of the tile at SS with  |
-|      |          | of logic at SS, which fits    | loop, with a latency of 154   | OCV and uncertainty,    |
-|      |          | 714 ps only with most of the  | cycles (specification,        | and the SLVT share      |
-|      |          | tile in SLVT, above the 25%   | sections 5 and 6).            | after synthesis.        |
-|      |          | share.                        |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R4   | serious  | With two credits and a round  | Input buffer of R/2 + 1 = 5   | Planned: bench runs     |
-|      |          | trip of about 8 cycles, a     | entries (specification,       | ``workload`` (refined   |
-|      |          | tile gets two segments every  | section 4.2).                 | pairs a cycle) and      |
-|      |          | 8 cycles, so the block culls  |                               | ``one_tile`` (accept    |
-|      |          | at most 2.0 pairs a cycle,    |                               | rate of one tile).      |
-|      |          | below the refine rate.        |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R5   | serious  | A 9-candidate ray takes 4     | 12 indices a beat, issue from | Planned: bench runs     |
-|      |          | port beats at 4 indices a     | the first eight queued        | ``workload`` and        |
-|      |          | beat, and 32 slots held for   | candidates, lists of at least | ``short_lists``.        |
-|      |          | about 157 cycles carry 32 x   | 14 candidates (specification, |                         |
-|      |          | 9 / 157 = 1.83 pairs a cycle. | section 4.3), workload lists  |                         |
-|      |          |                               | of 16 to 32.                  |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R6   | serious  | A straight segment crossing   | t holds when the difference   | Planned: bench run      |
-|      |          | the ray gives a zero          | of f is zero, every t is      | ``cases``, straight,    |
-|      |          | difference of f once the      | clamped to 0 to 1 and the     | end-on and              |
-|      |          | secant lands on its zero.     | ratio saturates, in the model | beyond-the-end segments |
-|      |          | f(0) = -10 and f(1) = -4 send | and in interface section      | bit exact against the   |
-|      |          | t to 1.67, outside the        | 12.7.                         | model.                  |
-|      |          | segment.                      |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R7   | serious  | A ring write after a ray's    | A pending write holds         | Planned: bench run      |
-|      |          | header and first candidate    | ``ray_ready`` low only while  | ``ring_writes``, with   |
-|      |          | beat closed ``ray_ready``, so | no ray is open and            | writes between a header |
-|      |          | the ray's last beat was never | ``fill_ready`` only while no  | and its last beat and   |
-|      |          | accepted, the core was never  | strand is open. Records       | between ``fill_first``  |
-|      |          | idle and the write never      | waiting for ``hit_ready`` do  | and ``fill_last``.      |
-|      |          | applied. An open strand did   | not count against idle        |                         |
-|      |          | the same.                     | (interface, section 7.2).     |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R8   | serious  | Two ring writes a few ring    | Ring-side snapshot register,  | Planned: bench runs     |
-|      |          | cycles apart, while the first | loaded only when request and  | ``ring_writes``         |
-|      |          | waits for idle, change the    | synchronized acknowledge are  | (back-to-back writes    |
-|      |          | data under an open request,   | both low, with no reset on    | during traffic) and     |
-|      |          | so the core can capture a     | its data bits.                | ``ring_reset`` (ring    |
-|      |          | torn mapping (01 to 10 read   |                               | reset with a request    |
-|      |          | as 00 or 11).                 |                               | open).                  |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R9   | serious  | With the mapping index[10:8]  | Configuration in the core     | Planned: bench runs     |
-|      |          | and a patch loaded, a core    | domain. A core reset clears   | ``core_reset`` (refill  |
-|      |          | reset reverted the mapping    | it and marks the patch        | and query),             |
-|      |          | while the SRAMs kept the      | undefined, a ring reset       | ``ring_reset`` (queries |
-|      |          | patch, so candidate 9 read    | clears only the ring node,    | stay bit exact) and     |
-|      |          | the data of segment 257. A    | and a mapping change marks    | ``mappings``.           |
-|      |          | ring reset that pushed        | the patch undefined in        |                         |
-|      |          | defaults did the same.        | ``STATUS``.                   |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R10  | serious  | A ray hits the joint of       | Records compare t, then the   | Planned: bench run      |
-|      |          | segments i and i + 1 (u = 1   | lower segment index, in the   | ``cases``, a joint hit  |
-|      |          | and u = 0 at equal t) through | model and in every merge      | with one of the two     |
-|      |          | two tiles, and keeping the    | (interface, section 12.10).   | tiles loaded by other   |
-|      |          | first arrival makes u and the |                               | pairs.                  |
-|      |          | index depend on timing.       |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R11  | serious  | P0 = -131072 and P1 = P2 =    | B1 and B2 saturate after      | Planned: bench run      |
-|      |          | 131071 give B1 = 174763,      | rounding (interface, section  | ``cases``, with these   |
-|      |          | outside 18 bits. Radii 0,     | 12.2).                        | three points as a       |
-|      |          | 1023, 1023 give 1194, and     |                               | ``tests/cases`` file.   |
-|      |          | 1023, 0, 0 give -171.         |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R12  | serious  | Strand A of 11 points fills   | ``fill_start`` gives the      | Planned: bench run      |
-|      |          | line 0 and lanes 0 to 2 of    | first valid lane, and a       | ``cases``, with that    |
-|      |          | line 1, and strand B starts   | shared line is sent once for  | two-strand case.        |
-|      |          | at lane 3 of line 1. Without  | each strand (interface,       |                         |
-|      |          | a start lane, B's first       | section 4.2).                 |                         |
-|      |          | segments were built from A's  |                               |                         |
-|      |          | points.                       |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R13  | minor    | A ray with an empty list      | An empty ray completes        | Planned: bench run      |
-|      |          | issued no pair and returned   | through its own path with the | ``short_lists``, with   |
-|      |          | no token, so its slot never   | hit flag clear (interface,    | at least 33 empty-list  |
-|      |          | freed, and 32 such rays       | section 5.3).                 | rays in a row among     |
-|      |          | closed ``ray_ready``.         |                               | ordinary rays.          |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R14  | minor    | ``rst_n`` fell mid-cycle      | Ready outputs fall before the | Planned: bench run      |
-|      |          | while a ready output was      | internal reset begins, as     | ``core_reset``, with    |
-|      |          | registered high, so one beat  | finding S5 settles.           | ``rst_n`` asserted      |
-|      |          | was taken while the logic was |                               | between edges and valid |
-|      |          | in reset.                     |                               | held high.              |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R15  | minor    | Bank registers on the SRAMs'  | SRAM clock pins about 40 ps   | Planned: FF hold at the |
-|      |          | clock leaf have about 35 ps   | ahead of the bank registers   | banks after clock tree  |
-|      |          | of clock to output at FF      | (specification, section 9).   | synthesis, with the     |
-|      |          | against 50 ps of hold plus    |                               | hold buffer count in    |
-|      |          | derate and uncertainty, about |                               | the run record.         |
-|      |          | 28 ps short on each of 2,208  |                               |                         |
-|      |          | SRAM inputs.                  |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R16  | minor    | Sign-off holds the registers  | Port registers balanced       | Planned: sign-off       |
-|      |          | on port paths within 30 ps of | within 30 ps at every corner  | clocks check of the     |
-|      |          | their mean, and the plan      | (specification, section 9).   | top.                    |
-|      |          | bounded them only by the 120  |                               |                         |
-|      |          | ps skew, with the fill        |                               |                         |
-|      |          | registers at the center and   |                               |                         |
-|      |          | the ray and hit registers 300 |                               |                         |
-|      |          | um west.                      |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R17  | minor    | The SRAMs alone draw about 1  | Feed points along the M9      | Planned: sign-off IR    |
-|      |          | W/mm2 over the spine, and one | straps under each bump, with  | drop of the top, with   |
-|      |          | feed point per bump at a 50   | bump rows over the spine      | the tiles' current of   |
-|      |          | um pitch gave 2.7% at 1.6     | (specification, section 10).  | S4.                     |
-|      |          | W/mm2, above the top's 2%.    |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| R18  | minor    | At N = 3 the refine rate      | None needed at N = 2, the     | Planned: bench run      |
-|      |          | equals the cull rate of four  | planned value. The limit is   | ``workload``, if N = 3  |
-|      |          | pairs a cycle, so any partial | stated in specification       | is chosen.              |
-|      |          | or same-bank cycle misses the | sections 4.1 and 12.          |                         |
-|      |          | rate.                         |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S1   | serious  | The hit test measured         | Fixed. A per-ray 2 x 2 matrix | Planned: bench run      |
-|      |          | distance in sheared space,    | restores perpendicular        | ``cases``, this         |
-|      |          | which a shear does not        | distance, folded with the     | geometry at 1,000 times |
-|      |          | preserve. A ray along (1, 1,  | shear into u = l11 dx + l12   | the scale, with radii   |
-|      |          | 1) and a strand of radius 10  | dy - kx dz and v = l12 dx +   | above and below the     |
-|      |          | along (1, -1, 0) through (10, | l22 dy - ky dz, derived once  | true distance of 8,165. |
-|      |          | 10, 0) are 8.2 apart, but     | per ray at the top            |                         |
-|      |          | 14.1 after the shear, so the  | (interface, sections 12.3 and |                         |
-|      |          | hit was lost.                 | 12.4).                        |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S2   | serious  | A write could take effect in  | Fixed. A ray is active from   | Planned: bench run      |
-|      |          | a ray paused after one        | its header until its closing  | ``ring_writes``, with a |
-|      |          | candidate beat. The block     | beat and its last token, and  | write arriving while a  |
-|      |          | could also hang, with a first | a first fill beat held back   | ray pauses after one    |
-|      |          | fill beat waiting behind a    | by a pending write takes no   | candidate beat and a    |
-|      |          | pending write, the candidates | precedence over the open      | first fill beat waits.  |
-|      |          | behind the fill, and the      | ray's candidates (interface,  |                         |
-|      |          | write behind the ray.         | sections 7.1 and 7.2).        |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S3   | serious  | Beats left over from a ray or | Fixed. After a core reset,    | Planned: bench run      |
-|      |          | a strand cut by a core reset  | ray beats are accepted and    | ``core_reset``,         |
-|      |          | had no defined outcome, and   | discarded until the next      | continuing the cut ray  |
-|      |          | could be taken as part of the | header and fill beats until   | and strand after the    |
-|      |          | next ray or strand.           | the next ``fill_first``, with | reset.                  |
-|      |          |                               | no record and no SRAM write   |                         |
-|      |          |                               | (interface, section 10.4).    |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S4   | serious  | The top's IR drop analysis    | Fixed. The top's analysis     | Planned: IR drop of the |
-|      |          | left out the tiles' current,  | counts each tile at 40 mW, an | top with the tile       |
-|      |          | which is most of the block's  | estimate, until the tile's    | estimate, then sign-off |
-|      |          | current.                      | power on the workload exists  | IR drop of the top with |
-|      |          |                               | (specification, section 10).  | each tile's measured    |
-|      |          |                               |                               | power.                  |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S5   | minor    | Ready and valid outputs fell  | Fixed. The reset assertion is | Planned: bench run      |
-|      |          | asynchronously with the reset | synchronized too.             | ``core_reset``,         |
-|      |          | synchronizer's clear, so      | ``fill_ready``, ``ray_ready`` | checking that no beat   |
-|      |          | ``rst_n`` falling just before | and ``hit_valid`` fall from   | is accepted while the   |
-|      |          | an edge could change          | registers first, and the      | internal reset is       |
-|      |          | ``fill_ready`` inside the     | internal core reset begins    | asserted.               |
-|      |          | neighbour's setup window.     | one cycle later (interface,   |                         |
-|      |          |                               | section 10.1).                |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| S6   | serious  | The ring had no flow control. | Fixed. The controller keeps   | Planned: bench runs     |
-|      |          | With two requests on the      | at most one request           | ``ring_writes`` (one    |
-|      |          | ring, a node busy with one    | outstanding on the whole ring | request at a time,      |
-|      |          | had to drop the other, and    | and waits for its response or | every response checked) |
-|      |          | its response could collide    | a time-out, since a ring      | and ``ring_reset`` (a   |
-|      |          | with a forwarded frame.       | reset drops a request without | request open at the     |
-|      |          |                               | response (interface, section  | reset, time-out and     |
-|      |          |                               | 9.3).                         | read back).             |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| T1   | serious  | Conversion in each bank, the  | The feeder converts           | Planned: cross-section  |
-|      |          | fix of R1, synthesized to     | centrally. The eight segments | count from the          |
-|      |          | about 58,000 cells for the    | of a beat share nine chord    | synthesized top, and    |
-|      |          | fill path, with eight         | differences per component (36 | the congestion map of   |
-|      |          | converters of about 5,150     | products of the 1/6 constant  | the first top global    |
-|      |          | cells, against 34,000 planned | instead of 64), and a rotator | route.                  |
-|      |          | for the whole top. The        | drives each bank's own        |                         |
-|      |          | broadcast as built also       | 265-bit write bus. The fill   |                         |
-|      |          | carried the three history     | path takes about 41,500       |                         |
-|      |          | points, 739 bits instead of   | cells. The write buses of     |                         |
-|      |          | the 529 counted.              | four banks (1,060 bits) now   |                         |
-|      |          |                               | cross the cut beside the      |                         |
-|      |          |                               | center block, 3,499 bits in   |                         |
-|      |          |                               | all, so the spine needs at    |                         |
-|      |          |                               | least 190 um, which the tile  |                         |
-|      |          |                               | outline must leave under the  |                         |
-|      |          |                               | 2:1 rule (specification,      |                         |
-|      |          |                               | sections 3 and 8.2 to 8.4).   |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| T2   | serious  | The hit unit's first          | The hit test works on the     | Planned: hit unit bench |
-|      |          | synthesis took about 38,000   | 14-bit normalized u and v     | against the model,      |
-|      |          | cells, the planned size of    | points with their common      | bench run ``cases``,    |
-|      |          | the whole tile. It evaluated  | shift s, and a pair misses    | and the hit unit's      |
-|      |          | four cubics on the full-width | when ((U*U + V*V) << 2s) >    | cells in the next tile  |
-|      |          | points and three slopes, and  | Rt*Rt. Rt is the raw 10-bit   | synthesis.              |
-|      |          | formed the tangent-based      | radius evaluated as a cubic   |                         |
-|      |          | normal with its products and  | and shifted by the patch      |                         |
-|      |          | normalizations.               | scale afterwards. The normal  |                         |
-|      |          |                               | is the ray-space offset (-U,  |                         |
-|      |          |                               | -V, 0) at 16 bits. A pair's   |                         |
-|      |          |                               | side data shrinks from 354 to |                         |
-|      |          |                               | 274 bits (interface, sections |                         |
-|      |          |                               | 12.8 and 12.9).               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| T3   | serious  | The first synthesis of the    | The hit unit of T2, side data | Planned: the next tile  |
-|      |          | whole tile at N = 2 gave      | of 274 bits in both secant    | synthesis, cells and    |
-|      |          | about 140,000 cells and       | loops, pass-through registers | flops by unit against   |
-|      |          | 34,924 flops (secant units    | that keep the inverted output | specification section   |
-|      |          | about 30,000 each, hit unit   | of ASAP7's scan flops, and a  | 14.                     |
-|      |          | 38,000, cull 37,000, input    | carry-save first stage in     |                         |
-|      |          | buffer 4,600), against the    | every multiply                |                         |
-|      |          | planned 38,000 and the        | (specification, section 12).  |                         |
-|      |          | ceiling of 76,000.            | N is chosen again from the    |                         |
-|      |          |                               | final count.                  |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
-| T4   | serious  | The tile in its first form    | The rewritten hit unit of T2  | Planned: latency of a   |
-|      |          | took 149 cycles from          | has no slope or tangent       | refined pair in the     |
-|      |          | ``seg_valid`` to              | steps. The tile is measured   | tile bench, and bench   |
-|      |          | ``res_valid`` for a refined   | again against the 148 cycles  | run ``latency``.        |
-|      |          | pair (15 to dispatch, 120 in  | that the limit leaves it      |                         |
-|      |          | the secant unit, 13 in the    | (specification, section 5).   |                         |
-|      |          | hit unit, 1 in the merge).    |                               |                         |
-|      |          | With the top's 6 cycles on    |                               |                         |
-|      |          | each side the token arrives   |                               |                         |
-|      |          | 161 cycles after the bank     |                               |                         |
-|      |          | read, one over the limit of   |                               |                         |
-|      |          | 160.                          |                               |                         |
-+------+----------+-------------------------------+-------------------------------+-------------------------+
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| ID   | Severity | Failing case                     | Fix or reason for none           | Covering test or run             |
++======+==========+==================================+==================================+==================================+
+| R1   | serious  | Spine cut beside the center      | Every bus counted (3,499 bits    | Flow runs 6, 7 and 10 with       |
+|      |          | block. The plan counted 1,536    | with the central conversion of   | ``scripts/spine_cut.py`` counted |
+|      |          | bits, but the write data, the    | T1) and a spine of 190 um        | 4,389 nets at the west cut and   |
+|      |          | result tokens, the ray and hit   | derived from them, with a split  | an overflow of 12,381 tracks at  |
+|      |          | paths and the ray broadcast also | crossbar as the fallback         | 160 um and 1,081 at 190 um       |
+|      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``). |
+|      |          | against the 2,333 tracks of a    | 8.3).                            | Detailed routing of the top is   |
+|      |          | 112 um spine.                    |                                  | not yet covered.                 |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R2   | serious  | 40 pairs in flight at N = 2 hold | Flops derived from the pair      | Flow runs 1, 2, 5 and 8 (tile    |
+|      |          | about 340 bits each, so a tile   | state, and the outline from the  | synthesis and placement) and     |
+|      |          | has about 17,000 flops against   | 2:1 rule and the tile's area     | ``scripts/check_floorplan.py``   |
+|      |          | the 9,000 planned. The first     | (specification, section 8.4).    | in CI. Final cells and flops by  |
+|      |          | outline (516 x 240 um) was not   |                                  | unit are pending (specification, |
+|      |          | 2:1.                             |                                  | section 12).                     |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R3   | serious  | An 18 x 18 multiply in one stage | Every multiply takes two stages, | Unit bench mul2_tb. Flow runs 2, |
+|      |          | needs 620 to 690 ps at SS, which | carry-save and then              | 5, 8 and 11 (tile setup slack of |
+|      |          | with clock to output, setup,     | carry-propagate, in a 20-stage   | -1.3 to +25.8 ps after placement |
+|      |          | uncertainty and derate fits 714  | secant loop (specification,      | at SS) and                       |
+|      |          | ps only with most of the tile in | section 6).                      | ``scripts/vt_share.py``. Routed  |
+|      |          | SLVT.                            |                                  | tile timing with 5% OCV is not   |
+|      |          |                                  |                                  | yet covered.                     |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R4   | serious  | With two credits and a round     | Input buffer of R/2 + 1 = 5      | Bench runs one_tile (one tile's  |
+|      |          | trip of about 8 cycles a tile    | entries, with R = 8 from the RTL | accept rate, at least 0.45 pair  |
+|      |          | gets two segments every 8        | (specification, section 4.2).    | a cycle) and workload. Unit      |
+|      |          | cycles, so the block culls at    |                                  | bench chu_tile_tb in stream      |
+|      |          | most 2.0 pairs a cycle, below    |                                  | mode.                            |
+|      |          | the refine rate.                 |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R5   | serious  | A 9-candidate ray takes 4 beats  | 12 indices a beat, issue from a  | Bench runs workload              |
+|      |          | at 4 indices a beat, and 32      | window of the whole current      | (refined_pairs_per_cycle, at     |
+|      |          | slots held for about 157 cycles  | beat, lists of at least 15       | least 2.6) and short_lists (C =  |
+|      |          | carry only 32 x 9 / 157 = 1.83   | candidates (specification,       | 4 to 9 against 32C/160).         |
+|      |          | pairs a cycle.                   | section 4.3), workload lists of  |                                  |
+|      |          |                                  | 16 to 32.                        |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R6   | serious  | A straight segment crossing the  | t holds when the difference of f | Bench run cases (straight,       |
+|      |          | ray gives a zero difference of f | is zero, every t is clamped to 0 | end-on and beyond-the-end        |
+|      |          | once the secant lands on its     | to 1 and the ratio saturates, in | segments). Unit bench secant_tb. |
+|      |          | zero. f(0) = -10 and f(1) = -4   | the model and the RTL            |                                  |
+|      |          | send t to 1.67, outside the      | (interface, section 12.7).       |                                  |
+|      |          | segment.                         |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R7   | serious  | A ring write after a ray's       | A pending write closes           | Bench run ring_writes (a write   |
+|      |          | header and first candidate beat  | ``ray_ready`` only while no ray  | inside a ray and inside a        |
+|      |          | closed ``ray_ready``, so the ray | is open and ``fill_ready`` only  | strand). Unit bench ring_tb,     |
+|      |          | never finished, the core was     | while no strand is open. Records | test idle_write.                 |
+|      |          | never idle and the write never   | waiting for ``hit_ready`` do not |                                  |
+|      |          | applied. An open strand did the  | count against idle (interface,   |                                  |
+|      |          | same.                            | section 7.2).                    |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R8   | serious  | Two ring writes a few ring       | Ring-side snapshot register,     | Unit bench ring_tb (test         |
+|      |          | cycles apart, while the first    | loaded only while request and    | back_to_back and the snapshot    |
+|      |          | waits for idle, change the data  | synchronized acknowledge are     | assertions). Bench runs          |
+|      |          | under an open request, so the    | both low, with no reset on its   | ring_writes (back-to-back        |
+|      |          | core can capture a torn mapping  | data bits.                       | writes, a second request while   |
+|      |          | (01 to 10 read as 00 or 11).     |                                  | one is pending) and ring_reset   |
+|      |          |                                  |                                  | (a write open at the reset).     |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R9   | serious  | With the mapping index[10:8] and | Configuration in the core        | Bench runs core_reset (defaults  |
+|      |          | a patch loaded, a core reset     | domain. A core reset clears it   | read back, refill and query),    |
+|      |          | reverted the mapping while the   | and sets ``STATUS`` bit 0, a     | ring_reset (queries stay bit     |
+|      |          | SRAMs kept the patch, so         | ring reset clears only the ring  | exact) and mappings.             |
+|      |          | candidate 9 read segment 257. A  | node, and a mapping change sets  |                                  |
+|      |          | ring reset that pushed defaults  | ``STATUS`` bit 0.                |                                  |
+|      |          | did the same.                    |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R10  | serious  | A ray hits the joint of segments | Records compare t, then the      | Bench run cases (joint hits in   |
+|      |          | i and i + 1 at equal t through   | lower segment index, in the      | three list orders, with          |
+|      |          | two tiles, and keeping the first | model and in every merge of the  | ``TILE_ENABLE`` 0xFF and 0x03    |
+|      |          | arrival makes u and the index    | reduction (interface, section    | and filler pairs loading the     |
+|      |          | depend on timing.                | 12.10).                          | tiles unequally). Unit bench     |
+|      |          |                                  |                                  | reduction_tb.                    |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R11  | serious  | P0 = -131072 and P1 = P2 =       | B1 and B2 saturate after         | Bench run cases (these points on |
+|      |          | 131071 give B1 = 174763, outside | rounding (interface, section     | every axis). Unit bench fill_tb. |
+|      |          | 18 bits. Radii 0, 1023, 1023     | 12.2).                           |                                  |
+|      |          | give 1194, and 1023, 0, 0 give   |                                  |                                  |
+|      |          | -171.                            |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R12  | serious  | Strand A of 11 points fills line | fill_start gives the first valid | Bench run cases (the shared      |
+|      |          | 0 and lanes 0 to 2 of line 1,    | lane, and a shared line is sent  | line). Unit bench fill_tb.       |
+|      |          | and strand B starts at lane 3 of | once for each strand (interface, |                                  |
+|      |          | line 1. Without a start lane,    | section 4.2).                    |                                  |
+|      |          | B's first segments were built    |                                  |                                  |
+|      |          | from A's points.                 |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R13  | minor    | A ray with an empty list         | An empty ray completes through   | Bench run cases (three runs of   |
+|      |          | returned no token, so its slot   | its own path with the hit flag   | 40 empty-list rays among         |
+|      |          | never freed, and 32 such rays    | clear (interface, section 5.3).  | ordinary rays, and empty rays    |
+|      |          | closed ``ray_ready``.            |                                  | closed by a beat without an      |
+|      |          |                                  |                                  | index).                          |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R14  | minor    | ``rst_n`` fell mid-cycle while a | Ready and valid outputs are      | Bench run core_reset (reset      |
+|      |          | ready output was registered      | masked by a port block register  | asserted between edges with      |
+|      |          | high, so one beat was taken      | that is set one cycle before the | valid held, no beat taken once   |
+|      |          | while the logic was in reset.    | internal reset (S5).             | ready has fallen). Unit bench    |
+|      |          |                                  |                                  | chu_smoke_tb with ``+reset_at``. |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R15  | minor    | Bank registers on the SRAMs'     | SRAM clock pins about 40 ps      | Not yet covered. FF hold at the  |
+|      |          | clock leaf have about 35 ps of   | ahead of the bank registers      | banks after clock tree           |
+|      |          | clock to output at FF against 50 | (specification, section 9.1).    | synthesis, with the hold buffer  |
+|      |          | ps of hold plus derate and       |                                  | count in the run record, will    |
+|      |          | uncertainty, about 28 ps short   |                                  | cover it.                        |
+|      |          | on each of 2,208 SRAM inputs.    |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Not yet covered. The sign-off    |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | clock checks of the top after    |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | clock tree synthesis will cover  |
+|      |          | only by the 120 ps skew, with    |                                  | it.                              |
+|      |          | the fill registers at the center |                                  |                                  |
+|      |          | and the ray and hit registers    |                                  |                                  |
+|      |          | 300 um west.                     |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Not yet covered. The sign-off IR |
+|      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | drop of the top, with the tiles' |
+|      |          | feed point per bump at a 50 um   | over the spine (specification,   | current of S4, will cover it.    |
+|      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     |                                  |
+|      |          | above the top's 2%.              |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| R18  | minor    | At N = 3 the refine rate equals  | None needed. N = 2 is chosen     | Bench run workload at N = 2.     |
+|      |          | the cull rate of four pairs a    | (specification, section 12),     |                                  |
+|      |          | cycle, so every partial or       | refining 2.67 pairs a cycle      |                                  |
+|      |          | same-bank cycle misses the rate. | against a cull rate of 4.        |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S1   | serious  | The hit test measured distance   | A per-ray 2 x 2 matrix, taken    | Bench run cases (six oblique     |
+|      |          | in sheared space, which a shear  | from a 256-entry table of g,     | rays that hit at their true      |
+|      |          | does not preserve. A ray along   | restores perpendicular distance. | distance and miss at the sheared |
+|      |          | (1, 1, 1) and a strand of radius | It is folded with the shear into | one). Unit bench ray_input_tb    |
+|      |          | 10 along (1, -1, 0) through (10, | the ray record, and the cull and | for the derivation.              |
+|      |          | 10, 0) are 8.2 apart, but 14.1   | the hit test use it (interface,  |                                  |
+|      |          | after the shear, so the hit was  | sections 12.3 and 12.4).         |                                  |
+|      |          | lost.                            |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S2   | serious  | A write could take effect inside | A ray is active from its header  | Bench run ring_writes (a write   |
+|      |          | a ray paused after one candidate | until its closing beat and its   | arriving while a ray pauses      |
+|      |          | beat. The block could also hang, | last token. A first fill beat    | after one candidate beat, and a  |
+|      |          | with a first fill beat waiting   | held back by a pending write     | write inside a strand with the   |
+|      |          | behind a pending write, the      | takes no precedence over the     | next strand waiting).            |
+|      |          | candidates behind the fill, and  | candidates of the open ray       |                                  |
+|      |          | the write behind the ray.        | (interface, sections 7.1 and     |                                  |
+|      |          |                                  | 7.2).                            |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S3   | serious  | Beats left over from a ray or a  | After a core reset ray beats are | Bench run core_reset (candidate  |
+|      |          | strand cut by a core reset had   | discarded until the next header  | beats and continuation fill      |
+|      |          | no defined outcome and could be  | and fill beats until the next    | beats sent after the reset, then |
+|      |          | taken as part of the next ray or | ``fill_first``, with no record,  | refill and query).               |
+|      |          | strand.                          | pair or SRAM write (interface,   |                                  |
+|      |          |                                  | section 10.4).                   |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Not yet covered, because the     |
+|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | top's power grid run is not      |
+|      |          | out the tiles' current, which is | tile's power on the sustained    | built. The planned top IR drop   |
+|      |          | most of the block's current.     | workload, 40 mW each (an         | check of specification section   |
+|      |          |                                  | estimate) until that is measured | 13, with the tile power from the |
+|      |          |                                  | (specification, section 10).     | workload run, will cover it.     |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S5   | minor    | Ready and valid outputs fell     | The reset assertion is           | Bench run core_reset (ports low  |
+|      |          | with the asynchronous clear of   | synchronized too, with no scan   | from edge 3, no beat taken after |
+|      |          | the reset synchronizer, so       | bypass of the synchronizer. The  | ready falls). Unit bench         |
+|      |          | ``rst_n`` falling just before an | ports fall from the port block   | chu_smoke_tb (no port open       |
+|      |          | edge could change ``fill_ready`` | register one cycle before the    | during or right after the        |
+|      |          | inside the neighbour's setup     | internal reset (interface,       | reset).                          |
+|      |          | window.                          | section 10.1).                   |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| S6   | serious  | The ring had no flow control.    | The controller keeps at most one | Bench runs ring_writes (a second |
+|      |          | With two requests on the ring a  | request outstanding on the whole | request while one is pending,    |
+|      |          | busy node had to drop one, and   | ring and waits for its response  | forwarded frames) and ring_reset |
+|      |          | its response could collide with  | or a time-out, after which it    | (reset in the middle of a        |
+|      |          | a forwarded frame.               | resets the ring and reads back   | request, of a waiting write and  |
+|      |          |                                  | (interface, section 9.3).        | of a response). Unit bench       |
+|      |          |                                  |                                  | ring_tb, test ring_reset.        |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T1   | serious  | Conversion in each bank, the fix | Central conversion that shares   | Unit bench fill_tb. Flow runs 6, |
+|      |          | of R1, synthesized to about      | nine chord differences (36       | 7 and 10 (cut count and global   |
+|      |          | 58,000 cells for the fill path   | products instead of 64), and a   | route).                          |
+|      |          | against 34,000 planned for the   | rotator onto a 265-bit write bus |                                  |
+|      |          | whole top, and the broadcast     | for each bank. The fill path     |                                  |
+|      |          | carried 739 bits instead of the  | takes about 41,500 cells, and    |                                  |
+|      |          | 529 counted.                     | the cut grows to 3,499 bits      |                                  |
+|      |          |                                  | (specification, sections 3 and   |                                  |
+|      |          |                                  | 8.2).                            |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T2   | serious  | The hit unit's first synthesis   | Hit test on the 14-bit           | Unit benches hit_tb and          |
+|      |          | took about 38,000 cells, the     | normalized points with their     | chu_tile_tb against the model,   |
+|      |          | planned size of the whole tile,  | common shift, the raw radius     | and bench run cases. The hit     |
+|      |          | with full-width cubics, three    | cubic shifted by the patch       | unit's cells are pending         |
+|      |          | slopes and a tangent-based       | scale, and the normal (-U, -V,   | (specification, section 12).     |
+|      |          | normal.                          | 0). A pair's side data shrinks   |                                  |
+|      |          |                                  | from 354 to 274 bits (interface, |                                  |
+|      |          |                                  | sections 12.8 and 12.9).         |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T3   | serious  | The first synthesis of the whole | The hit unit of T2, 274-bit side | Flow runs 5 and 8. The final     |
+|      |          | tile at N = 2 gave about 140,000 | data, pass-through registers on  | cells by unit at N = 1 and N = 2 |
+|      |          | cells and 34,924 flops, against  | the inverted flop output, and a  | are pending (specification,      |
+|      |          | the planned 38,000 and the       | carry-save first stage in every  | section 12).                     |
+|      |          | ceiling of 76,000.               | multiply. Run 5 gave 85,273      |                                  |
+|      |          |                                  | cells, still above the ceiling.  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T4   | serious  | The tile in its first form took  | The hit unit of T2 with 10       | Bench run latency                |
+|      |          | 149 cycles from ``seg_valid`` to | stages, and 6 cycles at the top  | (uncontended_latency_cycles, at  |
+|      |          | ``res_valid`` for a refined      | around the tile, 5 to            | most 160). Unit bench            |
+|      |          | pair, which with 6 cycles on     | ``seg_valid`` and 1 to the link  | chu_smoke_tb prints the top's    |
+|      |          | each side at the top put the     | register (specification, section | fixed depths.                    |
+|      |          | token 161 cycles after the read, | 5).                              |                                  |
+|      |          | over the limit of 160.           |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+

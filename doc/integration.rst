@@ -16,10 +16,11 @@ ports on the south edge. The ports, formats and protocol rules are given in the
 interface specification, and the floorplan and clocking in the design
 specification.
 
-The outline is a 2:1 rectangle, fixed at RTL freeze. The estimate from the
-planned tile size is about 716 x 358 um. The first synthesis of the tile came
-out well above its planned size (design specification, sections 8.4 and 12), so
-the outline can still grow.
+The outline is a 2:1 rectangle, fixed at RTL freeze. The latest layout runs
+use a die of 894.2 x 447.1 um, with tiles of 212.1 x 123.7 um and a spine of
+190 um (design specification, sections 8.3 and 8.4). The tile is still above
+its planned size (design specification, section 12), so the outline can still
+change before the freeze.
 
 2. Clocks
 =========
@@ -50,19 +51,29 @@ each tile is reported with each layout run.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each
 alone. Both are active low and may be asserted and released at any time,
-because each is sampled by a two-stage synchronizer in its own domain. Each
-must stay low for at least four cycles of its own clock. At power-up both are
-asserted.
+because each is sampled, on assertion and on release, by a two-stage
+synchronizer in its own domain. Each must stay low for at least four cycles of
+its own clock. At power-up both are asserted and released together.
 
-During a core reset, ``fill_ready``, ``ray_ready`` and ``hit_valid`` are low,
-and the ring keeps working. During a ring reset, the ring node ignores its
-input and drives no frame, and the fill, ray and hit ports keep working. The
-exact sequence and what each reset clears are given in interface section 10.
-With ``scan_mode`` = 1 the synchronizers are bypassed, so the tester drives
-both resets directly.
+During a core reset, ``fill_ready``, ``ray_ready`` and ``hit_valid`` fall from
+registers one cycle before the logic behind them resets, and the ring keeps
+working. During a ring reset, the ring node ignores its input and drives no
+frame, and the fill, ray and hit ports keep working. The exact sequence and
+what each reset clears are given in interface section 10.
 
-The L1 and the traversal unit need no action after a core reset of the block.
-The block discards the rest of a ray or strand that its reset cut.
+After a core reset, ``ray_ready`` rises by itself, one cycle after the internal
+reset ends. ``fill_ready`` rises only once the L1 offers a beat, because the
+block raises it for a beat it has seen (interface, section 7.3), so the L1
+must not wait for ``fill_ready`` before it raises ``fill_valid``. The L1 and
+the traversal unit need no other action after a core reset of the block. The
+block discards the rest of a ray or strand that its reset cut. The register
+ring gets answers from the core again from the 128th core cycle after its
+reset.
+
+The reset synchronizers have no test bypass, and ``scan_mode`` selects no reset
+path. In test modes the reset ports act through the synchronizers as in
+functional mode, and the scan chains, which hold the synchronizer flops like
+every other register, set the internal resets directly.
 
 4. Port budgets
 ===============
@@ -96,7 +107,9 @@ applies to an interface's ready signal as well as to its data.
 
 Every input is driven by a BUFx4 LVT cell, and every output is loaded with
 5 fF. Inside the block, the top and each tile own half of the cycle (357 ps)
-on every tile link, and the tile's test ports have 40% of the period.
+on every tile link, and the tile's test ports have 40% of the period. The
+split is derived from the top's side of the links in the design
+specification, section 9.2.
 
 5. Register ring
 ================
@@ -110,7 +123,9 @@ outstanding on the whole ring, as interface section 9.3 states. Its time-out
 must exceed the response time of a configuration write, which waits until the
 core is idle and so depends on the longest ray or strand that the traversal
 unit and the L1 keep in transfer. A ring reset is the way to recover after a
-time-out.
+time-out. After the reset the controller sends whole frames again, starting
+with byte 0, and reads back any register whose write may have been lost
+(interface, section 9.3).
 
 6. Scan chains and ports
 ========================
@@ -168,8 +183,11 @@ top's analysis until the measured power of each level exists.
 |                                 | measured      |                          |
 +---------------------------------+---------------+--------------------------+
 
-The tile estimate is derived in the design specification, section 10, from the
-planned flop count, and it is made again from the final tile. The SRAM model is
+The top's IR drop analysis counts each ``chu_tile`` instance as a macro that
+draws the tile's power on the sustained workload, and until that is measured,
+the estimate above. The tile estimate is derived in the design specification,
+section 10, from the planned flop count, and it is made again from the final
+tile. The SRAM model is
 an abstract view with a typical corner only, so every figure that involves the
 SRAMs is an estimate.
 

@@ -29,9 +29,12 @@ edge of ``clk``. The ring ports are synchronous to the rising edge of
 
 A beat transfers at a rising edge of ``clk`` at which its valid and ready are
 both high. A sender raises valid without waiting for ready, and then holds
-valid high and its data unchanged until the beat transfers. The block keeps the
-same rule on the hit port, except at a core reset (section 10.1). The ready
-outputs, ``hit_valid`` and ``hit_data`` are driven from registers and have no
+valid high and its data unchanged until the beat transfers. The block may wait
+for valid before it raises ready (section 7.3), so a sender that waits for
+ready before raising valid never transfers. The block keeps the same rule on
+the hit port, except at a core reset (section 10.1). Each ready output and
+``hit_valid`` is the AND of a port register and the reset block register of
+section 10.1, and ``hit_data`` comes from a register, so no output has a
 combinational path from any input.
 
 Bit 0 is the least significant bit. A field written [a:b] holds bits a down to
@@ -107,8 +110,8 @@ The ports of ``chu`` are listed in the table below.
 +--------------------+-------+-------+--------------+---------------------------------+
 | ``scan_en``        | in    | 1     |              | Scan shift enable               |
 +--------------------+-------+-------+--------------+---------------------------------+
-| ``scan_mode``      | in    | 1     |              | Test mode, selects the reset    |
-|                    |       |       |              | ports directly                  |
+| ``scan_mode``      | in    | 1     |              | Test mode (section 10.5)        |
+|                    |       |       |              |                                 |
 +--------------------+-------+-------+--------------+---------------------------------+
 | ``scan_in``        | in    | 41    |              | Scan chain inputs (integration  |
 |                    |       |       |              | notes, section 6)               |
@@ -314,22 +317,23 @@ core reset drops its ray (section 10.1).
 
 Fill beats and candidate beats are ordered by the clock edge at which they
 are accepted. A candidate reads the segments written by every fill beat
-accepted before its candidate beat, and by none accepted after it. When a fill
-beat and a ray beat are accepted at the same edge, the fill beat counts as
-the earlier one.
+accepted before its candidate beat, and by none accepted after it.
+``fill_ready`` and ``ray_ready`` are never high in the same cycle, so the two
+ports never accept a beat at the same edge.
 
 The block keeps this order with the following rules:
 
-- A fill beat is accepted only when no candidate is queued or in a bank read.
-- No ray beat is accepted while a segment of an accepted fill beat is still
-  unwritten.
+- A fill beat is accepted only while ``ray_ready`` is low and no candidate is
+  queued, in the issue logic or in its bank read.
+- No ray beat is accepted while a fill beat is offered with precedence or a
+  segment of an accepted fill beat is unwritten.
 - When both ports wait, the fill goes first. The exception is a beat with
   ``fill_first`` held back by a pending configuration write (section 7.2),
   which takes no precedence over the candidates of the open ray.
 
-A continuous fill stream therefore holds the ray port until it pauses. A ray
-beat that is held valid is accepted once no fill beat is waiting with
-precedence.
+A continuous fill stream therefore holds the ray port until it pauses. The
+candidates accepted before the stream are read before its first beat is
+accepted.
 
 7.2 Configuration writes and the idle state
 -------------------------------------------
@@ -343,13 +347,18 @@ when the core is idle. The core is idle when all of the following hold:
   ``fill_last`` beat.
 - No segment of an accepted fill beat is unwritten.
 
-Records waiting for ``hit_ready`` do not count. A write is pending from the
-cycle in which the core domain receives it until it is applied. While a write
-is pending, ``ray_ready`` is low whenever no ray is open and ``fill_ready`` is
-low whenever no strand is open. A ray or a strand in transfer therefore
-finishes, and the next one waits for the write. The write's response leaves
-after the write is applied, and every ray and every fill beat accepted after
-that use the new value.
+Records waiting for ``hit_ready`` do not count, and neither does a first
+fill beat held back by the pending write. A ray beat accepted at the last edge
+counts as traffic. A write is pending from the cycle in which the core domain
+receives it until it is applied. While a write is pending, ``ray_ready`` is
+low whenever no ray is open and ``fill_ready`` is low whenever no strand is
+open. A ray or a strand in transfer therefore finishes, and the next one waits
+for the write.
+
+A write is applied at one edge of ``clk``. A ray whose header is accepted at
+or after that edge uses the new value, and so does a fill beat accepted at or
+after it. Rays and fill beats accepted before it use the old value. The
+write's response leaves after the write is applied.
 
 A source that keeps a ray open, by sending headers without ever sending
 ``ray_last``, delays a pending write without bound, and so does an L1 that
@@ -358,26 +367,95 @@ keeps a strand open.
 7.3 Flow control at the ports
 -----------------------------
 
+Both ready outputs are registered and computed one cycle ahead.
+
+The feeder raises ``fill_ready`` only for a beat that it has seen offered.
+``fill_ready`` is high after an edge only if ``fill_valid`` was sampled high
+at that edge and at the edge before it. Let edge a be the first edge at which
+a beat's ``fill_valid`` is sampled high, and let no candidate be queued or in
+flight to its bank, no pending write hold the beat back and the default bank
+mapping be in use. The beat is then accepted at edge a + 2 if ``ray_ready`` is
+low after edge a, and at edge a + 3 otherwise, because ``ray_ready`` falls
+only after edge a + 1. When candidates are queued or in flight, the beat is
+accepted at the second edge after the issue register of the last of them has
+cleared. Further beats held valid are accepted one a cycle.
+
 ``fill_ready`` is low in the following cases:
 
-- during a core reset (section 10.1)
+- from edge 3 of a core reset until the feeder sees ``fill_valid`` after the
+  reset (section 10.1)
+- until ``fill_valid`` has been sampled high at two edges in a row
 - while a write is pending and no strand is open
-- while a candidate is queued or in a bank read
-- while the segments of an earlier beat are being written
+- while ``ray_ready`` is high, or a candidate is queued, in the issue logic or
+  in its bank read
+- under ``BANK_MAP`` 1 and 2, while the segments of the previous beat are
+  written one a cycle
 
-``ray_ready`` is low in the following cases:
+``ray_ready`` keeps a margin of two on every resource, one for a beat in the
+port register and one for a beat accepted in the current cycle. It is low in
+the following cases:
 
-- during a core reset
-- while a write is pending and no ray is open
-- while a segment of an accepted fill beat is unwritten, or a fill beat waits
-  with precedence
-- while all 32 ray slots are held, or the candidate queue is full
+- from edge 3 of a core reset until the edge after the internal reset ends
+- while a write is pending and no ray is open after the beat accepted in the
+  current cycle
+- while a fill beat is offered with precedence, from the edge after its
+  ``fill_valid`` is first sampled high, or a segment of an accepted fill beat
+  is unwritten
+- for one cycle after each header without ``ray_last``, so that headers with
+  lists are at least two cycles apart
+- while fewer than two of the 32 ray slots are free, counting a header in the
+  port register
+- while fewer than two of the six entries of the ray queue are free, which
+  holds rays with lists from their header until their last candidate is read
+- while fewer than two of the eight entries of the candidate beat queue are
+  free
 
-Both may also be low for a few cycles while their pipelines fill. With
-``hit_ready`` high and no write pending, neither stays low for longer than the
-traffic ahead of it needs.
+Because of the margin a header may wait while one slot is still free. With
+``hit_ready`` high and no write pending, neither ready output stays low for
+longer than the traffic ahead of it needs.
 
-7.4 Where requests meet
+7.4 Pipeline depths
+-------------------
+
+The depths in the table below are fixed by the registers of the design. They
+hold with no contention (credits available, candidates in distinct banks, the
+hit port empty and ``hit_ready`` high). An event after edge e is a register
+output that changes at edge e.
+
++------------------------------------------+----------------------------------+
+| From                                     | To                               |
++==========================================+==================================+
+| Header with a list accepted at edge p    | Its first candidate beat can be  |
+|                                          | accepted at edge p + 2           |
++------------------------------------------+----------------------------------+
+| Header with a list accepted at edge p    | First bank read of the ray       |
+|                                          | issued after edge p + 14, if its |
+|                                          | first candidate beat is accepted |
+|                                          | by edge p + 10                   |
++------------------------------------------+----------------------------------+
+| Candidate beat accepted at edge c, ray   | Bank read issued after edge      |
+| record already derived                   | c + 4                            |
++------------------------------------------+----------------------------------+
+| Bank read issued after edge i            | SRAM clocked at edge i + 2,      |
+|                                          | ``seg_valid`` after edge i + 5   |
++------------------------------------------+----------------------------------+
+| Last token of a ray, ``res_valid`` after | Token in the reduction's link    |
+| edge r                                   | register after edge r + 1,       |
+|                                          | ``hit_valid`` after edge r + 9   |
++------------------------------------------+----------------------------------+
+| Header with ``ray_last`` accepted at     | ``hit_valid`` after edge p + 8   |
+| edge p (empty list)                      |                                  |
++------------------------------------------+----------------------------------+
+| Fill beat accepted at edge a             | Write buses in the cycle after   |
+|                                          | edge a + 3, SRAMs written at     |
+|                                          | edge a + 5                       |
++------------------------------------------+----------------------------------+
+
+The ray record is derived in 12 stages after the port register, which sets the
+depth from a header to its first read. A pair's own latency through the tile
+is given in the design specification, section 5.
+
+7.5 Where requests meet
 -----------------------
 
 The table below gives the outcome wherever two requests can meet on one
@@ -388,6 +466,11 @@ address or resource.
 +===================+======================+===================================+
 | A bank            | Fill write and       | Never in the same cycle. The      |
 |                   | candidate read       | order of section 7.1 holds.       |
++-------------------+----------------------+-----------------------------------+
+| Fill and ray      | Beats offered on     | Never accepted at the same edge.  |
+| ports             | both                 | The fill goes first, except as    |
+|                   |                      | the row on the fill port below    |
+|                   |                      | states.                           |
 +-------------------+----------------------+-----------------------------------+
 | A segment index   | Two fill writes      | The segment of the later accepted |
 |                   |                      | beat stays. The segments of one   |
@@ -439,6 +522,10 @@ address or resource.
 | Status counters   | Increments and a     | The reset clears them, and        |
 |                   | core reset           | increments of dropped traffic are |
 |                   |                      | lost.                             |
++-------------------+----------------------+-----------------------------------+
+| Configuration     | Ring request within  | The request waits until the 128th |
+| registers         | 128 cycles after a   | cycle and is then served (section |
+|                   | core reset           | 9.4).                             |
 +-------------------+----------------------+-----------------------------------+
 | Ring node         | A request while the  | The new request is discarded with |
 |                   | node holds one       | no response (section 9.2).        |
@@ -592,6 +679,12 @@ time-out the controller resets the ring before its next request, so that no
 late response can follow, and reads the register back to learn whether the
 write was applied.
 
+After a ring reset the controller starts again with a whole frame. The node
+takes the first valid byte after the release (section 10.2) as byte 0, and
+its request handshake starts from idle, so the next request is served in the
+ordinary way. A frame cut by the reset is not resumed, and bytes sent while
+the ring reset is asserted are lost.
+
 9.4 Crossing to the core
 ------------------------
 
@@ -605,6 +698,11 @@ reset are the following:
   still waiting for idle in the core is then cancelled, if the fall of the
   request reaches the core before the core becomes idle. Otherwise the write
   has been applied. It is never applied in part.
+- After the internal core reset ends, the core serves new requests from the
+  128th cycle of ``clk`` on. A request that arrives earlier waits and is then
+  served normally. The delay covers power-up, where the ring node's request is
+  undefined until the ring reset has passed its own synchronizer, so both
+  resets must be released together at power-up.
 
 10. Resets
 ==========
@@ -619,8 +717,9 @@ second edge after the fall of ``rst_n``. The sequence is the following:
 
 - Beats transfer normally at edges 1 to 3.
 - ``fill_ready``, ``ray_ready`` and ``hit_valid`` are low after edge 3.
-- The internal core reset is asserted after edge 4, and the tiles' reset one
-  cycle later.
+- The internal core reset is asserted after edge 4, the tiles' ``rst_n``
+  inputs fall after edge 5, and the tiles' internal reset follows after
+  edge 6.
 
 Every ray in flight when the internal reset is asserted is dropped without a
 record, including a ray whose beats transfer at edges 1 to 3. The segments of
@@ -628,12 +727,24 @@ a fill beat accepted before the internal reset may or may not be written. A
 record taken at or before edge 3 is delivered, and a record not yet taken when
 ``hit_valid`` falls is lost.
 
+The ready and valid outputs fall from registers. The synchronizer's last
+stage drives a port block register, one copy beside each port, which is set
+one cycle before the internal reset and masks ``fill_ready``, ``ray_ready``
+and ``hit_valid``. No port can therefore accept or offer a transfer while the
+logic behind it is in reset, even for a reset of one cycle. The tiles receive
+the reset through one register at the top and one of their own.
+
 On release, let edge r1 be the first edge at which ``rst_n`` is sampled high.
-The internal core reset is released after edge r4 and the tiles' reset one
-cycle later. ``fill_ready`` and ``ray_ready`` rise within 16 cycles after
-that, without any further input. A beat held valid from the first cycle after
-``rst_n`` rises is accepted when they do. ``hit_valid`` stays low until a ray
-completes. ``rst_n`` must stay low for at least four cycles of ``clk``.
+The internal core reset and the port block are released after edge r4, and
+the tiles' internal reset after edge r6. ``ray_ready`` rises after edge r5
+without any further input, so a ray beat held valid from the first cycle
+after ``rst_n`` rises is accepted at edge r6. ``fill_ready`` follows the rule
+of section 7.3 and rises only once ``fill_valid`` is seen. A fill beat held
+valid from the first cycle after ``rst_n`` rises counts as first sampled at
+edge r5, the first edge out of reset, and is accepted at edge r8, unless
+candidates accepted at edge r6 go first.
+``hit_valid`` stays low until a ray completes. ``rst_n`` must stay low for at
+least four cycles of ``clk``.
 
 A core reset clears and keeps the state listed in the table below.
 
@@ -666,11 +777,14 @@ A core reset clears and keeps the state listed in the table below.
 ---------------
 
 ``ring_rst_n`` is synchronized on ``ring_clk`` in the same way. Counting edges
-of ``ring_clk`` as in section 10.1, bytes on ``ring_in_data`` are ignored
-and ``ring_out_valid`` is low after edge 3, and the internal ring reset is
-asserted after edge 4. Both hold until the internal ring reset is released
-after edge r4. ``ring_rst_n`` must stay low for at least four cycles of
-``ring_clk``.
+of ``ring_clk`` as in section 10.1, ``ring_out_valid`` and ``ring_out_data``
+are forced low after edge 3 by the ring's port block register, and the
+internal ring reset is asserted after edge 4. Bytes that arrive at edge 4 or
+later have no effect. Both hold until the internal ring reset is released
+after edge r4, and the first valid byte sampled after that edge is byte 0 of
+a frame. A request whose last byte arrived at edge 3 or earlier may reach the
+core before the reset clears it, and section 9.4 gives its outcome.
+``ring_rst_n`` must stay low for at least four cycles of ``ring_clk``.
 
 A ring reset clears the ring node, its framing, the request it holds (with no
 response) and the ring side of the crossing. The snapshot's data bits have no
@@ -697,9 +811,12 @@ counters are zero.
 10.5 Test mode
 --------------
 
-With ``scan_mode`` = 1 the two sampling stages of each synchronizer are
-bypassed. The ports then fall after the first edge at which the reset input is
-low, and the internal reset is asserted after the second.
+The reset synchronizers have no test bypass. Every register resets
+synchronously, and the synchronizer flops are scanned like any other, so the
+tester sets the internal resets through the chains. In ``capture`` a reset
+port acts through the same sequence of edges as in ``func``. ``scan_mode``
+selects no reset path, and the clock gates take their test enable from
+``scan_en``.
 
 11. Tile chu_tile
 =================
@@ -759,7 +876,10 @@ The tile has an input buffer of five entries, and the top holds one credit for
 each free entry. After the tile's reset the top holds five credits. The top
 raises ``seg_valid`` for one cycle for each pair, and only while it holds a
 credit. The tile pulses ``seg_credit`` for one cycle when an entry leaves the
-buffer for the cull, at most once every two cycles.
+buffer for the cull, at most once every two cycles. The credit pulse reaches
+the issue logic's counter directly, and a pair sent at once on that credit
+is written into the buffer eight cycles after the edge at which the entry
+left. Five credits therefore keep a tile busy at one pair every two cycles.
 
 Every accepted pair yields exactly one result token. Tokens leave in any order,
 at most one a cycle, and ``res_valid`` has no back-pressure. The top takes
@@ -767,9 +887,12 @@ every token in the cycle in which it is offered. ``cnt_culled`` and
 ``cnt_refined`` are one-cycle pulses, one for each pair.
 
 ``cfg_patch_scale`` changes only while the tile holds no pair, which the idle
-rule at the top ensures. While ``rst_n`` is low the tile ignores
-``seg_valid``, holds ``seg_credit``, ``res_valid``, ``cnt_culled`` and
-``cnt_refined`` low, and drops every pair it holds.
+rule at the top ensures, and the tile registers it once. The tile registers
+``rst_n`` once and runs every unit from that register. While its reset is
+asserted the tile holds ``seg_credit``, ``res_valid``, ``cnt_culled`` and
+``cnt_refined`` low and drops every pair it holds. The top keeps
+``seg_valid`` low while ``rst_n`` is low and for at least one cycle after it
+rises.
 
 11.3 Ray record
 ---------------
@@ -957,7 +1080,11 @@ ray record and ``PATCH_SCALE``:
     r' = r << PATCH_SCALE
 
 B[ax] is the component of the point along the ray-space axis ax. u and v are
-the point's offset from the ray, and w its ray-space distance.
+the point's offset from the ray, and w its ray-space distance. Because the
+record folds the matrix L into every term, u and v measure true perpendicular
+distance (to within the rounding of G), so the cull (section 12.5) and the hit
+test (section 12.8) compare them with the radius directly. w keeps the
+header's own scale sz and is not corrected.
 
 12.5 Cull
 ---------

@@ -117,42 +117,53 @@ Tiles ``u_tile0`` to ``u_tile3`` form the north row from west to east, and
 ======================
 
 The top-level units are listed in data-flow order in the table below, with
-their planned pipeline depth.
+the pipeline depth that the RTL gives them.
 
 +--------------+--------------------------------------------------+----------+
 | Unit         | Function                                         | Stages   |
 +==============+==================================================+==========+
-| Ray input    | Port registers at the west end of the spine,     | 3        |
-|              | derivation of the ray record from the header,    |          |
-|              | allocation of 32 ray slots, candidate queue      |          |
+| Ray input    | Port register at the west end of the spine,      | 1 + 12   |
+|              | derivation of the ray record in 12 stages,       |          |
+|              | allocation of 32 ray slots, ray queue of six     |          |
+|              | rays, candidate beat queue of eight beats        |          |
 +--------------+--------------------------------------------------+----------+
-| Feeder       | Fill port registers, strand state, conversion of | 4        |
+| Feeder       | Fill port register, strand state, conversion of  | 4        |
 |              | a beat's eight segments to Bezier form, rotator  |          |
 |              | onto the eight write buses                       |          |
 +--------------+--------------------------------------------------+----------+
-| Banks (8)    | Two ``fakeram_256x128`` each (points 0 and 1 in  | 2        |
-|              | the first, points 2 and 3 in the second), write  |          |
-|              | register, read registers beside the SRAM pins    |          |
+| Banks (8)    | Two ``fakeram_256x128`` each (points 0 and 1 in  | 3        |
+|              | the first, points 2 and 3 in the second), SRAM   |          |
+|              | input registers, SRAM read, read register beside |          |
+|              | the SRAM pins                                    |          |
 +--------------+--------------------------------------------------+----------+
-| Issue        | Up to four candidates a cycle of the current     | 1        |
-|              | ray, from distinct banks, each to a tile that    |          |
-|              | holds a credit                                   |          |
+| Issue        | Buffer of two candidate beats, window of the     | 3        |
+|              | current beat, up to four candidates a cycle in   |          |
+|              | distinct banks, each to a column with a tile     |          |
+|              | that holds a credit, output registers            |          |
 +--------------+--------------------------------------------------+----------+
-| Crossbar     | Eight bank read registers to four column buses   | 3        |
-|              | of 256 bits, each addressed to the north or the  |          |
-|              | south tile of its column, with the ray record    |          |
-|              | beside them                                      |          |
+| Crossbar     | Column control delayed to meet the bank data,    | 2        |
+|              | column select register, column output register   |          |
+|              | with the ray record beside each column, each     |          |
+|              | column addressed to its north or south tile      |          |
 +--------------+--------------------------------------------------+----------+
-| Reduction    | Eight result lanes, a minimum tree over tokens   | 4        |
-|              | of one ray, closest-hit table of 32 slots,       |          |
-|              | completion queue                                 |          |
+| Reduction    | Link register beside each tile, one table port   | 5        |
+|              | for each column with read, compare and write     |          |
+|              | stages, closest-hit table of 32 slots,           |          |
+|              | completion pick and record read                  |          |
 +--------------+--------------------------------------------------+----------+
-| Hit output   | Pipeline to the output registers at the west end | 2        |
+| Hit output   | Transit register, queue of two records, two      | 3        |
+|              | output registers at the west end that take turns |          |
+|              | on the port                                      |          |
 +--------------+--------------------------------------------------+----------+
 | Register     | Ring node in the ring domain, crossing to the    |          |
 | ring         | configuration and status registers in the core   |          |
 |              | domain                                           |          |
 +--------------+--------------------------------------------------+----------+
+
+The reduction counts from its link register to the record, and the hit output
+from the record to ``hit_valid``, so a ray's last token reaches the port 8
+cycles after its link register. Interface section 7.4 lists the depths that
+verification needs.
 
 The feeder converts the segments before the banks. A beat's window S holds the
 three points kept from the strand's previous beat followed by the eight lanes,
@@ -195,12 +206,18 @@ section 11.3, once per ray. The record carries the shear folded with the 2 x 2
 matrix that restores perpendicular distance in ray space, so the tiles measure
 true distances.
 
-The issue logic picks up to four candidates a cycle from the first eight queued
-candidates of the current ray, so that they fall in distinct banks. All
-candidates on the column buses in one cycle belong to one ray, whose record is
-broadcast beside them. Their order affects no record.
+The issue logic holds the current candidate beat of the head ray, up to 12
+indices, in a window. Each cycle it takes, in index order, the candidates
+whose bank no earlier remaining candidate of the window uses, as many as there
+are columns with a tile that holds a credit, and gives the k-th of them to the
+k-th such column. The south tile of a column is chosen when the north one has
+no credit, when it holds more credits, or in turn when both hold the same
+number. The window moves to the next beat once all of its candidates have
+left. All candidates on the column buses in one cycle belong to one ray, whose
+record is broadcast beside them. Their order affects no record.
 
-The tile contains the units in the table below.
+The tile contains the units in the table below. The depth of the cull is part
+of the tile's measured latency (section 5).
 
 +--------------+--------------------------------------------------+----------+
 | Unit         | Function                                         | Stages   |
@@ -208,30 +225,33 @@ The tile contains the units in the table below.
 | Input buffer | Five entries of segment, ray record, slot and    | 1        |
 |              | index, one credit each                           |          |
 +--------------+--------------------------------------------------+----------+
-| Cull         | Transform of two control points a cycle into ray | 8        |
+| Cull         | Pair read in two halves on consecutive cycles,   |          |
+|              | transform of two control points a cycle into ray |          |
 |              | space, swept-sphere bounds, normalized u and v   |          |
 |              | points, power-basis coefficients of f            |          |
 +--------------+--------------------------------------------------+----------+
-| Dispatch     | Survivor FIFO, round robin to the secant units,  | 2        |
-|              | at most one pair every two cycles                |          |
+| Dispatch     | One survivor register, round robin to the secant | 1        |
+|              | units, at most one pair every two cycles         |          |
 +--------------+--------------------------------------------------+----------+
 | Secant units | 20-stage loop with 20 pairs interleaved, six     | 120      |
 | (N)          | passes on f(t) = u(t) u'(t) + v(t) v'(t), side   |          |
 |              | data of each pair carried along                  |          |
 +--------------+--------------------------------------------------+----------+
-| Hit test and | Cubics of the normalized u and v points, of w    | 9        |
+| Hit test and | Cubics of the normalized u and v points, of w    | 10       |
 | normal       | and of the raw radius at the final parameter,    |          |
 |              | distance test with the common shift, range test, |          |
 |              | ray-space normal of 16 bits                      |          |
 +--------------+--------------------------------------------------+----------+
-| Result merge | One token a cycle to the top from cull rejects   | 2        |
-|              | and secant results, FIFO sized for N + 1 tokens  |          |
-|              | a cycle                                          |          |
+| Result merge | Port register for cull rejects and hit tokens,   | 1        |
+|              | and one register for a reject that meets a token |          |
 +--------------+--------------------------------------------------+----------+
 
-The secant units are fed round robin from the cull's survivor FIFO. A pair
-enters a unit when an empty slot passes the entry stage and leaves after its
-sixth pass.
+The secant units are fed round robin from the cull's survivor register, and
+the cull stalls while that register is full. A pair enters a unit when an
+empty slot passes the entry stage and leaves after its sixth pass. Because
+pairs are dispatched at least two cycles apart and all make six passes, at
+most one unit delivers a result in a cycle, and the result merge needs no
+queue.
 
 Each pair carries the side data of the table below through its secant unit to
 the hit test. The first form of the tile carried the full 21-bit u and v points
@@ -283,19 +303,21 @@ and the port waits meanwhile.
 4.2 Credits and input buffer
 ----------------------------
 
-Flow control into a tile is by credits. The credit round trip R is estimated in
-the table below.
+Flow control into a tile is by credits. The credit round trip R, from the
+edge at which an entry leaves the input buffer to the edge at which a pair
+sent on its credit is written into the buffer, is given in the table below.
 
 +-----------------------------------------------------------+----------------+
 | Step                                                      | Cycles         |
 +===========================================================+================+
-| Credit pulse from the tile to the top's credit counter    | 1              |
+| Credit pulse register in the tile, then the top's credit  | 1              |
+| counter                                                   |                |
 +-----------------------------------------------------------+----------------+
-| Issue                                                     | 1              |
+| Issue output register                                     | 1              |
 +-----------------------------------------------------------+----------------+
-| Bank read                                                 | 2              |
+| SRAM input register, SRAM read, bank read register        | 3              |
 +-----------------------------------------------------------+----------------+
-| Crossbar                                                  | 3              |
+| Crossbar column select and output registers               | 2              |
 +-----------------------------------------------------------+----------------+
 | Link to the tile and buffer write                         | 1              |
 +-----------------------------------------------------------+----------------+
@@ -311,52 +333,65 @@ below the refine rate.
 4.3 List length
 ---------------
 
-A ray holds one of the 32 slots for about 160 cycles, from its header to its
-record. A list of C surviving candidates therefore sustains at most 32C/160
-pairs a cycle, so the refine rate of 2.67 pairs a cycle needs lists of at least
-14 surviving candidates. A ray of C candidates is culled at C / ceil(C/4)
-pairs a cycle, because four candidates of one ray issue in a cycle. The
-sustained workload uses lists of 16 to 32 candidates that all survive the
-cull.
+A ray holds one of the 32 slots from its header to the read of its record.
+With no contention that is 14 cycles from the header to the first bank read,
+the latency of section 5 from the read to the token at the reduction, and 4
+cycles more until the record is read, plus one cycle for each further issue
+cycle of its list. With the planned latency of 154 cycles a ray of one issue
+cycle holds its slot for about 172 cycles. A list of C surviving candidates
+therefore sustains at most 32C/172 pairs a cycle, and the refine rate of 2.67
+pairs a cycle needs lists of at least 15 surviving candidates. The ray port
+keeps a margin of one slot (interface, section 7.3), and 31 slots still
+sustain 2.67 pairs a cycle at 15 candidates. A ray of C candidates is culled
+at C / ceil(C/4) pairs a cycle, because at most four candidates of one ray
+issue in a cycle. The sustained workload uses lists of 16 to 32 candidates
+that all survive the cull.
 
 5. Latency budget
 =================
 
 A pair's token must reach the reduction within 160 cycles of its segment's bank
-read, without contention. The table below gives the target of each part of that
-path, the first measurement and the final figure. The first measurement is of
-the tile in its first form, from ``seg_valid`` to ``res_valid`` for a refined
-pair, before the hit unit was rewritten (section 12). The top's parts have not
-been measured yet.
+read, without contention. The read is counted from the edge at which the issue
+logic registers it, and the token is counted at the edge at which the
+reduction's link register takes it. The table below gives the depth of each
+part of that path as the RTL has it, with the plan's target.
 
-+-----------------------------+---------+-------------------+----------------+
-| Part                        | Target  | First measurement | Final          |
-+=============================+=========+===================+================+
-| Bank read and crossbar      | 6       | not measured      | to be measured |
-+-----------------------------+---------+-------------------+----------------+
-| Tile input buffer, cull and | 11      | 15                | to be measured |
-| dispatch to a secant unit   |         |                   |                |
-+-----------------------------+---------+-------------------+----------------+
-| Six secant passes           | 120     | 120               | to be measured |
-+-----------------------------+---------+-------------------+----------------+
-| Hit test, normal and result | 11      | 14 (13 and 1)     | to be measured |
-| merge                       |         |                   |                |
-+-----------------------------+---------+-------------------+----------------+
-| Link to the top and         | 6       | not measured      | to be measured |
-| reduction                   |         |                   |                |
-+-----------------------------+---------+-------------------+----------------+
-| Total                       | 154     | 161 (149 in the   | to be measured |
-|                             |         | tile and 12 at    |                |
-|                             |         | target)           |                |
-+-----------------------------+---------+-------------------+----------------+
-| Limit                       | 160     | 160               | 160            |
-+-----------------------------+---------+-------------------+----------------+
++-----------------------------+---------+-------------------------------------+
+| Part                        | Target  | RTL                                 |
++=============================+=========+=====================================+
+| Bank read and crossbar, to  | 6       | 5                                   |
+| ``seg_valid``               |         |                                     |
++-----------------------------+---------+-------------------------------------+
+| Tile, from ``seg_valid`` to | 142     | FIGURE PENDING: uncontended tile    |
+| ``res_valid`` of a hit      |         | latency of a hit                    |
++-----------------------------+---------+-------------------------------------+
+| of which six secant passes  | 120     | 120                                 |
++-----------------------------+---------+-------------------------------------+
+| of which hit test, normal   | 11      | 11                                  |
+| and result register         |         |                                     |
++-----------------------------+---------+-------------------------------------+
+| Link register at the        | 6       | 1                                   |
+| reduction                   |         |                                     |
++-----------------------------+---------+-------------------------------------+
+| Total                       | 154     | FIGURE PENDING: uncontended latency |
+|                             |         | from the ``latency`` run            |
++-----------------------------+---------+-------------------------------------+
+| Limit                       | 160     | 160                                 |
++-----------------------------+---------+-------------------------------------+
 
-The targets give the tile 142 cycles, and the limit leaves it 148 once the top
-has spent its 12. The tile in its first form took 149 cycles, one over. Its
-path to dispatch took 15 cycles against 11, and its hit unit 13 against 9. The
-rewritten hit unit has no slope or tangent steps. The margin is small, so every
-stage that the RTL adds to these paths is counted against it.
+The top adds 6 cycles to the tile's own latency, so the tile may take up to
+154 cycles. The tile in its first form took 149 cycles with a hit unit of 13
+stages, and the present hit unit has 10 stages and no slope or tangent steps.
+
+Two fixed depths lie outside this path and are needed to measure it at the
+ports. The first bank read of a ray is issued 14 cycles after its header is
+accepted, when its first candidate beat follows within 10 cycles (12 stages of
+ray derivation after the port register), and 4 cycles after a candidate beat
+whose ray record is already derived. The ray's record is on ``hit_valid`` 8
+cycles after the link register takes its last token. A testbench that measures
+from the header accepted at edge p to ``hit_valid`` after edge h therefore
+finds the latency as h - p - 22, for a ray of one candidate. The interface
+specification, section 7.4, lists these depths.
 
 6. Stage budget and the secant loop
 ===================================
@@ -373,30 +408,34 @@ The secant loop is a recursive section. Its 20 stages are balanced by cut-set
 retiming and 20-slow interleaving ("Time-area efficient multiplier-free
 recursive filter architectures for FPGA implementation", section 3), so that
 20 independent pairs occupy the loop at once and no pair sees its own result
-before it is complete. The planned allocation of the 20 stages is given in the
-table below.
+before it is complete. The allocation of the 20 stages in the RTL is given in
+the table below.
 
 +-----------------------------------------------------------+----------------+
 | Step                                                      | Stages         |
 +===========================================================+================+
-| Five Horner steps of f(t), a multiply-add each            | 10             |
+| Five Horner steps of f(t), a multiply-add each            | 1 to 10        |
 +-----------------------------------------------------------+----------------+
-| Differences of f and t                                    | 1              |
+| Differences of f and t                                    | 11             |
 +-----------------------------------------------------------+----------------+
-| Leading-one detection and mantissa                        | 1              |
+| Leading one of abs(df)                                    | 12             |
 +-----------------------------------------------------------+----------------+
-| Reciprocal table                                          | 1              |
+| Mantissa bits below the leading one                       | 13             |
 +-----------------------------------------------------------+----------------+
-| Product of abs(f) and the reciprocal                      | 2              |
+| Reciprocal table and abs(f)                               | 14             |
 +-----------------------------------------------------------+----------------+
-| Shift and saturation of the ratio                         | 1              |
+| Product of abs(f) and the reciprocal                      | 15 and 16      |
 +-----------------------------------------------------------+----------------+
-| Product of the ratio and abs(dt)                          | 2              |
+| Shift by the leading one and saturation of the ratio      | 17             |
 +-----------------------------------------------------------+----------------+
-| Update and clamp of t                                     | 2              |
+| Product of the ratio and abs(dt)                          | 18 and 19      |
 +-----------------------------------------------------------+----------------+
-| Loop                                                      | 20             |
+| Update and clamp of t                                     | 20             |
 +-----------------------------------------------------------+----------------+
+
+A pair enters the loop into register 20 with t = 1, as if it had just been
+updated, and leaves from stage 20 after its sixth pass, so that a new pair can
+take its slot in the same cycle.
 
 7. Memories, ordering and configuration
 =======================================
@@ -476,6 +515,39 @@ at 529 bits and came to 739 as built, because the three points kept from the
 previous beat went along. The write valid and row are counted with the write
 buses, so the bank control left is the read valid and row of each bank.
 
+The nets across the cut were counted on the placed top of run 6 (the record
+``runs/chu_spine_groute.rst``). The table below compares the count at the west
+cut, which is the worse of the two, with the estimate.
+
++-----------------------------------------------+-------------+-------------+
+| Group                                         | Estimate    | West cut,   |
+|                                               |             | run 6       |
++===============================================+=============+=============+
+| Write buses                                   | 1,060       | 1,079       |
++-----------------------------------------------+-------------+-------------+
+| Read buses                                    | 1,024       | 1,062       |
++-----------------------------------------------+-------------+-------------+
+| Column buses                                  | 512         | 428         |
++-----------------------------------------------+-------------+-------------+
+| Ray broadcast                                 | 187         | 171         |
++-----------------------------------------------+-------------+-------------+
+| Result tokens                                 | 400         | 15          |
++-----------------------------------------------+-------------+-------------+
+| Ray and hit paths                             | 280         | 23          |
++-----------------------------------------------+-------------+-------------+
+| Bank control                                  | 36          | 45          |
++-----------------------------------------------+-------------+-------------+
+| Buses of the estimate                         | 3,499       | 2,823       |
++-----------------------------------------------+-------------+-------------+
+| Every signal net across the cut               |             | 4,389       |
++-----------------------------------------------+-------------+-------------+
+
+The bank buses match the estimate. Few tokens and ray paths cross because the
+placer spreads the top's own logic over banks 2 and 3 instead of keeping it in
+the center block, so the reduction's and the feeder's own nets cross the cut
+in their place. The west cut therefore carries about 25% more signal nets than
+the estimate.
+
 8.3 Spine height
 ----------------
 
@@ -522,10 +594,41 @@ with the edge margin m of 5 um. The tile floorplan shapes its outline to this
 excess at its own area (section 8.4), and the spine then gets what the rule
 leaves, which is S_min up to the rounding of the outline to the placement grid.
 
-The count is taken again from the synthesized top and at the first top global
-route, and the excess follows it. Splitting the crossbar into a west and an
-east half, at the middle of each half of the spine, lowers the count and is the
-first fallback.
+The first top global routes decided the height, as the table below shows
+(runs 7 and 10). The same RTL was routed with the plan's spine and with the
+height S_min derived above. Only the spine height and the tile outline that
+the 2:1 rule gives with it differ.
+
++-----------------------------------------------+-------------+-------------+
+| Figure                                        | 160 um      | 190 um      |
+|                                               | spine       | spine       |
++===============================================+=============+=============+
+| Run                                           | 7           | 10          |
++-----------------------------------------------+-------------+-------------+
+| Signal nets across the west cut               | 4,389       | 4,398       |
++-----------------------------------------------+-------------+-------------+
+| Global route overflow, tracks                 | 12,381      | 1,081       |
++-----------------------------------------------+-------------+-------------+
+| Overflow on M6                                | 6,627       | 674         |
++-----------------------------------------------+-------------+-------------+
+| Tightest area, of what detailed routing can   | 134%        | 108%        |
+| fill                                          |             |             |
++-----------------------------------------------+-------------+-------------+
+| Die area above capacity                       | 0.9%        | 0.0%        |
++-----------------------------------------------+-------------+-------------+
+
+At 160 um, 99% of the overflow lay between x = 340 and 370 um, over the first
+SRAM of bank 3 beside the center block, where only M6 runs horizontally. The
+190 um spine removes 91% of it, and what remains is spread thinly along the
+spine. At the rate of the estimate, the 4,389 nets counted would need about
+240 um. About 1,500 of them are the top's own nets that the placer spread over
+the cut, and the route of run 10 carries them at 190 um with little overflow.
+The spine height is therefore 190 um (``SPINE_HEIGHT`` in
+``flow/settings/outline.mk``). Detailed routing has not been run on the top
+yet. If it fails at the west cut, the top's own logic is first confined to the
+center block by a placement region. Splitting the crossbar into a west and an
+east half, at the middle of each half of the spine, lowers the count further
+and is the next fallback.
 
 8.4 Outline
 -----------
@@ -537,31 +640,41 @@ With the excess of section 8.3 the 2:1 rule reads
     w = h + (2S - 36 + 2m) / 4
 
 and the tile's area then fixes h. The table below derives the outline from the
-planned tile and from the first synthesis of the tile in its first form. It is
-derived again from the final tile, and the outline is fixed at RTL freeze.
+planned tile, from the first synthesis of the tile in its first form, and
+records the outline of runs 8 and 9, which the flow derives from the placed
+tile of run 5. The outline is derived again from the final tile and fixed at
+RTL freeze.
 
-+---------------------------------------+------------------+------------------+
-| Item                                  | Plan             | First synthesis  |
-+=======================================+==================+==================+
-| Tile cells at N = 2                   | 38,000           | about 140,000    |
-+---------------------------------------+------------------+------------------+
-| Tile flops                            | 17,000           | 34,924           |
-+---------------------------------------+------------------+------------------+
-| Tile cell area                        | 9,000 um2        | 24,370 um2       |
-+---------------------------------------+------------------+------------------+
-| Tile outline at 68% utilization       | 13,200 um2       | 35,840 um2       |
-+---------------------------------------+------------------+------------------+
-| Tile w x h (S = 190 um, m = 5 um, so  | 167 x 79 um      | 239 x 150 um     |
-| w = h + 88.5 um)                      |                  |                  |
-+---------------------------------------+------------------+------------------+
-| Die (4w + 46 by 2h + S + 10)          | 716 x 358 um     | 1,001 x 500 um   |
-+---------------------------------------+------------------+------------------+
++-----------------------------+----------------+----------------+----------------+
+| Item                        | Plan           | First          | Runs 8 and 9   |
+|                             |                | synthesis      |                |
++=============================+================+================+================+
+| Tile cells at N = 2         | 38,000         | about 140,000  | 85,273         |
+|                             |                |                | synthesized,   |
+|                             |                |                | 90,357 placed  |
++-----------------------------+----------------+----------------+----------------+
+| Tile flops                  | 17,000         | 34,924         | not recorded   |
++-----------------------------+----------------+----------------+----------------+
+| Tile cell area              | 9,000 um2      | 24,370 um2     | 17,891 um2     |
++-----------------------------+----------------+----------------+----------------+
+| Tile outline at 68%         | 13,200 um2     | 35,840 um2     | 26,237 um2     |
+| utilization                 |                |                |                |
++-----------------------------+----------------+----------------+----------------+
+| Tile w x h (S = 190 um,     | 167 x 79 um    | 239 x 150 um   | 212.1 x 123.7  |
+| m = 5 um, so                |                |                | um             |
+| w = h + 88.5 um)            |                |                |                |
++-----------------------------+----------------+----------------+----------------+
+| Die (4w + 46 by 2h + S +    | 716 x 358 um   | 1,001 x 500 um | 894.2 x 447.1  |
+| 10)                         |                |                | um             |
++-----------------------------+----------------+----------------+----------------+
 
 The plan's flops are the 40 pairs in the secant loops at about 340 bits, the
 input buffer and the cull. Its cell area counts 17,000 SDFHx1 at 0.365 um2 and
 21,000 other cells at 0.1 um2 (8,300 um2), with the clock tree, hold buffers
-and taps on top. The first synthesis's cell area is that of its placement (run
-2 in ``runs/``), before the clock tree.
+and taps on top. The cell areas of the first synthesis and of run 8 are those
+of their placement (runs 2 and 8 in ``runs/``), before the clock tree. The
+cell area of run 8 fills 68.2% of its outline, and the run table records 70.1%
+of the core area inside the edge margins.
 
 8.5 Pins and layers
 -------------------
@@ -569,26 +682,29 @@ and taps on top. The first synthesis's cell area is that of its placement (run
 The tiles route on M1 to M6 and have every signal pin on the spine-facing edge,
 on M5, with the clock pin at the middle of that edge. The tile has 573 pins,
 which use about 16% of the 3,480 M5 tracks along the 167 um edge of the planned
-outline. The top routes on M1 to M7 and uses M7 over the tiles. M8 and M9 carry
+outline, and a smaller share of the 212.1 um edge of run 8. The top routes on M1 to M7 and uses M7 over the tiles. M8 and M9 carry
 only power.
 
 The top's ports are counted in the table below against the edges that hold
-them.
+them, on the die of run 9.
 
 +-----------------------------+----------------------+----------------------+
 | Edge                        | Ports                | Edge length          |
 +=============================+======================+======================+
-| North (fill, ``clk``,       | 535                  | 716 um               |
+| North (fill, ``clk``,       | 535                  | 894.2 um             |
 | ``rst_n``)                  |                      |                      |
 +-----------------------------+----------------------+----------------------+
-| West (rays and hits)        | 278                  | 358 um               |
+| West (rays and hits)        | 278                  | 447.1 um             |
 +-----------------------------+----------------------+----------------------+
-| South (register ring and    | 104                  | 716 um               |
+| South (register ring and    | 104                  | 894.2 um             |
 | test)                       |                      |                      |
 +-----------------------------+----------------------+----------------------+
 
-9. Clocking
-===========
+9. Clocking and link timing
+===========================
+
+9.1 Clock tree
+--------------
 
 The clock enters at the middle of the north edge. The top builds a trunk to the
 center of the spine and an H-tree to the eight tile clock pins, which lie at the
@@ -626,6 +742,54 @@ Clock gates are ICG cells behind the wrapper ``chu_clock_gate``, with the test
 enable on ``scan_en``. The secant units, the crossbar registers, the bank
 registers, the feeder and each reduction slot are gated.
 
+9.2 Tile port budgets
+---------------------
+
+Every tile link runs between a register at the top and a register in the tile.
+The top places its side of each link beside the tile it serves. The crossbar's
+column output registers drive the north and the south tile of their column
+across the spine, and the reduction's link registers take the tokens beside
+their tile. The tile's own side is short in both directions, because
+``seg_points``, ``seg_ray`` and the other link inputs enter the input buffer's
+entry registers with only an enable, and ``res_data`` leaves the result
+register's inverted output directly.
+
+The budget of a link therefore follows from the top's side, which holds the
+long wire. The table below gives the top's side of the longest link, from a
+column output register at the middle of its column to the farthest pin of its
+tile.
+
++-----------------------------------------------+------------------------------+
+| Part                                          | Delay                        |
++===============================================+==============================+
+| Clock to output of the column register at SS  | about 65 ps (section 6)      |
++-----------------------------------------------+------------------------------+
+| Wire and repeaters, half the tile width along | FIGURE PENDING: wire delay   |
+| the spine (106 um on the tile of run 8) and   | of the longest column bus in |
+| half the spine across it (95 um)              | the top's placed timing      |
++-----------------------------------------------+------------------------------+
+| Clock skew between the column register and    | FIGURE PENDING: measured     |
+| the tile's input register                     | after clock tree synthesis   |
++-----------------------------------------------+------------------------------+
+| Share of the cycle given to the top           | 357 ps                       |
++-----------------------------------------------+------------------------------+
+
+The cycle is split in half at the tile pins. Each link input and output of the
+tile has an external delay of 357 ps from the mean clock arrival, and the
+tile's paths from those pins must close in the other 357 ps less the 25 ps of
+uncertainty. The half split holds while the top's side, with its wire of
+about 200 um, fits in 357 ps. If the top's measured side exceeds it, the
+tile's budget is cut by the excess, which its short pin paths allow.
+
+The test ports follow the same reasoning. The top's ``scan_*`` ports have 40%
+of the period in every mode, and so have the tile's. A chain from the south
+edge to a north tile crosses the die, and the placed top of run 12 reports
+these paths as its worst in ``func`` (-211 ps). The tile's test budget is
+therefore set by the top's wire from the south edge to the north row.
+
+FIGURE PENDING: delay of the top's wire from the south test ports to the
+scan pins of the north tiles, from which the tile's test port budget follows.
+
 10. Power
 =========
 
@@ -644,10 +808,13 @@ split as shown in the table below, because the drops of the two levels add.
 | Total                                       | 3%                           |
 +---------------------------------------------+------------------------------+
 
-The top's drop is computed with 6 mW for each SRAM (an estimate) and with each
-tile's current. Until the tile's power on the sustained workload exists, each
-tile is counted at 40 mW, an estimate derived in the table below for 1.40 GHz
-with every secant unit busy.
+The top's drop must include the tiles' current, which is most of the block's
+current. In the top's analysis every ``chu_tile`` instance is therefore a macro
+that draws the tile's power on the sustained workload, the ``workload`` run of
+section 13, which also gives the activity. The SRAMs draw 6 mW each (an
+estimate). Until the tile's power on the workload exists, each tile is counted
+at 40 mW, an estimate derived in the table below for 1.40 GHz with every
+secant unit busy.
 
 +---------------------------------------+----------------------+------------+
 | Part                                  | Basis                | Power      |
@@ -667,8 +834,10 @@ with every secant unit busy.
 +---------------------------------------+----------------------+------------+
 
 The estimate rests on the planned 17,000 flops. The tile's first form had
-34,924, which would raise the clock term from 29 mW to about 59 mW, so the
-estimate is made again from the final count.
+34,924, which would raise the clock term from 29 mW to about 59 mW and the
+tile to about 70 mW, so the estimate is made again from the final count, and
+replaced by the measured power once the workload's activity has been applied
+to the routed tile. The top's power grid analysis has not been run yet.
 
 The SRAMs alone draw about 1 W/mm2 over the spine. On this estimate the tiles
 draw about 3 W/mm2, three times as much, so their current sets the drop in the
@@ -686,22 +855,29 @@ domain. A core reset clears all core state and the tiles and returns the
 configuration to its defaults. The SRAMs keep their contents, but the stored
 patch is marked undefined. A ring reset clears only the ring node and the ring
 side of the crossings. No port accepts a transfer while the logic behind it is
-in reset. The assertion of each reset is synchronized too. The ready and valid
-outputs of the core ports fall from their registers one cycle before the
-internal core reset begins. What each reset does at the ports is specified in
-interface section 10.
+in reset. The assertion of each reset is synchronized as well as its release,
+through two flops in ``chu_reset_sync``. The synchronizer then sets a port
+block register beside each port one cycle before the internal reset, and the
+ready and valid outputs of that domain's ports are masked by it, so they fall
+from registers and no port takes a transfer while the logic behind it resets.
+What each reset does at the ports is specified in interface section 10.
 
 The only crossings are between the ring node and the core domain. A ring
 request is held in a ring-side snapshot register, which loads only when its
 request and the synchronized acknowledge are both low and whose data bits have
 no reset. Request and acknowledge pass through two-flop synchronizers behind
-the wrapper ``chu_sync``, and the core returns read data and status the same
-way.
+the wrapper ``chu_sync``. The core's response is held stable while its
+acknowledge is high, and the ring node takes it on the synchronized
+acknowledge. The core serves no new request in the first 128 cycles after its
+reset, because at power-up the ring node's request is undefined until the ring
+reset has passed its own synchronizer.
 
 Both levels have full scan. ASAP7's scan flops have no asynchronous reset, so
-every register resets synchronously, and the reset synchronizers sample their
-reset input like any other asynchronous input. ``scan_mode`` selects the reset
-port directly. Each tile has four chains. The top has eight chains of its own
+every register resets synchronously, including the reset synchronizers, which
+sample their reset input like any other asynchronous input. The synchronizers
+have no scan bypass. Their flops are scanned like the others, so the tester
+controls the internal resets through the chains, and ``scan_mode`` selects no
+reset path. Each tile has four chains. The top has eight chains of its own
 in the core domain and one chain in the ring domain, clocked by ``ring_clk``.
 No chain ends on a synchronizer's first stage. The chain numbering is given in
 the integration notes, section 6.
@@ -752,12 +928,77 @@ The figures are rounded. After this synthesis the following changes were made:
   carry-save form, as section 6 describes, instead of two partial products each
   formed with its own carry-propagate add.
 
-The final count is to be measured. N is then chosen within 1 to 3 to come
-nearest the planned tile size.
+With these changes the tile of run 5 synthesized to 85,273 cells at N = 2,
+still above the ceiling of 76,000 (``runs/runs.csv``). The final counts by
+unit are given in the table below for N = 1 and N = 2.
 
-At the top, the fill path alone takes about 41,500 cells with the central
++-------------------------------------------+------------------+------------------+
+| Tile unit                                 | N = 1            | N = 2            |
++===========================================+==================+==================+
+| Input buffer                              | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Cull                                      | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Dispatch                                  | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Secant units, all N                       | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Hit test and normal                       | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Result merge and reset register           | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Tile                                      | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Tile flops                                | FIGURE PENDING   | FIGURE PENDING   |
++-------------------------------------------+------------------+------------------+
+| Refine rate, 8N/6 pairs a cycle           | 1.33             | 2.67             |
++-------------------------------------------+------------------+------------------+
+
+FIGURE PENDING: synthesized cells and flops of the tile by unit at N = 1 and
+N = 2, for the table above.
+
+N is chosen as 2. N = 1 gives the tile size nearest the planned 38,000 cells,
+but the block then refines 8/6 = 1.33 pairs a cycle, and the locked limits
+require at least 2.6 refined pairs a cycle of the sustained workload. No
+placement or routing can recover that rate, because a secant unit finishes
+exactly one pair every six cycles. N = 2 is the smallest value that meets the
+throughput goal, at 2.67 pairs a cycle. N = 3 would add a third loop of pair
+state, the largest part of the tile, and would set the refine rate equal to
+the cull rate, so that every bank conflict and short list would show in the
+measured rate.
+
+The top's own cells by unit are given in the table below.
+
++-----------------------------------------------+-----------------------------+
+| Top unit                                      | Cells                       |
++===============================================+=============================+
+| Feeder with the conversion                    | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Bank registers, eight banks                   | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Ray input with the ray derivation             | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Issue                                         | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Crossbar                                      | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Reduction                                     | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Hit output                                    | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Ring node, registers and resets               | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+| Top of its own, ceiling 68,000                | FIGURE PENDING              |
++-----------------------------------------------+-----------------------------+
+
+FIGURE PENDING: synthesized cells of the top's own logic by unit, for the
+table above.
+
+At the top, the fill path alone took about 41,500 cells with the central
 conversion of section 3, more than the 34,000 planned for the whole top. The
-top's own count is to be measured against its ceiling of 68,000.
+top of run 12 synthesized to 118,289 cells of its own, above its ceiling of
+68,000 and above the 110,000 cells up to which the sign-off run fits this
+machine in one level.
 
 13. Verification
 ================
@@ -768,8 +1009,9 @@ written from the interface specification, independently of the RTL. It
 compares each hit record with the model by ray tag, since records of
 different rays may leave in any order.
 
-The testbench has the runs in the table below. They are planned, and none of
-them exists yet.
+The testbench ``tb/chu_tb.sv`` has the runs in the table below, each selected
+by ``+test=NAME``. Their stimulus and the model's records are generated by
+``tests/gen_cases.py`` into ``tests/cases``.
 
 +-----------------+-------------------------------------------------------------+
 | Run             | Content                                                     |
@@ -779,97 +1021,143 @@ them exists yet.
 |                 | ``FIGURE refined_pairs_per_cycle`` over its steady-state    |
 |                 | window and gives the activity for power.                    |
 +-----------------+-------------------------------------------------------------+
-| ``latency``     | Uncontended pairs. Prints                                   |
+| ``latency``     | Rays of one candidate, each drained before the next. Prints |
 |                 | ``FIGURE uncontended_latency_cycles``, the longest time     |
-|                 | from a segment read to its token at the reduction.          |
+|                 | from a segment read to its token at the reduction, with the |
+|                 | fixed depths of section 5 taken off.                        |
 +-----------------+-------------------------------------------------------------+
-| ``cases``       | Every input file of ``tests/cases``, bit exact against the  |
-|                 | model.                                                      |
+| ``cases``       | Corner cases bit exact against the model: straight,         |
+|                 | end-on and beyond-the-end segments, the saturating          |
+|                 | conversion, a line shared by two strands, joint hits        |
+|                 | through unequally loaded tiles, runs of empty lists,        |
+|                 | oblique rays, the ray and fill protocol rules, and          |
+|                 | ``PATCH_SCALE`` 7.                                          |
 +-----------------+-------------------------------------------------------------+
-| ``core_reset``  | Core reset alone in mid-traffic, with an access in the      |
-|                 | first cycle after it ends, then refill and query.           |
+| ``core_reset``  | Core reset alone in mid-traffic and with a write pending,   |
+|                 | with an access in the first cycle after it ends, the rest   |
+|                 | of a cut ray and strand sent after it, then refill and      |
+|                 | query.                                                      |
 +-----------------+-------------------------------------------------------------+
-| ``ring_reset``  | Ring reset alone in mid-traffic and with a ring request     |
-|                 | open, with an access in the first cycle after it ends.      |
+| ``ring_reset``  | Ring reset alone in mid-traffic, in the middle of a         |
+|                 | request, of a write waiting for idle and of a response,     |
+|                 | with the traffic staying bit exact.                         |
 +-----------------+-------------------------------------------------------------+
-| ``ring_writes`` | Configuration writes at every point of a ray and a strand,  |
-|                 | back to back and during traffic.                            |
+| ``ring_writes`` | Every register and address, writes inside a ray and inside  |
+|                 | a strand, back-to-back writes during traffic, a second      |
+|                 | request while one is pending, and forwarded frames.         |
 +-----------------+-------------------------------------------------------------+
 | ``one_tile``    | One tile enabled, streaming culled pairs, measuring that    |
 |                 | tile's accept rate against 0.5 pair a cycle.                |
 +-----------------+-------------------------------------------------------------+
-| ``short_lists`` | Lists shorter than 14 and empty lists, with the measured    |
-|                 | rate compared against 32C/160.                              |
+| ``short_lists`` | Lists of 4 to 9 candidates, with the measured rate compared |
+|                 | against 32C/160.                                            |
 +-----------------+-------------------------------------------------------------+
 | ``mappings``    | Each bank mapping, the patch-undefined status after a       |
 |                 | change, refill and query.                                   |
++-----------------+-------------------------------------------------------------+
+| ``interleave``  | Fills and rays interleaved under port stalls, with strands  |
+|                 | rewritten and queried at once, empty lists and closing      |
+|                 | beats without an index.                                     |
 +-----------------+-------------------------------------------------------------+
 
 The figures that the sign-off command checks are the refine rate (at least 2.6
 pairs a cycle) and the uncontended latency (at most 160 cycles).
 
+Unit testbenches in ``tests/unit`` check each unit against the model's
+vectors: the feeder and banks (``fill_tb``), the ray input (``ray_input_tb``),
+the reduction (``reduction_tb``), the ring node and registers with reset
+sweeps (``ring_tb``), the tile and its hit, secant and multiplier units
+(``chu_tile_tb``, ``hit_tb``, ``secant_tb``, ``mul2_tb``), and one strand and
+one ray through the top (``chu_smoke_tb``), which also prints the fixed depths
+of section 5.
+
+The checks in the table below are planned and not built yet.
+
++-------------------------------+---------------------------------------------+
+| Check                         | Content                                     |
++===============================+=============================================+
+| Top IR drop with the tiles'   | Static IR drop of the top's grid with 6 mW  |
+| current                       | for each SRAM and each ``chu_tile`` as a    |
+|                               | macro at its power on the ``workload`` run, |
+|                               | 40 mW until that exists, against the top's  |
+|                               | 2% (section 10).                            |
++-------------------------------+---------------------------------------------+
+| Hold at the SRAM inputs       | FF hold of the bank registers to the SRAM   |
+|                               | pins after clock tree synthesis, with the   |
+|                               | hold buffers counted (section 9.1).         |
++-------------------------------+---------------------------------------------+
+| Port register balance         | The sign-off clock checks of the top, with  |
+|                               | fill, ray and hit registers within 30 ps of |
+|                               | their mean at every corner.                 |
++-------------------------------+---------------------------------------------+
+| Tile timing with OCV          | Routed timing of the tile at SS with 5%     |
+|                               | OCV and the uncertainty, and its SLVT share |
+|                               | (section 6).                                |
++-------------------------------+---------------------------------------------+
+
 14. Figures from synthesis and layout
 =====================================
 
 The figures in the table below come from synthesis, placement, routing and the
-testbench. The first measurement is of the tile in its first form, before the
-changes of section 12. The final figures are filled in from the runs recorded
-in ``runs/``. The SRAM model is an abstract view with a typical corner only, so
-figures that involve the SRAMs are estimates.
+testbench. The recorded column holds the runs of ``runs/runs.csv`` and the
+first measurement of the tile in its first form, before the changes of section
+12. The final figures are filled in from the runs of the final database. The
+SRAM model is an abstract view with a typical corner only, so figures that
+involve the SRAMs are estimates.
 
-+-------------------------+--------------+------------------+----------------+
-| Figure                  | Planned      | First            | Final          |
-|                         |              | measurement      |                |
-+=========================+==============+==================+================+
-| Tile cells at N = 2     | 38,000       | about 140,000    | to be measured |
-+-------------------------+--------------+------------------+----------------+
-| Tile flops              | 17,000       | 34,924           | to be measured |
-+-------------------------+--------------+------------------+----------------+
-| Top cells of its own    | 34,000       | fill path alone  | to be measured |
-|                         |              | about 41,500     |                |
-+-------------------------+--------------+------------------+----------------+
-| Tile cell area          | 9,000 um2    | 24,370 um2 after | to be measured |
-|                         |              | placement        |                |
-+-------------------------+--------------+------------------+----------------+
-| SLVT share, tile and    | at most 25%  | not recorded     | to be measured |
-| top                     |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Spine cross-section     | 3,499 bits   | not recorded     | to be measured |
-| from the synthesized    |              |                  |                |
-| top                     |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Overflow over the spine | none         | not recorded     | to be measured |
-| at the first top global |              |                  |                |
-| route                   |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Tile setup slack at SS  | not negative | 7.4 ps (run 2)   | to be measured |
-| after placement         |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Insertion delay to each | at most 330  | not recorded     | to be measured |
-| tile's clock pin        | ps           |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Insertion delay and     | at most 650  | not recorded     | to be measured |
-| skew over both levels   | ps and 120   |                  |                |
-|                         | ps           |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Worst top paths through | within 714   | not recorded     | to be measured |
-| the crossbar and the    | ps           |                  |                |
-| reduction, with their   |              |                  |                |
-| wire share of delay     |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Hold buffers at the     | none needed  | not recorded     | to be measured |
-| bank SRAM inputs at FF  | with the 40  |                  |                |
-|                         | ps offset    |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Tile power on the       | 40 mW        | not recorded     | to be measured |
-| sustained workload      | (estimate)   |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Static IR drop inside a | 1% and 2%    | not recorded     | to be measured |
-| tile and at the top     |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Refined pairs a cycle   | 2.67         | not recorded     | to be measured |
-| (``workload``)          |              |                  |                |
-+-------------------------+--------------+------------------+----------------+
-| Uncontended latency in  | 154          | 149 in the tile  | to be measured |
-| cycles (``latency``)    |              | alone            |                |
-+-------------------------+--------------+------------------+----------------+
++---------------------------+----------------+------------------------------+------------------+
+| Figure                    | Planned        | Recorded                     | Final            |
++===========================+================+==============================+==================+
+| Tile cells at N = 2       | 38,000         | about 140,000 (first form),  | FIGURE PENDING   |
+|                           |                | 85,273 (run 5)               |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Tile flops                | 17,000         | 34,924 (first form)          | FIGURE PENDING   |
++---------------------------+----------------+------------------------------+------------------+
+| Top cells of its own      | 34,000         | fill path alone about        | FIGURE PENDING   |
+|                           |                | 41,500, 118,289 (run 12)     |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Tile cell area            | 9,000 um2      | 24,370 um2 (run 2), 17,684   | FIGURE PENDING   |
+|                           |                | um2 (run 11)                 |                  |
++---------------------------+----------------+------------------------------+------------------+
+| SLVT share, tile and top  | at most 25%    | not recorded                 | FIGURE PENDING   |
++---------------------------+----------------+------------------------------+------------------+
+| Signal nets across the    | 3,499 bits     | 4,389 (run 6), 4,398 (run    | FIGURE PENDING   |
+| west cut of the spine     |                | 10)                          |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Overflow over the spine   | none           | 12,381 tracks at 160 um (run | FIGURE PENDING   |
+| at the top global route   |                | 7), 1,081 at 190 um (run 10) |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | FIGURE PENDING   |
+| after placement           |                | (run 11)                     |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | FIGURE PENDING   |
+|                           |                | (run 10), -210.9 ps placed   |                  |
+|                           |                | (run 12)                     |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Insertion delay to each   | at most 330 ps | not recorded                 | FIGURE PENDING   |
+| tile's clock pin          |                |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Insertion delay and skew  | at most 650 ps | not recorded                 | FIGURE PENDING   |
+| over both levels          | and 120 ps     |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Worst top paths through   | within 714 ps  | reduction to bank write -161 | FIGURE PENDING   |
+| the crossbar and the      |                | ps after placement (run 12), |                  |
+| reduction, with their     |                | wire share not recorded      |                  |
+| wire share of delay       |                |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Hold buffers at the bank  | none needed    | not recorded                 | FIGURE PENDING   |
+| SRAM inputs at FF         | with the 40 ps |                              |                  |
+|                           | offset         |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Tile power on the         | 40 mW          | not recorded                 | FIGURE PENDING   |
+| sustained workload        | (estimate)     |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Static IR drop inside a   | 1% and 2%      | not recorded                 | FIGURE PENDING   |
+| tile and at the top       |                |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Refined pairs a cycle     | 2.67           | not recorded                 | FIGURE PENDING   |
+| (workload)                |                |                              |                  |
++---------------------------+----------------+------------------------------+------------------+
+| Uncontended latency in    | 154            | 149 in the tile alone (first | FIGURE PENDING   |
+| cycles (latency)          |                | form)                        |                  |
++---------------------------+----------------+------------------------------+------------------+
