@@ -68,15 +68,24 @@ module chu_dot2 #(
 
   localparam masks_t ROW_MASKS = row_masks();
 
-  // Position of a row's bit within its column
-  function automatic int place(int row, int column);
-    int count;
-    count = 0;
-    for (int r = 0; r < row; r++) begin
-      count += int'(ROW_MASKS[r][column]);
+  // Position of each row's bit within its column
+  typedef logic [ROWS-1:0][W-1:0][7:0] places_t;
+
+  function automatic places_t placements();
+    places_t    result;
+    logic [7:0] count;
+    result = '0;
+    for (int column = 0; column < W; column++) begin
+      count = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        result[r][column] = count;
+        count += 8'(ROW_MASKS[r][column]);
+      end
     end
-    return count;
+    return result;
   endfunction
+
+  localparam places_t PLACES = placements();
 
   // Largest height of the Dadda sequence 2, 3, 4, 6, 9, ... below tallest
   function automatic int dadda_target(int tallest);
@@ -200,13 +209,13 @@ module chu_dot2 #(
   // Stage 1: partial product rows
   // -------------------------------------------------------------------------
   logic [W-1:0]        rows [ROWS];
-  logic [BW+1:0]       b_digits;
-  logic [EW+1:0]       e_digits;
+  logic [2*B_DIGITS:0] b_digits;
+  logic [2*E_DIGITS:0] e_digits;
   logic [B_DIGITS-1:0] b_negative;
   logic [E_DIGITS-1:0] e_negative;
 
-  assign b_digits = {b[BW-1], b, 1'b0};
-  assign e_digits = {e[EW-1], e, 1'b0};
+  assign b_digits = (2 * B_DIGITS + 1)'({b[BW-1], b, 1'b0});
+  assign e_digits = (2 * E_DIGITS + 1)'({e[EW-1], e, 1'b0});
 
   for (genvar i = 0; i < B_DIGITS; i++) begin : g_b_digit
     logic         high;
@@ -280,13 +289,16 @@ module chu_dot2 #(
   // -------------------------------------------------------------------------
   // Level l holds the bits of column c at matrix[l][c], with the sums of the
   // level's full and half adders first, then the carries from column c - 1,
-  // then the bits that pass.
-  wire [ROWS-1:0] matrix [LEVELS+1][W];
+  // then the bits that pass. The simulator keeps every level and column as
+  // a variable of its own, since the whole array would look like a loop.
+  wire [ROWS-1:0] matrix [LEVELS+1][W] /* verilator split_var */;
 
   for (genvar column = 0; column < W; column++) begin : g_column
     for (genvar r = 0; r < ROWS; r++) begin : g_source
       if (ROW_MASKS[r][column]) begin : g_bit
-        assign matrix[0][column][place(r, column)] = rows[r][column];
+        localparam int PLACE = int'(PLACES[r][column]);
+
+        assign matrix[0][column][PLACE] = rows[r][column];
       end
     end
 

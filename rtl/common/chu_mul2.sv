@@ -12,7 +12,10 @@ module chu_mul2 #(
 ) (
   input  logic                 clk,
   input  logic signed [AW-1:0] a,
+  // A square reads a alone.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [BW-1:0] b,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [CW-1:0] c,
   output logic signed [PW-1:0] p
 );
@@ -76,15 +79,24 @@ module chu_mul2 #(
 
   localparam masks_t ROW_MASKS = row_masks();
 
-  // Position of a row's bit within its column
-  function automatic int place(int row, int column);
-    int count;
-    count = 0;
-    for (int r = 0; r < row; r++) begin
-      count += int'(ROW_MASKS[r][column]);
+  // Position of each row's bit within its column
+  typedef logic [ROWS-1:0][W-1:0][7:0] places_t;
+
+  function automatic places_t placements();
+    places_t    result;
+    logic [7:0] count;
+    result = '0;
+    for (int column = 0; column < W; column++) begin
+      count = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        result[r][column] = count;
+        count += 8'(ROW_MASKS[r][column]);
+      end
     end
-    return count;
+    return result;
   endfunction
+
+  localparam places_t PLACES = placements();
 
   // Largest height of the Dadda sequence 2, 3, 4, 6, 9, ... below tallest
   function automatic int dadda_target(int tallest);
@@ -224,9 +236,9 @@ module chu_mul2 #(
 
     assign rows[MAGNITUDE] = W'({x & {MAGNITUDE{sign}}, sign});
   end else begin : g_product
-    logic [BW+1:0] b_digits;
+    logic [2*DIGITS:0] b_digits;
 
-    assign b_digits = {b[BW-1], b, 1'b0};
+    assign b_digits = (2 * DIGITS + 1)'({b[BW-1], b, 1'b0});
 
     for (genvar i = 0; i < DIGITS; i++) begin : g_digit
       logic         high;
@@ -262,16 +274,13 @@ module chu_mul2 #(
                                 (LAST_NEG < W ? W'(negative[DIGITS-1]) << LAST_NEG : W'(0));
   end
 
-  if (ADDEND_ROW != 0) begin : g_addend
+  if (ADDEND_ROW != 0 && ADDEND_W >= W) begin : g_wide_addend
+    assign rows[ROWS-1] = W'(ADDEND_W'(c) << CSHIFT);
+  end else if (ADDEND_ROW != 0) begin : g_addend
     logic [ADDEND_W-1:0] addend;
 
     assign addend = ADDEND_W'(c) << CSHIFT;
-
-    if (ADDEND_W >= W) begin : g_wide
-      assign rows[ROWS-1] = addend[W-1:0];
-    end else begin : g_narrow
-      assign rows[ROWS-1] = W'({~addend[ADDEND_W-1], addend[ADDEND_W-2:0]});
-    end
+    assign rows[ROWS-1] = W'({~addend[ADDEND_W-1], addend[ADDEND_W-2:0]});
   end
 
   // -------------------------------------------------------------------------
@@ -279,13 +288,16 @@ module chu_mul2 #(
   // -------------------------------------------------------------------------
   // Level l holds the bits of column c at matrix[l][c], with the sums of the
   // level's full and half adders first, then the carries from column c - 1,
-  // then the bits that pass.
-  wire [ROWS-1:0] matrix [LEVELS+1][W];
+  // then the bits that pass. The simulator keeps every level and column as
+  // a variable of its own, since the whole array would look like a loop.
+  wire [ROWS-1:0] matrix [LEVELS+1][W] /* verilator split_var */;
 
   for (genvar column = 0; column < W; column++) begin : g_column
     for (genvar r = 0; r < ROWS; r++) begin : g_source
       if (ROW_MASKS[r][column]) begin : g_bit
-        assign matrix[0][column][place(r, column)] = rows[r][column];
+        localparam int PLACE = int'(PLACES[r][column]);
+
+        assign matrix[0][column][PLACE] = rows[r][column];
       end
     end
 
@@ -379,7 +391,10 @@ module chu_mul2 #(
   // -------------------------------------------------------------------------
   // The product register holds the complement, so that its inverted output
   // gives the product itself to the partial products of a multiplier behind.
+  // The bits below SHIFT only carry into the product.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [W-1:0]  total;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PW-1:0] p_n;
 
   assign total = sum_word + carry_word + OFFSET;

@@ -497,8 +497,12 @@ module chu_cull
   end
 
   for (genvar i = 0; i < SIDE_SLOTS; i++) begin : g_side
-    logic first_clk;
-    logic second_clk;
+    logic                    first_clk;
+    logic                    second_clk;
+    logic [1:0][DEPTH_W-1:0] first_w_n_q;
+    logic [1:0][DEPTH_W-1:0] second_w_n_q;
+    side_fields_t            fields_n_q;
+    side_points_t            points_q;
 
     chu_clock_gate u_first_gate (
       .clk(clk),
@@ -515,14 +519,19 @@ module chu_cull
     );
 
     always_ff @(posedge first_clk) begin
-      side_first_w_n[i] <= ~{shear_w[1], shear_w[0]};
+      first_w_n_q <= ~{shear_w[1], shear_w[0]};
     end
 
     always_ff @(posedge second_clk) begin
-      side_second_w_n[i] <= ~{shear_w[1], shear_w[0]};
-      side_fields_n[i] <= ~{fields_second.index, fields_second.slot, fields_second.tmax, fields_second.radius};
-      side_points[i] <= pair_points;
+      second_w_n_q <= ~{shear_w[1], shear_w[0]};
+      fields_n_q <= ~{fields_second.index, fields_second.slot, fields_second.tmax, fields_second.radius};
+      points_q <= pair_points;
     end
+
+    assign side_first_w_n[i] = first_w_n_q;
+    assign side_second_w_n[i] = second_w_n_q;
+    assign side_fields_n[i] = fields_n_q;
+    assign side_points[i] = points_q;
   end
 
   always_ff @(posedge clk) begin
@@ -717,7 +726,7 @@ module chu_cull
     logic [17:0]        high_square;
     logic signed [18:0] middle;
     logic [17:0]        low_square;
-    logic signed [35:0] total;
+    logic [33:0]        total;
 
     assign high = square_in[m][17:9];
     assign low = square_in[m][8:0];
@@ -728,10 +737,10 @@ module chu_cull
       low_square <= low * low;
     end
 
-    assign total = $signed({high_square, low_square}) + (36'(middle) <<< 10);
+    assign total = 34'($signed({high_square, low_square}) + (36'(middle) <<< 10));
 
     always_ff @(posedge clk) begin
-      square_out[m] <= total[33:0];
+      square_out[m] <= total;
     end
   end
 

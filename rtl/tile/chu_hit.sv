@@ -7,7 +7,10 @@ module chu_hit
   input  logic               clk,
   input  logic               rst,
   input  logic [2:0]         patch_scale,
+  // The side data is loaded in every cycle, so its valid is not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               in_side_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SIDE_W-1:0]  in_side,
   input  logic               in_valid,
   input  logic [PARAM_W-1:0] in_t,
@@ -371,7 +374,7 @@ module chu_hit
     ny_q[10] <= ~ny_q[9];
     w_q[9] <= ~lane_b_0[TMAX_W-1:0];
     w_q[10] <= ~w_q[9];
-    in_range_q[9] <= !(!lane_b_0[W_W-1] && lane_b_0 <= $signed({1'b0, tmax_q[8]}));
+    in_range_q[9] <= !(!lane_b_0[W_W-1] && lane_b_0 <= W_W'($signed({1'b0, tmax_q[8]})));
     in_range_q[10] <= ~in_range_q[9];
     u_square_q <= square;
     limit_q <= |radius_scaled[RADIUS2_W+13:LIMIT_W] ? '1 : radius_scaled[LIMIT_W-1:0];

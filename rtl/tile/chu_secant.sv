@@ -135,9 +135,9 @@ module chu_secant
   // Stage 11: differences
   // -------------------------------------------------------------------------
   logic signed [F_W:0]     df_forward;
-  logic signed [F_W:0]     df_backward;
+  logic [MAG_W-1:0]        df_backward;
   logic signed [PARAM_W:0] dt_forward;
-  logic signed [PARAM_W:0] dt_backward;
+  logic [PARAM_W-1:0]      dt_backward;
   logic                    df_negative;
   logic                    dt_negative;
   logic [MAG_W-1:0]        df_mag;
@@ -148,13 +148,13 @@ module chu_secant
 
   assign f_prev = f_prev_q[10];
   assign df_forward = (F_W + 1)'(f_cur) - (F_W + 1)'(f_prev);
-  assign df_backward = (F_W + 1)'(f_prev) - (F_W + 1)'(f_cur);
+  assign df_backward = MAG_W'(f_prev - f_cur);
   assign df_negative = df_forward[F_W];
-  assign df_mag = df_negative ? df_backward[MAG_W-1:0] : df_forward[MAG_W-1:0];
+  assign df_mag = df_negative ? df_backward : df_forward[MAG_W-1:0];
   assign dt_forward = $signed({1'b0, t_q[10]}) - $signed({1'b0, t_prev_q[10]});
-  assign dt_backward = $signed({1'b0, t_prev_q[10]}) - $signed({1'b0, t_q[10]});
+  assign dt_backward = t_prev_q[10] - t_q[10];
   assign dt_negative = dt_forward[PARAM_W];
-  assign dt_mag = dt_negative ? dt_backward[PARAM_W-1:0] : dt_forward[PARAM_W-1:0];
+  assign dt_mag = dt_negative ? dt_backward : dt_forward[PARAM_W-1:0];
   assign negative = f_cur[F_W-1] ^ df_negative ^ dt_negative;
 
   // -------------------------------------------------------------------------
@@ -177,7 +177,10 @@ module chu_secant
   // -------------------------------------------------------------------------
   // Stage 13: mantissa bits below the leading one
   // -------------------------------------------------------------------------
+  // Only the seven bits below the leading one index the table.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [MAG_W-1:0] mantissa;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign mantissa = df_mag_q[12] << (5'(MAG_W - 1) - lead_q[12]);
 
@@ -185,10 +188,10 @@ module chu_secant
   // Stage 14: reciprocal seed and |f|
   // -------------------------------------------------------------------------
   logic signed [F_W-1:0] f_13;
-  logic signed [F_W-1:0] f_negated;
+  logic [F_W-2:0]        f_negated;
 
   assign f_13 = ~f_cur_q[13];
-  assign f_negated = -f_13;
+  assign f_negated = (F_W - 1)'(-f_13);
 
   // -------------------------------------------------------------------------
   // Stages 15 and 16: |f| * reciprocal / 4
@@ -346,7 +349,7 @@ module chu_secant
     end
     seed_index_q <= mantissa[MAG_W-2:MAG_W-8];
     recip_q <= RECIP_TABLE[seed_index_q][RECIP_W-2:0];
-    f_abs_q <= f_13[F_W-1] ? f_negated[F_W-2:0] : f_13[F_W-2:0];
+    f_abs_q <= f_13[F_W-1] ? f_negated : f_13[F_W-2:0];
     ratio_q <= ratio;
   end
 

@@ -20,8 +20,10 @@ module chu_tile
   output logic         cnt_culled,
   output logic         cnt_refined,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_mode,
   input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
 );
 

@@ -82,6 +82,10 @@ module chu_tile_input_buffer #(
   assign entry_write = write_select & ~entry_full & {ENTRIES{in_valid}};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [HALF_W-1:0] low_q;
+    logic [HALF_W-1:0] high_q;
+    logic [REST_W-1:0] rest_q;
+
     chu_clock_gate u_gate (
       .clk(clk),
       .enable(entry_write[i]),
@@ -90,10 +94,14 @@ module chu_tile_input_buffer #(
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      entry_low[i] <= {ray_points[1], ray_points[0]};
-      entry_high[i] <= {ray_points[3], ray_points[2]};
-      entry_rest[i] <= {in_ray[179:NEAR_LO], radii, in_slot, in_index, in_ray[NEAR_LO-1:0]};
+      low_q <= {ray_points[1], ray_points[0]};
+      high_q <= {ray_points[3], ray_points[2]};
+      rest_q <= {in_ray[179:NEAR_LO], radii, in_slot, in_index, in_ray[NEAR_LO-1:0]};
     end
+
+    assign entry_low[i] = low_q;
+    assign entry_high[i] = high_q;
+    assign entry_rest[i] = rest_q;
   end
 
   // Occupancy and pointers

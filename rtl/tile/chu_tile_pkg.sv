@@ -35,15 +35,7 @@ package chu_tile_pkg;
     logic [3:0][NORMAL_POINT_W-1:0]      u;
   } side_t;
 
-  localparam int SIDE_W        = $bits(side_t);
-  localparam int SIDE_U_LO     = 0;
-  localparam int SIDE_V_LO     = 4 * NORMAL_POINT_W;
-  localparam int SIDE_SHIFT_LO = 8 * NORMAL_POINT_W;
-  localparam int SIDE_W_LO     = SIDE_SHIFT_LO + SHIFT_W;
-  localparam int SIDE_R_LO     = SIDE_W_LO + 4 * COORD_W;
-  localparam int SIDE_TMAX_LO  = SIDE_R_LO + 4 * RAW_RADIUS_W;
-  localparam int SIDE_SLOT_LO  = SIDE_TMAX_LO + TMAX_W;
-  localparam int SIDE_INDEX_LO = SIDE_SLOT_LO + SLOT_W;
+  localparam int SIDE_W = $bits(side_t);
 
   // -------------------------------------------------------------------------
   // Coefficients of f(t)
@@ -67,14 +59,6 @@ package chu_tile_pkg;
     logic [SLOT_W-1:0]  slot;
   } token_t;
 
-  localparam int TOKEN_W        = $bits(token_t);
-  localparam int TOKEN_SLOT_LO  = 0;
-  localparam int TOKEN_HIT_LO   = 5;
-  localparam int TOKEN_T_LO     = 6;
-  localparam int TOKEN_U_LO     = 24;
-  localparam int TOKEN_INDEX_LO = 40;
-  localparam int TOKEN_NX_LO    = 51;
-  localparam int TOKEN_NY_LO    = 67;
-  localparam int TOKEN_NZ_LO    = 83;
+  localparam int TOKEN_W = $bits(token_t);
 
 endpackage

@@ -90,14 +90,20 @@ def main():
         result = run(command)
         if result.returncode != 0:
             sys.exit("run_tile_unit: vectors %s failed\n%s" % (name, result.stdout))
+        print("vectors %s" % name)
+        for line in result.stdout.splitlines():
+            print("    " + line)
         sets[name] = (path, count, scale, split)
 
     # Testbench builds, one for each number of secant units
+    # Circular logic and signals driven from several blocks slow the simulator
+    # badly, so either stops the build.
     binaries = {}
     for units in sorted({entry[0] for entry in RUNS}):
         folder = os.path.join(args.build, "units%d" % units)
         command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "chu_tile_tb",
-                   "-GSECANT_UNITS=%d" % units, "-Wno-fatal", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
+                   "-GSECANT_UNITS=%d" % units, "-Wno-fatal", "-Werror-UNOPTFLAT", "-Werror-MULTIDRIVEN",
+                   "-Wno-SPECIFYIGN",
                    "--Mdir", folder, "-o", "chu_tile_tb", "-v", cell_model] + SOURCES
         result = run(command, os.path.join(args.build, "build_units%d.log" % units))
         if result.returncode != 0:
@@ -121,6 +127,7 @@ def main():
         for line in lines:
             if line.startswith(("latency", "accept", "reset")):
                 print("    " + line)
+    print("%d passed, %d failed" % (len(RUNS) - failures, failures))
     if failures:
         sys.exit("run_tile_unit: %d runs failed" % failures)
 

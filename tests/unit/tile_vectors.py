@@ -173,6 +173,11 @@ def segment_magnitude(rng, ray):
 # ---------------------------------------------------------------------------
 def make_pair(rng, mix, scale):
     style = rng.choices(list(mix), weights=list(mix.values()))[0]
+    points, ray = make_style(rng, style, scale)
+    return points, ray, style
+
+
+def make_style(rng, style, scale):
     header_kind = "axis" if style in ("bounds", "magnitude") else rng.choice(["random", "random", "corner"])
     header = random_header(rng, header_kind)
     if style in ("bounds", "magnitude"):
@@ -193,9 +198,40 @@ def make_pair(rng, mix, scale):
     return points, ray
 
 
-def pack_line(points, ray, slot, index, scale):
+def secant_rules(c):
+    """Passes of the secant that hold t on a zero difference, and clamps at 0 and at 1."""
+    clamps = {"low": 0, "high": 0}
+    plain_clamp = model.clamp
+
+    def watched_clamp(value, low, high):
+        if value < low:
+            clamps["low"] += 1
+        elif value > high:
+            clamps["high"] += 1
+        return plain_clamp(value, low, high)
+
+    # Every clamp of the secant is one of t, so the model's own update is watched.
+    model.clamp = watched_clamp
+    try:
+        _, passes = model.secant(c)
+    finally:
+        model.clamp = plain_clamp
+    holds = 0
+    f_prev = c[0]
+    for _, f_cur, _ in passes:
+        holds += f_cur == f_prev
+        f_prev = f_cur
+    return holds, clamps["low"], clamps["high"]
+
+
+def pack_line(points, ray, slot, index, scale, coverage=None):
     trace = {}
     token, kind = model.tile_pair(points, index, slot, ray, scale, trace)
+    if coverage is not None and kind == "refined":
+        holds, low, high = secant_rules(trace["c"])
+        coverage["hold"] += holds > 0
+        coverage["clamp_low"] += low > 0
+        coverage["clamp_high"] += high > 0
     coefs = 0
     t = 0
     if kind == "refined":
@@ -236,28 +272,37 @@ def main():
     rng.shuffle(keys["low"])
     rng.shuffle(keys["high"])
     counts = {"culled": 0, "refined": 0, "hit": 0}
+    coverage = {"hold": 0, "clamp_low": 0, "clamp_high": 0}
+    styles = {style: [0, 0, 0] for style in MIXES[args.mix]}
     lines = []
     for number in range(args.count):
         if args.mix == "survive":
             # Keep drawing until the pair survives, for the rate runs.
             while True:
-                points, ray = make_pair(rng, MIXES[args.mix], args.scale)
+                points, ray, style = make_pair(rng, MIXES[args.mix], args.scale)
                 if model.tile_pair(points, 0, 0, ray, args.scale)[1] == "refined":
                     break
         else:
-            points, ray = make_pair(rng, MIXES[args.mix], args.scale)
+            points, ray, style = make_pair(rng, MIXES[args.mix], args.scale)
         half = "high" if args.split and number >= args.split else "low"
         key = keys[half].pop()
         slot = (key & 15) | (16 if half == "high" else 0)
         index = key >> 4
-        word, kind, token = pack_line(points, ray, slot, index, args.scale)
+        word, kind, token = pack_line(points, ray, slot, index, args.scale, coverage)
         counts[kind] += 1
         counts["hit"] += token["hit"]
+        styles[style][0] += 1
+        styles[style][1] += kind == "refined"
+        styles[style][2] += token["hit"]
         lines.append("%0172x" % word)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("pairs %d culled %d refined %d hits %d" % (args.count, counts["culled"], counts["refined"],
                                                    counts["hit"]))
+    print("secant rules (refined pairs): hold %d, clamp at 0 %d, clamp at 1 %d"
+          % (coverage["hold"], coverage["clamp_low"], coverage["clamp_high"]))
+    print("shapes (pairs/refined/hits): " + ", ".join("%s %d/%d/%d" % ((style,) + tuple(styles[style]))
+                                                      for style in styles))
 
 
 if __name__ == "__main__":
