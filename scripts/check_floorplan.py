@@ -415,6 +415,17 @@ class Checker:
         scan = sum(1 for component in self.design["components"].values() if component["master"].startswith("SDFH"))
         self.report("flops on chains", scan == sum(lengths), f"{sum(lengths)} of {scan} scan flops on the chains")
 
+        # Full scan: a plain flop is allowed only as a listed chain stage.
+        stages = [pattern for pattern in self.settings.get("SCAN_STAGES", "none").split() if pattern != "none"]
+        plain = [name for name, component in self.design["components"].items()
+                 if component["master"].startswith("DFF")]
+        unlisted = [name for name in plain
+                    if not any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in stages)]
+        self.report("plain flops", not unlisted,
+                    f"{len(plain)} plain flops, {len(unlisted)} of them not chain stages")
+        for name in unlisted[:5]:
+            print(f"      {name}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])

@@ -60,6 +60,10 @@ SCAN_CHAIN_CLOCK  := clk clk clk clk clk clk clk clk ring_clk
 SCAN_SYNC_FIRST   := *stage_first* *sample_first*
 SCAN_PORT_BASE    := 32
 SCAN_ROW_BIN      := 2.16
+# Each tile chain passes one plain register at the top on its way in and out,
+# because the wire from the south-edge scan ports to a north tile does not fit
+# the 40% port budget in one cycle. They stay off the top's own chains.
+SCAN_STAGES       := scan_in_stage* scan_out_stage*
 
 # -----------------------------------------------------------------------------
 # Power grid

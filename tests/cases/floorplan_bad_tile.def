@@ -6,11 +6,12 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 330 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 330 BY 1 STEP 54 0 ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - chain_a SDFHx1_ASAP7_75t_R + PLACED ( 2160 1080 ) N ;
     - chain_b SDFHx1_ASAP7_75t_R + PLACED ( 4320 1080 ) N ;
     - loose_c SDFHx1_ASAP7_75t_R + PLACED ( 6480 1350 ) FS ;
     - loose_d SDFHx1_ASAP7_75t_R ;
+    - plain_e DFFHQNx1_ASAP7_75t_R + PLACED ( 8640 1080 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 4 ;

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # Read by check_floorplan.py with floorplan_bad_tile.def, which it must fail:
 # wrong utilization, a pin off its edge and layer, a grid and a pin on M7, an
-# unplaced flop and one chain of the four.
+# unplaced flop, a plain flop that is no chain stage and one chain of the four.
 
 CORE_UTILIZATION  := 0.75
 MIN_ROUTING_LAYER := M2
