@@ -33,7 +33,9 @@ module chu (
 
   input  logic         scan_en,
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [40:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [40:0]  scan_out
 );
 
@@ -139,10 +141,12 @@ module chu (
   logic         strand_open;
   logic [7:0]   wr_valid;
   logic [63:0]  wr_row;
-  logic [2047:0] wr_data;
+  logic [1983:0] wr_data;
   logic [7:0]   rd_valid;
-  logic [63:0]  rd_row;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]   rd_data_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]  rd_row;
   logic [2047:0] rd_data;
 
   chu_feeder u_feeder (
@@ -175,7 +179,7 @@ module chu (
       .scan_en(scan_en),
       .wr_valid(wr_valid[b]),
       .wr_row(wr_row[8*b +: 8]),
-      .wr_data(wr_data[256*b +: 256]),
+      .wr_data(wr_data[248*b +: 248]),
       .rd_valid(rd_valid[b]),
       .rd_row(rd_row[8*b +: 8]),
       .rd_data_valid(rd_data_valid[b]),
@@ -337,6 +341,21 @@ module chu (
   // -------------------------------------------------------------------------
   // Tiles
   // -------------------------------------------------------------------------
+  // Each tile chain passes one register on the way in and one on the way out,
+  // because the wire from the south edge to a north tile takes more than the
+  // port's share of the cycle. These registers have no reset, since their
+  // data path is the chain itself in shift mode.
+  logic [31:0] tile_scan_out;
+  logic [31:0] scan_in_stage;
+  logic [31:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= tile_scan_out;
+  end
+
+  assign scan_out[31:0] = scan_out_stage;
+
   // Column c feeds tile c in the north row and tile c + 4 in the south row.
   logic [7:0]   res_valid;
   logic [791:0] res_data;
@@ -359,8 +378,8 @@ module chu (
     .cnt_refined(cnt_refined[0]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0])
+    .scan_in(scan_in_stage[3:0]),
+    .scan_out(tile_scan_out[3:0])
   );
 
   chu_tile u_tile1 (
@@ -379,8 +398,8 @@ module chu (
     .cnt_refined(cnt_refined[1]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4])
+    .scan_in(scan_in_stage[7:4]),
+    .scan_out(tile_scan_out[7:4])
   );
 
   chu_tile u_tile2 (
@@ -399,8 +418,8 @@ module chu (
     .cnt_refined(cnt_refined[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8])
+    .scan_in(scan_in_stage[11:8]),
+    .scan_out(tile_scan_out[11:8])
   );
 
   chu_tile u_tile3 (
@@ -419,8 +438,8 @@ module chu (
     .cnt_refined(cnt_refined[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12])
+    .scan_in(scan_in_stage[15:12]),
+    .scan_out(tile_scan_out[15:12])
   );
 
   chu_tile u_tile4 (
@@ -439,8 +458,8 @@ module chu (
     .cnt_refined(cnt_refined[4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16])
+    .scan_in(scan_in_stage[19:16]),
+    .scan_out(tile_scan_out[19:16])
   );
 
   chu_tile u_tile5 (
@@ -459,8 +478,8 @@ module chu (
     .cnt_refined(cnt_refined[5]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20])
+    .scan_in(scan_in_stage[23:20]),
+    .scan_out(tile_scan_out[23:20])
   );
 
   chu_tile u_tile6 (
@@ -479,8 +498,8 @@ module chu (
     .cnt_refined(cnt_refined[6]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24])
+    .scan_in(scan_in_stage[27:24]),
+    .scan_out(tile_scan_out[27:24])
   );
 
   chu_tile u_tile7 (
@@ -499,8 +518,8 @@ module chu (
     .cnt_refined(cnt_refined[7]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28])
+    .scan_in(scan_in_stage[31:28]),
+    .scan_out(tile_scan_out[31:28])
   );
 
   // The top's own chains are stitched after synthesis.
@@ -510,7 +529,7 @@ module chu (
   // Reduction and hit output
   // -------------------------------------------------------------------------
   logic         record_valid;
-  logic [127:0] record_data;
+  logic [109:0] record_data;
   logic         record_taken;
   logic         reduction_busy;
 

@@ -7,7 +7,7 @@ module chu_bank (
   input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [7:0]   wr_row,
-  input  logic [255:0] wr_data,
+  input  logic [247:0] wr_data,
   input  logic         rd_valid,
   input  logic [7:0]   rd_row,
   output logic         rd_data_valid,
@@ -22,7 +22,8 @@ module chu_bank (
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
-  logic [255:0] write_data;
+  logic [247:0] write_data;
+  logic [255:0] segment;
   logic [127:0] low_rdata;
   logic [127:0] high_rdata;
   logic         read_address_valid;
@@ -75,6 +76,11 @@ module chu_bank (
     write_data <= wr_data;
   end
 
+  // Stored segment
+  // A segment is kept as P1, the sixths of the chords P2 - P0 and P3 - P1,
+  // and P2. The crossbar forms the inner control points on the way out.
+  assign segment = {8'd0, write_data};
+
   // SRAM pair
   // Points 0 and 1 go to the first macro, points 2 and 3 to the second.
   chu_sram_256x128 u_sram_low (
@@ -82,7 +88,7 @@ module chu_bank (
     .ce(sram_ce),
     .we(sram_we),
     .addr(sram_addr),
-    .wdata(write_data[127:0]),
+    .wdata(segment[127:0]),
     .rdata(low_rdata)
   );
 
@@ -91,7 +97,7 @@ module chu_bank (
     .ce(sram_ce),
     .we(sram_we),
     .addr(sram_addr),
-    .wdata(write_data[255:128]),
+    .wdata(segment[255:128]),
     .rdata(high_rdata)
   );
 

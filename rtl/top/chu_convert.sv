@@ -4,6 +4,7 @@
 module chu_convert (
   input  logic        difference_clk,
   input  logic        product_clk,
+  input  logic        quotient_clk,
   input  logic [63:0] far_point,
   input  logic [63:0] near_point,
   output logic [59:0] sixth
@@ -18,109 +19,104 @@ module chu_convert (
     localparam int FIELD = (axis == 3) ? 10 : 18;
     localparam int PRODUCT = FIELD + 15;
     localparam int QUOTIENT = PRODUCT - 16;
+    localparam int PARTIAL = FIELD + 7;
+    localparam int LEVELS = $clog2(FIELD + 1);
 
-    logic [PRODUCT-1:0]       far_value;
-    logic [PRODUCT-1:0]       near_value;
-    logic [16:0]              low_difference;
-    logic                     tie_down_next;
-    logic [16:0][PRODUCT-1:0] row;
-    logic [11:0][PRODUCT-1:0] level1;
-    logic [7:0][PRODUCT-1:0]  level2;
-    logic [5:0][PRODUCT-1:0]  level3;
-    logic [3:0][PRODUCT-1:0]  level4;
-    logic [2:0][PRODUCT-1:0]  level5;
-    logic [1:0][PRODUCT-1:0]  level6;
-    logic [PRODUCT-1:0]       sum;
-    logic [PRODUCT-1:0]       carry;
-    logic                     tie_down;
-    logic                     carry_in;
-    logic [PRODUCT-1:0]       product;
-    logic [QUOTIENT-1:0]      quotient;
+    logic [FIELD:0]             far_value;
+    logic [FIELD:0]             near_value;
+    logic [FIELD:0]             difference;
+    logic [FIELD:0]             inverse;
+    logic [FIELD:0]             half;
+    logic [LEVELS:0][FIELD:0]   carry_generate;
+    logic [LEVELS-1:0][FIELD:0] carry_propagate;
+    logic [PARTIAL-1:0]         spread;
+    logic [PARTIAL-1:0]         partial_next;
+    logic [PARTIAL-1:0]         partial;
+    logic [FIELD+1:0]           offset;
+    logic                       tie_down_next;
+    logic                       tie_down;
+    logic [PRODUCT-1:0]         high_row;
+    logic [PRODUCT-1:0]         middle_row;
+    logic [PRODUCT-1:0]         low_row;
+    logic                       carry_in;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PRODUCT-1:0]         product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [QUOTIENT-1:0]        quotient;
 
-    // Field extension
+    // Stage 1: chord difference
     // Coordinates are signed, the radius is unsigned.
     if (axis == 3) begin : g_unsigned
-      assign far_value = PRODUCT'(far_point[LOW +: FIELD]);
-      assign near_value = PRODUCT'(near_point[LOW +: FIELD]);
+      assign far_value = {1'b0, far_point[LOW +: FIELD]};
+      assign near_value = {1'b0, near_point[LOW +: FIELD]};
     end else begin : g_signed
-      assign far_value = PRODUCT'(signed'(far_point[LOW +: FIELD]));
-      assign near_value = PRODUCT'(signed'(near_point[LOW +: FIELD]));
+      assign far_value = {far_point[LOW + FIELD - 1], far_point[LOW +: FIELD]};
+      assign near_value = {near_point[LOW + FIELD - 1], near_point[LOW +: FIELD]};
     end
 
-    // Stage 1: product rows in carry-save form
-    // 10923 (far - near) is taken as the canonic signed digits of 10923,
-    // 2^14 - 2^12 - 2^10 - 2^8 - 2^6 - 2^4 - 2^2 - 2^0 (Multiplier-free
-    // recursive filter architectures, section 2), applied to both points, so
-    // that no carry-propagate add comes ahead of the tree. Each negative digit
-    // is an inverted row, and its missing one joins the rounding constant.
-    assign row[0] = far_value << 14;
-    assign row[1] = ~(near_value << 14);
-    for (genvar k = 0; k < 7; k++) begin : g_digit
-      assign row[2 + 2*k] = ~(far_value << (12 - 2*k));
-      assign row[3 + 2*k] = near_value << (12 - 2*k);
+    // The difference uses a prefix carry tree, because the fill port register
+    // drives many loads and a ripple carry over 19 bits misses the cycle.
+    assign inverse = ~near_value;
+    assign half = far_value ^ inverse;
+    assign carry_generate[0] = (far_value & inverse) | {{FIELD{1'b0}}, half[0]};
+    assign carry_propagate[0] = {half[FIELD:1], 1'b0};
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar i = 0; i <= FIELD; i++) begin : g_bit
+        if (((i >> level) & 1) == 1) begin : g_merge
+          localparam int J = ((i >> level) << level) - 1;
+          assign carry_generate[level+1][i] = carry_generate[level][i]
+                                             | (carry_propagate[level][i] & carry_generate[level][J]);
+          if (level < LEVELS - 1) begin : g_propagate
+            assign carry_propagate[level+1][i] = carry_propagate[level][i] & carry_propagate[level][J];
+          end
+        end else begin : g_pass
+          assign carry_generate[level+1][i] = carry_generate[level][i];
+          if (level < LEVELS - 1) begin : g_propagate
+            assign carry_propagate[level+1][i] = carry_propagate[level][i];
+          end
+        end
+      end
     end
-
-    // Round half to even on the 16 fraction bits: half an LSB and seven of
-    // the eight ones of the inverted rows are in the last row, and the eighth
-    // comes as the carry-in unless the tie correction takes it away. Since 10923 is odd
-    // and 3 modulo 4, the product is an exact tie with an even quotient only
-    // when the difference is 3 modulo 4 times 2^15, which its low 17 bits show.
-    assign row[16] = PRODUCT'(17'h08007);
-
-    if (axis == 3) begin : g_no_tie
-      assign low_difference = '0;
-      assign tie_down_next = 1'b0;
-    end else begin : g_tie
-      assign low_difference = far_point[LOW +: 17] - near_point[LOW +: 17];
-      assign tie_down_next = (low_difference == 17'h18000);
-    end
-
-    // Six levels of 3:2 compression, 17 rows to 2
-    for (genvar g = 0; g < 5; g++) begin : g_level1
-      assign level1[2*g] = row[3*g] ^ row[3*g+1] ^ row[3*g+2];
-      assign level1[2*g+1] = ((row[3*g] & row[3*g+1]) | (row[3*g] & row[3*g+2]) | (row[3*g+1] & row[3*g+2])) << 1;
-    end
-    assign level1[10] = row[15];
-    assign level1[11] = row[16];
-
-    for (genvar g = 0; g < 4; g++) begin : g_level2
-      assign level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
-      assign level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2])
-                            | (level1[3*g+1] & level1[3*g+2])) << 1;
-    end
-
-    for (genvar g = 0; g < 2; g++) begin : g_level3
-      assign level3[2*g] = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
-      assign level3[2*g+1] = ((level2[3*g] & level2[3*g+1]) | (level2[3*g] & level2[3*g+2])
-                            | (level2[3*g+1] & level2[3*g+2])) << 1;
-    end
-    assign level3[4] = level2[6];
-    assign level3[5] = level2[7];
-
-    for (genvar g = 0; g < 2; g++) begin : g_level4
-      assign level4[2*g] = level3[3*g] ^ level3[3*g+1] ^ level3[3*g+2];
-      assign level4[2*g+1] = ((level3[3*g] & level3[3*g+1]) | (level3[3*g] & level3[3*g+2])
-                            | (level3[3*g+1] & level3[3*g+2])) << 1;
-    end
-
-    assign level5[0] = level4[0] ^ level4[1] ^ level4[2];
-    assign level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
-    assign level5[2] = level4[3];
-
-    assign level6[0] = level5[0] ^ level5[1] ^ level5[2];
-    assign level6[1] = ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1;
 
     always_ff @(posedge difference_clk) begin
-      sum <= level6[0];
-      carry <= level6[1];
+      difference <= half ^ {carry_generate[LEVELS][FIELD-1:0], 1'b1};
+    end
+
+    // Stage 2: partial product and rounding offset
+    // 10923 d is taken as 2^14 d - 2^7 (43 d) + 43 d, and 43 d as
+    // 2^5 d + 2^3 d + 2^1 d + d, so each stage adds few shifted terms
+    // (Multiplier-free recursive filter architectures, section 2). Half an
+    // LSB of the quotient rides on the first term as d + 2.
+    assign spread = PARTIAL'(signed'(difference));
+    assign partial_next = (spread << 5) + (spread << 3) + (spread << 1) + spread;
+
+    // Round half to even on the 16 fraction bits. Since 10923 is odd and 3
+    // modulo 4, the product is an exact tie with an even quotient only when
+    // the difference is 3 modulo 4 times 2^15, which its low 17 bits show.
+    // The radius difference is too short for a tie.
+    if (axis == 3) begin : g_no_tie
+      assign tie_down_next = 1'b0;
+    end else begin : g_tie
+      assign tie_down_next = (difference[16:0] == 17'h18000);
+    end
+
+    always_ff @(posedge product_clk) begin
+      partial <= partial_next;
+      offset <= (FIELD+2)'(signed'(difference)) + (FIELD+2)'(2);
       tie_down <= tie_down_next;
     end
 
-    // Stage 2: carry-propagate add and the quotient
+    // Stage 3: sum of the three terms and the quotient
+    // The middle term is inverted, and its missing one comes as the carry-in
+    // unless the tie correction takes it away.
+    assign high_row = PRODUCT'(signed'(offset)) << 14;
+    assign middle_row = ~(PRODUCT'(signed'(partial)) << 7);
+    assign low_row = PRODUCT'(signed'(partial));
     assign carry_in = ~tie_down;
-    assign product = sum + carry + PRODUCT'(carry_in);
+    assign product = high_row + middle_row + low_row + PRODUCT'(carry_in);
 
-    always_ff @(posedge product_clk) begin
+    always_ff @(posedge quotient_clk) begin
       quotient <= product[PRODUCT-1:16];
     end
 

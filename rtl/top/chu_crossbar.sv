@@ -148,6 +148,79 @@ module chu_crossbar #(
     logic [10:0]  index_out;
     logic [4:0]   slot_out;
     logic [181:0] ray_out;
+    logic [63:0]  outer1;
+    logic [63:0]  outer2;
+    logic [59:0]  sixth1;
+    logic [59:0]  sixth2;
+    logic [63:0]  inner1;
+    logic [63:0]  inner2;
+    logic [11:0]  radius1;
+    logic [11:0]  radius2;
+
+    // Inner control points with saturation
+    // The bank word holds P1, the sixths of the chords P2 - P0 and P3 - P1,
+    // and P2, so B1 = P1 + (P2 - P0)/6 and B2 = P2 - (P3 - P1)/6 are formed
+    // here. The coordinate sums use a prefix carry tree to leave the cycle
+    // for the wire to the tiles.
+    assign outer1 = column_stage_points[c][63:0];
+    assign sixth1 = column_stage_points[c][123:64];
+    assign sixth2 = column_stage_points[c][183:124];
+    assign outer2 = column_stage_points[c][247:184];
+
+    for (genvar axis = 0; axis < 3; axis++) begin : g_coordinate
+      for (genvar side = 0; side < 2; side++) begin : g_side
+        logic [18:0]      point;
+        logic [18:0]      term;
+        logic [18:0]      total;
+        logic [18:0]      half;
+        logic [5:0][18:0] generate_bits;
+        logic [4:0][18:0] propagate_bits;
+
+        // B1 adds the sixth, B2 subtracts it as the inverse plus one
+        if (side == 0) begin : g_add
+          assign point = 19'(signed'(outer1[18*axis +: 18]));
+          assign term = 19'(signed'(sixth1[17*axis +: 17]));
+        end else begin : g_subtract
+          assign point = 19'(signed'(outer2[18*axis +: 18]));
+          assign term = ~19'(signed'(sixth2[17*axis +: 17]));
+        end
+
+        assign half = point ^ term;
+        assign generate_bits[0] = (point & term) | {18'd0, half[0] & 1'(side)};
+        assign propagate_bits[0] = {half[18:1], 1'b0};
+
+        for (genvar level = 0; level < 5; level++) begin : g_level
+          for (genvar i = 0; i < 19; i++) begin : g_bit
+            if (((i >> level) & 1) == 1) begin : g_merge
+              localparam int J = ((i >> level) << level) - 1;
+              assign generate_bits[level+1][i] = generate_bits[level][i]
+                                               | (propagate_bits[level][i] & generate_bits[level][J]);
+              if (level < 4) begin : g_propagate
+                assign propagate_bits[level+1][i] = propagate_bits[level][i] & propagate_bits[level][J];
+              end
+            end else begin : g_pass
+              assign generate_bits[level+1][i] = generate_bits[level][i];
+              if (level < 4) begin : g_propagate
+                assign propagate_bits[level+1][i] = propagate_bits[level][i];
+              end
+            end
+          end
+        end
+
+        assign total = half ^ {generate_bits[5][17:0], 1'(side)};
+
+        if (side == 0) begin : g_inner1
+          assign inner1[18*axis +: 18] = (total[18] == total[17]) ? total[17:0] : {total[18], {17{~total[18]}}};
+        end else begin : g_inner2
+          assign inner2[18*axis +: 18] = (total[18] == total[17]) ? total[17:0] : {total[18], {17{~total[18]}}};
+        end
+      end
+    end
+
+    assign radius1 = {2'b00, outer1[63:54]} + 12'(signed'(sixth1[59:51]));
+    assign radius2 = {2'b00, outer2[63:54]} - 12'(signed'(sixth2[59:51]));
+    assign inner1[63:54] = radius1[11] ? 10'd0 : (radius1[10] ? 10'd1023 : radius1[9:0]);
+    assign inner2[63:54] = radius2[11] ? 10'd0 : (radius2[10] ? 10'd1023 : radius2[9:0]);
 
     chu_clock_gate u_out_gate (
       .clk(clk),
@@ -157,7 +230,7 @@ module chu_crossbar #(
     );
 
     always_ff @(posedge out_clk) begin
-      points_out <= column_stage_points[c];
+      points_out <= {outer2, inner2, inner1, outer1};
       index_out <= column_stage_index[c];
       slot_out <= slot_stage;
       ray_out <= ray_stage;

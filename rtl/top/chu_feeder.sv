@@ -21,7 +21,7 @@ module chu_feeder (
   output logic          strand_open,
   output logic [7:0]    wr_valid,
   output logic [63:0]   wr_row,
-  output logic [2047:0] wr_data
+  output logic [1983:0] wr_data
 );
 
   logic         port_clk;
@@ -97,7 +97,7 @@ module chu_feeder (
   logic [7:0]   product_row;
   logic         product_serial;
   logic [575:0] product_points;
-  logic [59:0]  sixth [9];
+  logic [8:0][59:0] sixth;
 
   logic         bezier_valid;
   logic [7:0]   bezier_mask;
@@ -105,13 +105,11 @@ module chu_feeder (
   logic [7:0]   bezier_row;
   logic         bezier_serial;
   logic [575:0] bezier_points;
-  logic [63:0]  bezier1 [8];
-  logic [63:0]  bezier2 [8];
 
-  logic [255:0] segment [8];
-  logic [255:0] rotate1 [8];
-  logic [255:0] rotate2 [8];
-  logic [255:0] rotate4 [8];
+  logic [7:0][247:0] segment;
+  logic [7:0][247:0] rotate1;
+  logic [7:0][247:0] rotate2;
+  logic [7:0][247:0] rotate4;
   logic [7:0]   wrapped;
   logic [7:0]   next_row;
 
@@ -262,6 +260,7 @@ module chu_feeder (
     chu_convert u_convert (
       .difference_clk(difference_clk),
       .product_clk(product_clk),
+      .quotient_clk(bezier_clk),
       .far_point(points[64*k + 128 +: 64]),
       .near_point(points[64*k +: 64]),
       .sixth(sixth[k])
@@ -279,7 +278,7 @@ module chu_feeder (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2: sixths of the differences
+  // Stage 2: partial products of the differences
   // ------------------------------------------------------------------------
   chu_clock_gate u_product_gate (
     .clk(clk),
@@ -297,51 +296,16 @@ module chu_feeder (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 3: inner control points with saturation
+  // Stage 3: sixths of the differences
   // ------------------------------------------------------------------------
+  // The inner control points are formed beside each bank, from the two outer
+  // points and the two sixths of its segment.
   chu_clock_gate u_bezier_gate (
     .clk(clk),
     .enable(product_valid),
     .scan_en(scan_en),
     .gated_clk(bezier_clk)
   );
-
-  for (genvar j = 0; j < 8; j++) begin : g_segment
-    logic [63:0] inner1;
-    logic [63:0] inner2;
-    logic [59:0] sixth1;
-    logic [59:0] sixth2;
-    logic [63:0] result1;
-    logic [63:0] result2;
-    logic [11:0] radius1;
-    logic [11:0] radius2;
-
-    // B1 = P1 + (P2 - P0)/6 and B2 = P2 - (P3 - P1)/6
-    assign inner1 = product_points[64*j +: 64];
-    assign inner2 = product_points[64*j + 64 +: 64];
-    assign sixth1 = sixth[j];
-    assign sixth2 = sixth[j + 1];
-
-    for (genvar axis = 0; axis < 3; axis++) begin : g_coordinate
-      logic signed [18:0] total1;
-      logic signed [18:0] total2;
-
-      assign total1 = 19'(signed'(inner1[18*axis +: 18])) + 19'(signed'(sixth1[17*axis +: 17]));
-      assign total2 = 19'(signed'(inner2[18*axis +: 18])) - 19'(signed'(sixth2[17*axis +: 17]));
-      assign result1[18*axis +: 18] = (total1[18] == total1[17]) ? total1[17:0] : {total1[18], {17{~total1[18]}}};
-      assign result2[18*axis +: 18] = (total2[18] == total2[17]) ? total2[17:0] : {total2[18], {17{~total2[18]}}};
-    end
-
-    assign radius1 = {2'b00, inner1[63:54]} + 12'(signed'(sixth1[59:51]));
-    assign radius2 = {2'b00, inner2[63:54]} - 12'(signed'(sixth2[59:51]));
-    assign result1[63:54] = radius1[11] ? 10'd0 : (radius1[10] ? 10'd1023 : radius1[9:0]);
-    assign result2[63:54] = radius2[11] ? 10'd0 : (radius2[10] ? 10'd1023 : radius2[9:0]);
-
-    always_ff @(posedge bezier_clk) begin
-      bezier1[j] <= result1;
-      bezier2[j] <= result2;
-    end
-  end
 
   always_ff @(posedge bezier_clk) begin
     bezier_mask <= product_mask;
@@ -367,9 +331,10 @@ module chu_feeder (
   // ------------------------------------------------------------------------
   // Write buses to the banks
   // ------------------------------------------------------------------------
-  // Bank b takes segment (b - amount) mod 8, through three rotation levels.
+  // Segment j is sent as P1, the sixths of points j and j + 1, and P2. Bank
+  // b takes segment (b - amount) mod 8, through three rotation levels.
   for (genvar j = 0; j < 8; j++) begin : g_assemble
-    assign segment[j] = {bezier_points[64*j + 64 +: 64], bezier2[j], bezier1[j], bezier_points[64*j +: 64]};
+    assign segment[j] = {bezier_points[64*j + 64 +: 64], sixth[j + 1], sixth[j], bezier_points[64*j +: 64]};
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_rotate
@@ -386,7 +351,7 @@ module chu_feeder (
   for (genvar b = 0; b < 8; b++) begin : g_bus
     assign wr_valid[b] = bezier_valid & bezier_mask[3'(b) - bezier_amount];
     assign wr_row[8*b +: 8] = wrapped[b] ? next_row : bezier_row;
-    assign wr_data[256*b +: 256] = rotate4[b];
+    assign wr_data[248*b +: 248] = rotate4[b];
   end
 
 endmodule

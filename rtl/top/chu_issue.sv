@@ -71,6 +71,8 @@ module chu_issue #(
   logic [RAY_DEPTH-1:0][4:0] ray_slots;
   logic [RAY_POINTER-1:0]    ray_pointer;
   logic [RAY_POINTER:0]      ray_count;
+  logic [RAY_POINTER:0]      ray_count_kept;
+  logic [RAY_POINTER:0]      ray_count_popped;
   logic                      ray_available;
   logic [4:0]                ray_slot;
   logic                      ray_pop;
@@ -99,10 +101,13 @@ module chu_issue #(
       if (ray_pop) begin
         ray_pointer <= ray_step(ray_pointer);
       end
-      ray_count <= ray_count + (RAY_POINTER+1)'(ray_notice) - (RAY_POINTER+1)'(ray_pop);
+      ray_count <= ray_pop ? ray_count_popped : ray_count_kept;
     end
   end
 
+  // ray_pop comes late from the selection, so both counts are ready for it.
+  assign ray_count_kept = ray_count + (RAY_POINTER+1)'(ray_notice);
+  assign ray_count_popped = ray_count_kept - 1'b1;
   assign ray_available = (ray_count != '0);
   assign ray_slot = ray_slots[ray_pointer];
 
@@ -222,14 +227,17 @@ module chu_issue #(
   // Each tile's credits are a thermometer code, one bit a credit, so that a
   // late credit return or issue only shifts it.
   logic [7:0][TILE_CREDITS-1:0] credit;
+  logic [7:0]      issue_last;
   logic [7:0]      tile_open;
   logic [3:0]      column_open;
   logic [3:0]      column_turn;
   logic [3:0][2:0] column_rank;
   logic [2:0]      open_count;
 
+  // The counters take an issue one cycle late, which keeps the selection out
+  // of their path, so a tile issued to in the last cycle needs two credits.
   for (genvar t = 0; t < 8; t++) begin : g_open
-    assign tile_open[t] = credit[t][0] & enabled[t];
+    assign tile_open[t] = (issue_last[t] ? credit[t][1] : credit[t][0]) & enabled[t];
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_column_open
@@ -363,16 +371,18 @@ module chu_issue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= '1;
+      issue_last <= '0;
       column_turn <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        if (tile_credit[t] & ~tile_issue[t]) begin
+        if (tile_credit[t] & ~issue_last[t]) begin
           credit[t] <= {credit[t][TILE_CREDITS-2:0], 1'b1};
-        end else if (~tile_credit[t] & tile_issue[t]) begin
+        end else if (~tile_credit[t] & issue_last[t]) begin
           credit[t] <= {1'b0, credit[t][TILE_CREDITS-1:1]};
         end
       end
-      column_turn <= column_turn ^ (route_valid & tile_open[3:0] & tile_open[7:4]);
+      issue_last <= tile_issue;
+      column_turn <= column_turn ^ column_valid;
     end
   end
 
@@ -398,9 +408,10 @@ module chu_issue #(
     column_index <= route_index;
     column_ray <= ray_pointer;
     issued_slot <= ray_slot;
-    issued_count <= 3'($countones(route_valid));
     issued_close <= ray_pop;
   end
+
+  assign issued_count = 3'($countones(column_valid));
 
   // -------------------------------------------------------------------------
   // Status

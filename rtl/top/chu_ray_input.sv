@@ -67,7 +67,21 @@ module chu_ray_input #(
 
   // The ready flop falls with the reset request, and the port block masks it
   // in the cycle before, so that no beat is taken once a reset has arrived.
-  assign ray_ready = ready_reg & ~port_block;
+  // The beat in the port register closes the port for one cycle behind a
+  // header with a list, and behind a last beat while a write is pending, so
+  // the ready flop needs no path from the port.
+  logic pending_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_seen <= 1'b0;
+    end else begin
+      pending_seen <= write_pending;
+    end
+  end
+
+  assign ray_ready = ready_reg & ~port_block & ~(beat_valid & beat_head & ~beat_end)
+                   & ~(beat_valid & beat_end & pending_seen);
   assign accept = ray_valid & ray_ready;
 
   always_ff @(posedge clk) begin
@@ -279,7 +293,10 @@ module chu_ray_input #(
   logic signed [17:0] square_operand;
   logic signed [33:0] square_product;
   logic signed [33:0] square_first;
-  logic [33:0]        length_square;
+  logic [33:0]        square_half;
+  logic [6:0][33:0]   square_generate;
+  logic [5:0][33:0]   square_propagate;
+  logic [17:0]        length_square;
 
   always_ff @(posedge clk) begin
     square_operand <= derive_valid[1] ? shear_y_stage[1] : shear_x_clamped;
@@ -287,20 +304,45 @@ module chu_ray_input #(
 
   chu_mul2 #(
     .AW(18),
-    .BW(18),
-    .CW(34),
-    .PW(34)
+    .BW(1),
+    .CW(1),
+    .PW(34),
+    .SQUARE(1)
   ) u_square (
     .clk(clk),
     .a(square_operand),
-    .b(square_operand),
-    .c(34'sd0),
+    .b(1'b0),
+    .c(1'b0),
     .p(square_product)
   );
 
+  // The sum of the squares uses a prefix carry tree, because a ripple carry
+  // over 34 bits misses the cycle. Only its upper 18 bits are used.
+  assign square_half = square_first ^ square_product;
+  assign square_generate[0] = square_first & square_product;
+  assign square_propagate[0] = square_half;
+
+  for (genvar level = 0; level < 6; level++) begin : g_square_level
+    for (genvar i = 0; i < 34; i++) begin : g_bit
+      if (((i >> level) & 1) == 1) begin : g_merge
+        localparam int J = ((i >> level) << level) - 1;
+        assign square_generate[level+1][i] = square_generate[level][i]
+                                           | (square_propagate[level][i] & square_generate[level][J]);
+        if (level < 5) begin : g_propagate
+          assign square_propagate[level+1][i] = square_propagate[level][i] & square_propagate[level][J];
+        end
+      end else begin : g_pass
+        assign square_generate[level+1][i] = square_generate[level][i];
+        if (level < 5) begin : g_propagate
+          assign square_propagate[level+1][i] = square_propagate[level][i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     square_first <= square_product;
-    length_square <= square_first + square_product;
+    length_square <= square_half[33:16] ^ square_generate[6][32:15];
   end
 
   // Table lookup, stages 5 to 6, held for stage 7
@@ -308,7 +350,7 @@ module chu_ray_input #(
   logic signed [15:0] table_value;
   logic [17:0]        length_high;
 
-  assign table_index = length_square[33] ? 8'd255 : length_square[32:25];
+  assign table_index = length_square[17] ? 8'd255 : length_square[16:9];
 
   chu_g_table u_g_table (
     .clk(clk),
@@ -318,7 +360,7 @@ module chu_ray_input #(
   );
 
   always_ff @(posedge clk) begin
-    length_high <= length_square[33:16];
+    length_high <= length_square;
   end
 
   // Scaled shear and axis factor, stages 6 to 9
@@ -602,28 +644,18 @@ module chu_ray_input #(
   // accepted in this cycle. Rays stay open across a pending configuration
   // write, so the port closes only once no ray is open after this cycle's beat.
   // A fill announced by fill_busy closes the port, so that the queued
-  // candidates drain and the fill can take the banks.
-  logic open_after_accept;
+  // candidates drain and the fill can take the banks. A header with a list is
+  // followed by one idle cycle, so that the derivation can spend two cycles on
+  // each header.
+  logic ready_base;
   logic ready_next;
 
-  always_comb begin
-    open_after_accept = ray_open_next;
-    if (accept & ray_head) begin
-      open_after_accept = ~ray_last;
-    end else if (accept & ray_last) begin
-      open_after_accept = 1'b0;
-    end
-  end
-
-  // A header with a list is followed by one idle cycle, so that the
-  // derivation can spend two cycles on each header.
-  assign ready_next = ~port_block & ~rst
-                    & ~(accept & ray_head & ~ray_last)
+  assign ready_base = ~port_block & ~rst
                     & (ray_credit_next >= (RAY_POINTER+1)'(2))
                     & (beat_credit_next >= (BEAT_POINTER+1)'(2))
                     & (slot_free_count_next >= 6'd2)
-                    & ~fill_busy
-                    & ~(write_pending & ~open_after_accept);
+                    & ~fill_busy;
+  assign ready_next = ready_base & ~(write_pending & ~ray_open_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin

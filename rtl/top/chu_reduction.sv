@@ -25,7 +25,7 @@ module chu_reduction #(
   output logic [4:0]   slot_free_index,
 
   output logic         record_valid,
-  output logic [127:0] record_data,
+  output logic [109:0] record_data,
   input  logic         record_taken,
 
   output logic         busy
@@ -36,15 +36,15 @@ module chu_reduction #(
   localparam int COUNT_WIDTH = 10;
   localparam int CREDIT_WIDTH = $clog2(OUTPUT_CREDITS + 1);
 
-  // Hit record fields, lowest first: hit, t, u, index, nx, ny, nz
-  function automatic logic [ENTRY_WIDTH-1:0] token_entry(input logic [98:0] token);
-    token_entry = {token[98:51], token[50:40], token[39:24], token[23:6], token[5]};
-  endfunction
+  // A token holds the slot in bits 4:0 and the record fields above it,
+  // lowest first: hit, t, u, index, nx, ny, nz.
 
   // Comparison key: hit flag, then t and index
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [KEY_WIDTH-1:0] entry_key(input logic [ENTRY_WIDTH-1:0] entry);
     entry_key = {entry[0], entry[18:1], entry[45:35]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Closest hit first, then the lower segment index
   // The comparison is a tree of bit pairs, lower and equal, merged upwards
@@ -184,10 +184,12 @@ module chu_reduction #(
       end
     end
 
+    // The slot select is zero when the port takes no hit, so that the token
+    // count needs no port_valid.
     always_ff @(posedge clk) begin
       slot_q <= chosen[4:0];
-      select_q <= 32'd1 << chosen[4:0];
-      entry_q <= token_entry(chosen);
+      select_q <= (hold_taken[c] | hold_taken[c+4] | lane_taken[c] | lane_taken[c+4]) ? (32'd1 << chosen[4:0]) : 32'd0;
+      entry_q <= chosen[98:5];
     end
 
     assign port_slot[c] = slot_q;
@@ -212,8 +214,12 @@ module chu_reduction #(
   // stage, hits that meet on one slot keep the closer one only (the lower
   // port on equal keys), and it wins when it is closer than that key, or
   // than the write register's entry when the compare stage has just won the
-  // same slot, which is then the newer best. The ports lie apart along the
-  // spine, so they meet only in the compare stage.
+  // same slot, which is then the newer best.
+  // The ports lie apart along the spine, so every comparison between two
+  // ports is made one stage early and registered: the hits of the port
+  // registers among themselves, and each against the compare stage, which is
+  // the write stage one cycle later. The compare stage then only compares
+  // each hit with its own stored key.
   logic [31:0][ENTRY_WIDTH-1:0] table_entry;
   logic [31:0][KEY_WIDTH-1:0]   table_key;
   logic [3:0]                   compare_valid;
@@ -221,20 +227,51 @@ module chu_reduction #(
   logic [3:0][4:0]              compare_slot;
   logic [3:0][ENTRY_WIDTH-1:0]  compare_entry;
   logic [3:0][KEY_WIDTH-1:0]    compare_best;
+  // Only the pairs of a port with the ports below it are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][3:0]              compare_pair_same;
+  logic [3:0][3:0]              compare_pair_closer;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][3:0]              compare_write_same;
+  logic [3:0][3:0]              compare_write_closer;
   logic [3:0]                   port_win;
   logic [3:0]                   write_valid;
   logic [3:0][4:0]              write_slot;
   logic [3:0][ENTRY_WIDTH-1:0]  write_entry;
 
   for (genvar p = 0; p < 4; p++) begin : g_read
-    logic [3:0]           write_match;
-    logic [KEY_WIDTH-1:0] forward_key;
-    logic [4:0]           slot_q;
+    logic [3:0]             write_match;
+    logic [KEY_WIDTH-1:0]   forward_key;
+    logic [3:0]             next_write_same;
+    logic [3:0]             next_write_closer;
+    logic [4:0]             slot_q;
     logic [ENTRY_WIDTH-1:0] entry_q;
-    logic [KEY_WIDTH-1:0] best_q;
+    logic [KEY_WIDTH-1:0]   best_q;
+    logic [3:0]             pair_same_q;
+    logic [3:0]             pair_closer_q;
+    logic [3:0]             write_same_q;
+    logic [3:0]             write_closer_q;
 
     for (genvar q = 0; q < 4; q++) begin : g_match
       assign write_match[q] = write_valid[q] & (write_slot[q] == port_slot[p]);
+      if (q < p) begin : g_pair
+        logic same_q;
+        logic closer_q;
+
+        always_ff @(posedge clk) begin
+          same_q <= (port_slot[q] == port_slot[p]);
+          closer_q <= closer(entry_key(port_entry[p]), entry_key(port_entry[q]));
+        end
+
+        assign pair_same_q[q] = same_q;
+        assign pair_closer_q[q] = closer_q;
+      end else begin : g_no_pair
+        assign pair_same_q[q] = 1'b0;
+        assign pair_closer_q[q] = 1'b0;
+      end
+
+      assign next_write_same[q] = (compare_slot[q] == port_slot[p]);
+      assign next_write_closer[q] = closer(entry_key(port_entry[p]), entry_key(compare_entry[q]));
     end
 
     always_comb begin
@@ -250,11 +287,17 @@ module chu_reduction #(
       slot_q <= port_slot[p];
       entry_q <= port_entry[p];
       best_q <= forward_key;
+      write_same_q <= next_write_same;
+      write_closer_q <= next_write_closer;
     end
 
     assign compare_slot[p] = slot_q;
     assign compare_entry[p] = entry_q;
     assign compare_best[p] = best_q;
+    assign compare_pair_same[p] = pair_same_q;
+    assign compare_pair_closer[p] = pair_closer_q;
+    assign compare_write_same[p] = write_same_q;
+    assign compare_write_closer[p] = write_closer_q;
   end
 
   always_ff @(posedge clk) begin
@@ -270,11 +313,9 @@ module chu_reduction #(
 
     for (genvar q = 0; q < 4; q++) begin : g_pair
       if (q < p) begin : g_lower
-        assign beaten[q] = compare_valid[q] & (compare_slot[q] == compare_slot[p])
-                         & ~closer(entry_key(compare_entry[p]), entry_key(compare_entry[q]));
+        assign beaten[q] = compare_valid[q] & compare_pair_same[p][q] & ~compare_pair_closer[p][q];
       end else if (q > p) begin : g_higher
-        assign beaten[q] = compare_valid[q] & (compare_slot[q] == compare_slot[p])
-                         & closer(entry_key(compare_entry[q]), entry_key(compare_entry[p]));
+        assign beaten[q] = compare_valid[q] & compare_pair_same[q][p] & compare_pair_closer[q][p];
       end else begin : g_self
         assign beaten[q] = 1'b0;
       end
@@ -283,20 +324,15 @@ module chu_reduction #(
     assign compare_alive[p] = compare_valid[p] & (beaten == 4'd0);
   end
 
-  // The stored key and the writes just decided are compared in parallel, and
+  // The stored key and the writes just decided were compared in parallel, and
   // the match of a write only picks among the results.
   for (genvar p = 0; p < 4; p++) begin : g_compare
     logic [3:0] write_match;
-    logic [3:0] write_closer;
     logic       best_closer;
 
-    for (genvar q = 0; q < 4; q++) begin : g_forward
-      assign write_match[q] = write_valid[q] & (write_slot[q] == compare_slot[p]);
-      assign write_closer[q] = closer(entry_key(compare_entry[p]), entry_key(write_entry[q]));
-    end
-
+    assign write_match = write_valid & compare_write_same[p];
     assign best_closer = closer(entry_key(compare_entry[p]), compare_best[p]);
-    assign port_win[p] = compare_alive[p] & ((write_match != 4'd0) ? |(write_match & write_closer) : best_closer);
+    assign port_win[p] = compare_alive[p] & ((write_match != 4'd0) ? |(write_match & compare_write_closer[p]) : best_closer);
   end
 
   always_ff @(posedge clk) begin
@@ -315,24 +351,44 @@ module chu_reduction #(
   // -------------------------------------------------------------------------
   // Slot state
   // -------------------------------------------------------------------------
-  // A hit is counted when it reaches its port register, and a miss in the
-  // cycle after its link register. The hit's table write lands at the end of
-  // the second cycle after its count, and a record is read no earlier than
-  // the third, so the last hit of a ray is in the table when it is read.
+  // Returned tokens are summed for each slot one cycle after a hit reaches its
+  // port register and two cycles after a miss reaches its link register, and
+  // the sum is taken from the count in the next cycle. A hit's table write
+  // lands at the end of the second cycle after its port register, and a
+  // record is read no earlier than the fourth, so the last hit of a ray is in
+  // the table when it is read.
   logic [31:0]                  allocated;
-  logic [31:0]                  closed;
-  logic [31:0][COUNT_WIDTH-1:0] outstanding;
   logic [31:0]                  done;
+  logic [31:0]                  issue_select;
+  logic [2:0]                   issue_count;
+  logic                         issue_close;
   logic [31:0][15:0]            tag;
   logic                         pick_valid;
   logic [4:0]                   pick_slot;
   logic                         read_valid;
   logic [4:0]                   read_slot;
 
+  // Issued pairs are counted one cycle late, with the slot decoded, because
+  // the issue's registers lie apart from the table. A ray's tokens return
+  // long after its last issue, so the delay never shows in a record.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_select <= '0;
+    end else begin
+      issue_select <= issued_valid ? (32'd1 << issued_slot) : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_count <= issued_count;
+    issue_close <= issued_close;
+  end
+
   for (genvar s = 0; s < 32; s++) begin : g_slot
     logic [3:0]             miss_count;
     logic [3:0]             miss_returned;
     logic [3:0]             port_returned;
+    logic [3:0]             returned;
     logic [2:0]             added;
     logic [3:0]             port_match;
     logic                   table_write;
@@ -361,9 +417,17 @@ module chu_reduction #(
       end
     end
 
-    assign port_returned = {3'd0, port_valid[0] & port_select[0][s]} + {3'd0, port_valid[1] & port_select[1][s]}
-                         + {3'd0, port_valid[2] & port_select[2][s]} + {3'd0, port_valid[3] & port_select[3][s]};
-    assign added = (issued_valid & (issued_slot == 5'(s))) ? issued_count : 3'd0;
+    assign port_returned = {3'd0, port_select[0][s]} + {3'd0, port_select[1][s]} + {3'd0, port_select[2][s]}
+                         + {3'd0, port_select[3][s]};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        returned <= 4'd0;
+      end else begin
+        returned <= miss_returned + port_returned;
+      end
+    end
+    assign added = issue_select[s] ? issue_count : 3'd0;
 
     // Best hit
     // A completed slot is cleared as it is read, so that a new ray starts
@@ -418,22 +482,20 @@ module chu_reduction #(
         closed_q <= 1'b0;
         outstanding_q <= '0;
       end else begin
-        outstanding_q <= outstanding_q + COUNT_WIDTH'(added) - COUNT_WIDTH'(miss_returned) - COUNT_WIDTH'(port_returned);
+        outstanding_q <= outstanding_q + COUNT_WIDTH'(added) - COUNT_WIDTH'(returned);
         if (alloc_valid & (alloc_slot == 5'(s))) begin
           allocated_q <= 1'b1;
           closed_q <= alloc_empty;
         end else if (pick_valid & (pick_slot == 5'(s))) begin
           allocated_q <= 1'b0;
           closed_q <= 1'b0;
-        end else if (issued_valid & issued_close & (issued_slot == 5'(s))) begin
+        end else if (issue_select[s] & issue_close) begin
           closed_q <= 1'b1;
         end
       end
     end
 
     assign allocated[s] = allocated_q;
-    assign closed[s] = closed_q;
-    assign outstanding[s] = outstanding_q;
     assign done[s] = allocated_q & closed_q & (outstanding_q == '0);
   end
 
@@ -481,7 +543,7 @@ module chu_reduction #(
 
   // Record read and slot release
   always_ff @(posedge clk) begin
-    record_data <= {18'd0, table_entry[read_slot], tag[read_slot]};
+    record_data <= {table_entry[read_slot], tag[read_slot]};
   end
 
   assign slot_free_valid = read_valid;
