@@ -25,5 +25,8 @@ EQUIV_SCRIPT := tools/equiv.py
 EQUIV_WALL_S := 1800
 EQUIV_CMD     = $(PYTHON) $(EQUIV_SCRIPT)
 
+# Four-state reset check of the top in the simulator
+FOUR_STATE_CMD = tools/four_state.sh
+
 # Versions, recorded with each run
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
