@@ -49,7 +49,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 
 .PHONY: synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
-        spine-cut spine-cut-bad check-slack check-slack-bad images ci clean FORCE
+        spine-cut spine-cut-bad check-slack check-slack-bad four-state four-state-bad images ci clean FORCE
 
 # -----------------------------------------------------------------------------
 # Content keys
@@ -253,6 +253,16 @@ check-slack-bad:
 	  --pending signoff/pending || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-slack-bad: the check gave $$status on the bad case, 1 expected"; exit 1; fi; \
 	echo "check-slack-bad: the check failed the bad case, as it must"
+
+# No control output of the top may be unknown after a reset, in the four-state
+# simulator; the run with both resets held off must fail.
+four-state:
+	$(FOUR_STATE_CMD)
+
+four-state-bad:
+	@status=0; OUT=$(BUILD_ROOT)/four_state_bad $(FOUR_STATE_CMD) +skip_reset > /dev/null || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "four-state-bad: the check gave $$status without a reset, 1 expected"; exit 1; fi; \
+	echo "four-state-bad: the check failed without a reset, as it must"
 
 # Proof of the placed netlist against the RTL
 equiv: $(LEVEL_DIR)/4_place_func.v
