@@ -18,6 +18,9 @@ SYNTH_CMD     = $(SYNTH_TOOL) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT)
 # Each flow/*.tcl stage runs in one session, which exits at the end of the script.
 PNR_CMD       = $(PNR_TOOL) -exit -no_splash
 
+# Options of the router's own that the flow scripts take from the tool layer
+PLACE_HOOK   := tools/place_hook.tcl
+
 # Equivalence
 # The script reads its settings from the environment, as synthesis does, and
 # exits with the checker's own code.
