@@ -125,6 +125,20 @@ foreach row [$block getRows] {
 puts "floorplan: $removed rows outside the spine removed"
 
 # -----------------------------------------------------------------------------
+# West port region
+# -----------------------------------------------------------------------------
+# The hit port spends most of the cycle outside the die, so the head of its
+# output queue and the logic of hit_ready must stand next to the pins, in the
+# spine rows west of bank 0. Placement fills the group from the ports named
+# here, because the scan swap rebuilds the flops. The ray port registers feed
+# the beat decode in the same cycle and stay with it, since their inputs leave
+# room for the crossing.
+set west_region [odb::dbRegion_create $block west_ports]
+odb::dbBox_create $west_region [dbu $core_margin] $row_low [dbu [expr {$tile_x0 + $west_w}]] $row_high
+set west_group [odb::dbGroup_create $west_region west_ports]
+odb::dbStringProperty_create $west_group ports {hit_*}
+
+# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 # The clock enters at the middle of the north edge. Fill and reset pins share
