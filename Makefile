@@ -212,9 +212,12 @@ record:
 # -----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
-# Sign-off of the sources and the testbench, in an output folder of the level's own
+# Sign-off of the sources, the testbench and its mutants, in an output folder
+# of the level's own
+BENCH_CHECKS ?= lock,design,bench,mutants
+
 bench:
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_ROOT)/signoff_$(LEVEL)
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_ROOT)/signoff_$(LEVEL)
 
 bench-all:
 	$(MAKE) LEVEL=chu_tile bench

@@ -19,8 +19,8 @@ import time
 # failed without running, because it would only repeat the flow.
 TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
 LANES = [
-    [("sign-off chu_tile",    ["LEVEL=chu_tile", "bench"],           False)],
-    [("sign-off chu",         ["LEVEL=chu", "bench"],                False)],
+    [("sign-off chu_tile",    ["LEVEL=chu_tile", "THREADS=4", "bench"], False)],
+    [("sign-off chu",         ["LEVEL=chu", "THREADS=6", "bench"],      False)],
     [("floorplan bad input",  ["check-floorplan-bad"],               False),
      ("slack bad input",      ["check-slack-bad"],                   False),
      ("four-state",           ["four-state"],                        False),
