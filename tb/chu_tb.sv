@@ -8,14 +8,23 @@ module chu_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  // Port stages outside the segment-read-to-reduction path
+  // Fixed depths around the read-to-token path, in edges: a header with a list
+  // accepted at edge p has its first bank read issued after edge p + 14, a
+  // candidate beat accepted at edge c whose ray record is derived has its read
+  // after edge c + 4, and a token taken by the reduction's link register at
+  // edge k is on hit_valid after edge k + 9. An empty ray closed by its header
+  // at edge p is on hit_valid after edge p + 8.
+  localparam int HEADER_TO_READ_CYCLES     = 14;
   localparam int RAY_TO_READ_CYCLES        = 4;
-  localparam int TOKEN_TO_HIT_CYCLES       = 2;
+  localparam int TOKEN_TO_HIT_CYCLES       = 9;
+  localparam int EMPTY_RAY_TO_HIT_CYCLES   = 8;
+  localparam int LATENCY_LIMIT_CYCLES      = 160;
 
   // Reset sequence of either domain, counted in edges of its clock: beats
   // transfer at edges 1 to 3 after the reset input is sampled low, the ports
   // are low after edge 3, and the logic leaves reset after edge r4 of the
-  // release. The core's ready outputs rise within 16 cycles after that.
+  // release. ray_ready rises after edge r5 with no further input, and a fill
+  // beat offered from the release is accepted within 16 cycles of it.
   localparam int RESET_TO_PORTS_CYCLES     = 3;
   localparam int RELEASE_CYCLES            = 4;
   localparam int RELEASE_TO_READY_CYCLES   = 16;
@@ -142,7 +151,8 @@ module chu_tb;
   logic [127:0] expected     [65536];
   int unsigned  tag_pending  [65536];
   logic [1:0]   tag_event    [65536];
-  int unsigned  accept_cycle [65536];
+  int unsigned  head_cycle   [65536];
+  int unsigned  list_cycle   [65536];
 
   string test_name;
   real   period_ns;
@@ -178,6 +188,7 @@ module chu_tb;
   int          dropped_count;
   longint      pairs_accepted;
   logic [15:0] current_tag;
+  bit          ray_open;
 
   // resets
   int  reset_edges;
@@ -192,6 +203,15 @@ module chu_tb;
   bit  fill_taken;
   bit  ray_taken;
   bit  write_seen;
+  bit  fill_offered;
+  bit  offer_quiet;
+  int unsigned offer_edge;
+  int          quiet_offers;
+  int          rays_in_flight;
+  int unsigned last_fill_edge;
+  int unsigned last_ray_edge;
+  int unsigned head_list_edge;
+  bit [1:0] fill_valid_edge;
 
   // record offered and not yet taken
   bit           hit_held;
@@ -204,6 +224,8 @@ module chu_tb;
   bit          latency_on;
   int          latency_worst;
   int          latency_samples;
+  int          latency_last_delayed;
+  bit          latency_last_kind;
 
   // ==========================================================================
   // Ring-domain state
@@ -279,8 +301,8 @@ module chu_tb;
   task automatic finish_run();
     if (!finished) begin
       finished = 1;
-      $display("SUMMARY test=%s records=%0d dropped=%0d pending=%0d errors=%0d", test_name, received_count,
-               dropped_count, pending_count, errors);
+      $display("SUMMARY test=%s records=%0d dropped=%0d pending=%0d idle_fills=%0d errors=%0d", test_name,
+               received_count, dropped_count, pending_count, quiet_offers, errors);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -359,10 +381,15 @@ module chu_tb;
     end
     if (ray_fire) begin
       if (ray_head) begin
-        current_tag = ray_data[15:0];
-      end else begin
+        current_tag             = ray_data[15:0];
+        rays_in_flight          = rays_in_flight + 1;
+        head_cycle[current_tag] = cycle;
+        list_cycle[current_tag] = 0;
+        ray_open                = !ray_last;
+      end else if (ray_open) begin
         pairs_accepted = pairs_accepted + candidate_count(ray_data);
-        accept_cycle[current_tag] = cycle;
+        if (candidate_count(ray_data) > 0 && list_cycle[current_tag] == 0) list_cycle[current_tag] = cycle;
+        ray_open = !ray_last;
       end
       ray_ptr = ray_ptr + 1;
     end
@@ -407,7 +434,7 @@ module chu_tb;
 
     fill_fire = fill_valid && (fill_ready === 1'b1);
     ray_fire  = ray_valid && (ray_ready === 1'b1);
-    released  = rst_n && release_edges <= RELEASE_CYCLES && !scan_mode;
+    released  = rst_n && release_edges <= RELEASE_CYCLES;
 
     // A reset input low at one edge resets the core, so rays in flight are dropped once the
     // transfers that the synchronizer still lets through have been seen.
@@ -429,30 +456,77 @@ module chu_tb;
       if (ray_ready_low_seen && ray_fire) fail("ray beat accepted after ray_ready dropped for a reset");
     end
 
-    // ready outputs rise after a release without waiting for any input
+    // Ready outputs after a release: ray_ready rises after edge r5 with no
+    // further input, and a fill beat offered from the release is taken within
+    // 16 cycles unless ray traffic or a pending write goes first.
     if (!rst_n) begin
       fill_ready_seen = 0;
       ray_ready_seen  = 0;
       fill_taken      = 0;
       ray_taken       = 0;
       write_seen      = 0;
+      fill_offered    = 0;
     end else begin
       fill_ready_low_seen = 0;
       ray_ready_low_seen  = 0;
       if ((outstanding && out_write) || (post_valid && post_write)) write_seen = 1;
-      if (release_edges == RELEASE_CYCLES + RELEASE_TO_READY_CYCLES && ports_open && !scan_mode && !write_seen) begin
-        if (!fill_ready_seen && !ray_taken) fail("fill_ready did not rise after the core reset");
-        if (!ray_ready_seen && !fill_taken) fail("ray_ready did not rise after the core reset");
+      if (release_edges == RELEASE_CYCLES) fill_offered = fill_valid;
+      if (release_edges == RELEASE_CYCLES + 1 && ports_open && !write_seen && ray_ready !== 1'b1) begin
+        fail("ray_ready did not rise after edge r5 of the core reset release");
       end
-      if (release_edges > RELEASE_CYCLES + RELEASE_TO_READY_CYCLES && release_edges < 1000) begin
-        if (fill_ready === 1'b1 && !fill_ready_seen) $display("fill_ready rose %0d cycles after the release", release_edges);
-        if (ray_ready === 1'b1 && !ray_ready_seen) $display("ray_ready rose %0d cycles after the release", release_edges);
+      if (release_edges == RELEASE_CYCLES + RELEASE_TO_READY_CYCLES && ports_open && !write_seen && fill_offered &&
+          !fill_taken && !ray_taken) begin
+        fail("fill beat offered at the core reset release was not accepted within 16 cycles");
+      end
+      if (fill_fire && !fill_taken && release_edges < 1000) begin
+        $display("first fill beat after the release accepted at edge r%0d", release_edges + 1);
+      end
+      if (ray_fire && !ray_taken && release_edges < 1000) begin
+        $display("first ray beat after the release accepted at edge r%0d", release_edges + 1);
       end
       if (fill_ready === 1'b1) fill_ready_seen = 1;
       if (ray_ready === 1'b1) ray_ready_seen = 1;
       if (fill_fire) fill_taken = 1;
       if (ray_fire) ray_taken = 1;
     end
+
+    // A header with a list closes ray_ready for one cycle.
+    if (ray_fire && head_list_edge == cycle && ports_open) begin
+      fail("ray beat accepted in the cycle after a header with a list");
+    end
+    if (ray_fire) begin
+      last_ray_edge = cycle + 1;
+      if (ray_head && !ray_last) head_list_edge = cycle + 1;
+    end
+
+    // A fill beat first sampled at edge a while nothing else is under way is
+    // accepted at edge a + 2 or a + 3, depending on when ray_ready falls.
+    if (fill_valid && !fill_valid_edge[0]) begin
+      offer_edge  = cycle + 1;
+      offer_quiet = ports_open && rst_n && release_edges > 40 && !pulse_active && rays_in_flight == 0 &&
+                    cycle + 1 - last_ray_edge > 40 && cycle + 1 - last_fill_edge > 12 &&
+                    !(outstanding && out_write) && !(post_valid && post_write) && !ring_reset_busy &&
+                    ring_rst_n && ring_release_edges > 10;
+    end
+    if (fill_fire) begin
+      if (offer_quiet && cycle + 1 - offer_edge > 3) begin
+        fail($sformatf("fill beat offered to an idle block at edge %0d accepted at edge %0d", offer_edge, cycle + 1));
+      end
+      if (offer_quiet) quiet_offers++;
+      offer_quiet    = 0;
+      last_fill_edge = cycle + 1;
+    end
+
+    // The feeder raises fill_ready only for a beat that it has seen offered at
+    // this edge and the one before, and the two ready outputs are never high
+    // together.
+    if (ports_open) begin
+      if (fill_ready === 1'b1 && !(fill_valid_edge[0] && fill_valid_edge[1])) begin
+        fail("fill_ready high without fill_valid sampled at the last two edges");
+      end
+      if (fill_ready === 1'b1 && ray_ready === 1'b1) fail("fill_ready and ray_ready high in the same cycle");
+    end
+    fill_valid_edge = {fill_valid_edge[0], fill_valid};
 
     // unknown controls once the ports are open
     if (ports_open && (rst_n || reset_edges >= RESET_TO_PORTS_CYCLES)) begin
@@ -485,6 +559,7 @@ module chu_tb;
         end
         tag_pending[tag] = tag_pending[tag] - 1;
         tag_event[tag]   = TAG_DONE;
+        if (rays_in_flight > 0) rays_in_flight = rays_in_flight - 1;
         pending_count    = pending_count - 1;
         received_count   = received_count + 1;
       end else if (tag_event[tag] == TAG_DONE) begin
@@ -503,6 +578,8 @@ module chu_tb;
   endfunction
 
   task automatic drop_pending();
+    ray_open = 0;
+    rays_in_flight = 0;
     for (int tag = 0; tag < 65536; tag++) begin
       if (tag_pending[tag] > 0) begin
         pending_count    = pending_count - int'(tag_pending[tag]);
@@ -513,13 +590,59 @@ module chu_tb;
     end
   endtask
 
+  // The read of a ray's first candidate waits for the later of its derived
+  // record and its candidate beat. The latency run sends rays of one candidate
+  // both right behind the header and long after it, so both depths are used.
   task automatic check_latency(input logic [15:0] tag);
-    int latency;
-    latency = int'(cycle - accept_cycle[tag]) - RAY_TO_READ_CYCLES - TOKEN_TO_HIT_CYCLES;
+    int          latency;
+    int unsigned read_cycle;
+    if (list_cycle[tag] == 0) begin
+      if (cycle - head_cycle[tag] != EMPTY_RAY_TO_HIT_CYCLES) begin
+        fail($sformatf("empty ray of tag %0d on hit_valid %0d cycles after its header, not %0d", tag,
+                       cycle - head_cycle[tag], EMPTY_RAY_TO_HIT_CYCLES));
+      end
+      return;
+    end
+    read_cycle = head_cycle[tag] + HEADER_TO_READ_CYCLES;
+    if (list_cycle[tag] + RAY_TO_READ_CYCLES > read_cycle) read_cycle = list_cycle[tag] + RAY_TO_READ_CYCLES;
+    latency = int'(cycle - read_cycle) - TOKEN_TO_HIT_CYCLES;
     latency_samples = latency_samples + 1;
     if (latency > latency_worst) latency_worst = latency;
-    $display("latency tag %0d: %0d cycles from candidate beat to hit_valid", tag, cycle - accept_cycle[tag]);
+    $display("latency tag %0d: header at edge %0d, candidates at edge %0d, hit_valid after edge %0d, %0d %s", tag,
+             head_cycle[tag], list_cycle[tag], cycle, latency, "cycles from read to token");
+    if (latency_last_delayed >= 0 && list_cycle[tag] - head_cycle[tag] <= 10 && latency != latency_last_delayed &&
+        latency_last_kind == expected[tag][16]) begin
+      fail($sformatf("latency %0d behind the header differs from %0d with a derived record", latency,
+                     latency_last_delayed));
+    end
+    if (list_cycle[tag] - head_cycle[tag] > 20) begin
+      latency_last_delayed = latency;
+      latency_last_kind    = expected[tag][16];
+    end
   endtask
+
+  // ==========================================================================
+  // Outputs change only at clock edges
+  // ==========================================================================
+  // Every port output comes from a register, so a change at any other time is
+  // a combinational path from an input, the reset pin included.
+  realtime core_edge_ns;
+  realtime ring_edge_ns;
+
+  always @(posedge clk) core_edge_ns = $realtime;
+  always @(posedge ring_clk) ring_edge_ns = $realtime;
+
+  always @(fill_ready or ray_ready or hit_valid or hit_data) begin
+    if (ports_open && $realtime != core_edge_ns) begin
+      fail($sformatf("a core port output changed %0.3f ns after the clock edge", $realtime - core_edge_ns));
+    end
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (ring_open && $realtime != ring_edge_ns) begin
+      fail($sformatf("a ring port output changed %0.3f ns after the ring clock edge", $realtime - ring_edge_ns));
+    end
+  end
 
   // ==========================================================================
   // Ring controller: drive at a quarter ring period, sample at three quarters
@@ -601,11 +724,14 @@ module chu_tb;
   task automatic ring_sample();
     bit in_reset;
     in_reset = (!ring_rst_n && ring_reset_edges >= RESET_TO_PORTS_CYCLES) ||
-               (ring_rst_n && ring_release_edges <= RELEASE_CYCLES && !scan_mode);
+               (ring_rst_n && ring_release_edges <= RELEASE_CYCLES);
     if (!ring_rst_n || in_reset) begin
       receive_count = 0;
       if (in_reset && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is not low during a ring reset");
+      end
+      if (in_reset && ring_out_data !== 8'h00) begin
+        fail("ring_out_data is not zero during a ring reset");
       end
       return;
     end
@@ -902,13 +1028,15 @@ module chu_tb;
           $display("-- %0.1f ns, cycle %0d: %s", $realtime, cycle, string'(args[247:0]));
         end
 
+        // Beats of the two ports are offered one stream at a time, unless bit
+        // 32 lets them overlap.
         OP_FILL: begin
-          while (ray_ptr < ray_end && !reset_fired) next_cycle();
+          while (ray_ptr < ray_end && !reset_fired && !args[32]) next_cycle();
           fill_end = fill_end + int'(args[31:0]);
         end
 
         OP_RAY: begin
-          while (fill_ptr < fill_end && !reset_fired) next_cycle();
+          while (fill_ptr < fill_end && !reset_fired && !args[32]) next_cycle();
           ray_end = ray_end + int'(args[31:0]);
         end
 
@@ -927,7 +1055,7 @@ module chu_tb;
         end
 
         OP_WAIT: begin
-          wait_until_streams_done();
+          if (!args[32]) wait_until_streams_done();
           for (int n = 0; n < int'(args[31:0]) && !reset_fired; n++) next_cycle();
         end
 
@@ -1006,6 +1134,8 @@ module chu_tb;
         end
 
         OP_STALLS: begin
+          $display("stalls at cycle %0d: hit %0d fill %0d ray %0d, %0d rays in flight", cycle, int'(args[7:0]),
+                   int'(args[15:8]), int'(args[23:16]), rays_in_flight);
           hit_stall_pct = int'(args[7:0]);
           fill_gap_pct  = int'(args[15:8]);
           ray_gap_pct   = int'(args[23:16]);
@@ -1049,6 +1179,9 @@ module chu_tb;
               fail("no latency sample");
             end else begin
               $display("FIGURE uncontended_latency_cycles %0d", latency_worst);
+              if (latency_worst > LATENCY_LIMIT_CYCLES) begin
+                fail($sformatf("read-to-token latency %0d is above %0d", latency_worst, LATENCY_LIMIT_CYCLES));
+              end
             end
           end
         end
@@ -1125,6 +1258,15 @@ module chu_tb;
     fill_taken = 0;
     ray_taken = 0;
     write_seen = 0;
+    fill_offered = 0;
+    fill_valid_edge = '0;
+    offer_quiet = 0;
+    offer_edge = 0;
+    quiet_offers = 0;
+    rays_in_flight = 0;
+    last_fill_edge = 0;
+    last_ray_edge = 0;
+    head_list_edge = 0;
     hit_held = 0;
     hit_held_data = '0;
     reset_fired = 0;
@@ -1136,6 +1278,9 @@ module chu_tb;
     latency_on = 0;
     latency_worst = 0;
     latency_samples = 0;
+    latency_last_delayed = -1;
+    latency_last_kind = 0;
+    ray_open = 0;
     ring_cycle = 0;
     post_valid = 0;
     post_force = 0;
@@ -1176,12 +1321,15 @@ module chu_tb;
     ring_junk = 0;
     ring_open = 0;
     ring_ready = 0;
+    core_edge_ns = 0.0;
+    ring_edge_ns = 0.0;
     for (int n = 0; n < 32; n++) forbidden[n] = 0;
     for (int tag = 0; tag < 65536; tag++) begin
       tag_pending[tag] = 0;
       tag_event[tag] = TAG_IDLE;
       expected[tag] = '0;
-      accept_cycle[tag] = 0;
+      head_cycle[tag] = 0;
+      list_cycle[tag] = 0;
     end
 
     // stimulus

@@ -80,11 +80,13 @@ class Bench:
     def op(self, code, args=0):
         self.ctl.append([code, args])
 
-    def _grow(self, code):
-        if self.ctl and self.ctl[-1][0] == code:
+    def _grow(self, code, concurrent=False):
+        """Counts one more beat; a concurrent stream is offered without waiting for the other port."""
+        flag = int(concurrent) << 32
+        if self.ctl and self.ctl[-1][0] == code and self.ctl[-1][1] & ~MASK32 == flag:
             self.ctl[-1][1] += 1
         else:
-            self.ctl.append([code, 1])
+            self.ctl.append([code, 1 | flag])
 
     def note(self, text):
         raw = text.encode("ascii")[:31]
@@ -96,14 +98,15 @@ class Bench:
     def drain(self, extra=0):
         self.op(OP_DRAIN, extra)
 
-    def wait(self, cycles):
-        self.op(OP_WAIT, cycles)
+    def wait(self, cycles, streams=True):
+        """Waits for the offered beats to transfer, unless streams is false, then a number of cycles."""
+        self.op(OP_WAIT, cycles | int(not streams) << 32)
 
     def positions(self):
         return len(self.fills) | len(self.rays) << 32 | len(self.exps) << 64
 
     # fill port
-    def fill_beat(self, lanes, first, last, start, count, base, apply=True):
+    def fill_beat(self, lanes, first, last, start, count, base, apply=True, concurrent=False):
         data = 0
         for lane, point in enumerate(lanes):
             if point is not None:
@@ -111,7 +114,7 @@ class Bench:
         word = data | (base & 0x7FF) << 512 | (start & 7) << 523 | (count & 7) << 526
         word |= int(first) << 529 | int(last) << 530
         self.fills.append(word)
-        self._grow(OP_FILL)
+        self._grow(OP_FILL, concurrent)
         if not apply:
             return []
         written = self.model.fill_beat(data, int(first), int(last), start, count, base)
@@ -125,7 +128,7 @@ class Bench:
         return (rng.randint(m.COORD_MIN, m.COORD_MAX), rng.randint(m.COORD_MIN, m.COORD_MAX),
                 rng.randint(m.COORD_MIN, m.COORD_MAX), rng.randint(0, m.RADIUS_MAX))
 
-    def fill_strand(self, points, base, start=0, close=True):
+    def fill_strand(self, points, base, start=0, close=True, concurrent=False):
         """Sends a strand from lane start of its first line; other lanes hold unrelated points."""
         rng = self.rng
         done = 0
@@ -140,16 +143,16 @@ class Bench:
             last = close and done + n == len(points)
             beat_start = lane if first else rng.randint(0, 7)
             beat_base = base if first else rng.randint(0, 2047)
-            written += self.fill_beat(lanes, first, last, beat_start, n - 1, beat_base)
+            written += self.fill_beat(lanes, first, last, beat_start, n - 1, beat_base, concurrent=concurrent)
             done += n
             lane = 0
             first = False
         return written
 
     # ray port
-    def ray_beat(self, head, last, data):
+    def ray_beat(self, head, last, data, concurrent=False):
         self.rays.append(data | int(head) << 144 | int(last) << 145)
-        self._grow(OP_RAY)
+        self._grow(OP_RAY, concurrent)
 
     def header(self, **fields):
         hdr = {"tag": self.new_tag(), "ox": 0, "oy": 0, "oz": 0, "sx": 0, "sy": 0, "sz": 65536, "perm": 2,
@@ -188,6 +191,16 @@ class Bench:
             self.ray_beat(False, last, word)
         if close == "zero":
             self.ray_beat(False, True, self.rng.getrandbits(132) | self.rng.getrandbits(8) << 136)
+        return record
+
+    def send_ray_late(self, hdr, indices, gap):
+        """A ray whose one candidate beat follows its header after gap cycles, when its record is derived."""
+        self.check_known(indices)
+        record = self.model.ray(hdr, indices)
+        self.expect(record)
+        self.ray_beat(True, False, m.pack_header(**hdr))
+        self.wait(gap)
+        self.ray_beat(False, True, m.pack_candidates(indices))
         return record
 
     def stray_candidates(self, beats=2):
@@ -305,6 +318,18 @@ def split_list(indices, split, rng):
     return beats
 
 
+def record_with(bench, hdr, parts):
+    """Record of a ray whose candidate groups use their own patch scale: [(indices, scale), ...]."""
+    ray = m.derive_ray(hdr)
+    best = None
+    for indices, scale in parts:
+        for index in indices:
+            token = m.tile_pair(bench.model.segment(index), index, 0, ray, scale)[0]
+            if m.better(token, best):
+                best = token
+    return m.pack_record(hdr["tag"], best)
+
+
 def pair(bench, hdr, index, scale=None):
     scale = bench.model.patch_scale if scale is None else scale
     return m.tile_pair(bench.model.segment(index), index, 0, m.derive_ray(hdr), scale)
@@ -405,7 +430,7 @@ def run_workload(b):
         if n == 50:
             b.measure_start()
         if n == 180:
-            b.measure_end(FIG_REFINED)
+            b.measure_end(FIG_REFINED, 0, 2.6)
         hdr, indices = field_ray(b, field, b.rng.randint(16, 32), strands)
         b.send_ray(hdr, indices)
     b.drain()
@@ -418,11 +443,21 @@ def run_latency(b):
     fill_field(b, field, strands)
     b.wait(40)
     b.op(OP_LATENCY, 1)
+
+    # Each pair is sent twice, once with its candidate beat long after the
+    # header and once right behind it, so both fixed depths to the read are used.
     b.note("latency single candidates")
     for n in range(6):
         kinds = ("culled",) if n == 3 else ("refined",)
         hdr, indices = field_ray(b, field, 1, strands=strands, kinds=kinds)
-        b.send_ray(hdr, indices)
+        b.send_ray_late(hdr, indices, 30)
+        b.drain(4)
+        again = dict(hdr, tag=b.new_tag())
+        b.send_ray(again, indices)
+        b.drain(4)
+    b.note("latency empty lists")
+    for n in range(2):
+        b.send_ray(b.header(), [])
         b.drain(4)
     b.op(OP_LATENCY, 2)
 
@@ -468,6 +503,14 @@ def run_one_tile(b):
         b.send_ray(hdr, indices)
     b.drain()
 
+    # The two tiles of one column share a table port, so hits of both meet there.
+    b.note("one column both rows")
+    b.reg_write("TILE_ENABLE", 0x11)
+    for n in range(16):
+        hdr, indices = field_ray(b, field, 10, strands)
+        b.send_ray(hdr, indices)
+    b.drain()
+
 
 def run_mappings(b):
     strands = list(range(0, 64, 8))
@@ -507,6 +550,17 @@ def run_interleave(b):
             b.send_ray(hdr, indices, close=b.rng.choice(("last", "last", "last", "zero")))
     b.drain()
     b.reg_read("CULLED")
+
+    # With the hit port held, completed rays keep their slots, so the ray port
+    # must close once the slots and the hit path are full, and open again.
+    b.note("interleave hit port held")
+    b.stalls(hit=100, ray=10)
+    for n in range(48):
+        hdr, indices = field_ray(b, field, b.rng.randint(1, 8), strands, kinds=("refined", "culled"))
+        b.send_ray(hdr, indices)
+    b.wait(1500, streams=False)
+    b.stalls(hit=30, ray=10)
+    b.drain()
 
 
 # Corner cases
@@ -598,6 +652,8 @@ def case_saturation(b):
         [(cmin, -3000, 0, 0), (cmax, -1000, 0, 1023), (cmax, 1000, 0, 1023), (cmin, 3000, 0, 1023)],
         # radius 1023, 0, 0
         [(-3000, 20000, 0, 1023), (-1000, 20000, 0, 0), (1000, 20000, 0, 0), (3000, 20000, 0, 0)],
+        # radius 0, 0, 0, 1023, so B2's radius falls below 0
+        [(3000, 24000, 0, 0), (1000, 24000, 0, 0), (-1000, 24000, 0, 0), (-3000, 24000, 0, 1023)],
         # y and z toward the negative limit
         [(-40000, cmax, cmax, 200), (-41000, cmin, cmin, 900), (-39000, cmin, cmin, 900),
          (-38000, cmax, cmax, 200)],
@@ -610,8 +666,10 @@ def case_saturation(b):
         (b.header(ox=cmax - 700, oy=300, oz=-10000), base),
         (b.header(ox=0, oy=20200, oz=-10000), base + 4),
         (b.header(ox=-1500, oy=19850, oz=-10000), base + 4),
-        (b.header(ox=-60000, oy=cmin, oz=cmin, perm=0), base + 8),
-        (b.header(ox=-60000, oy=cmin + 300, oz=cmin + 200, perm=0), base + 8),
+        (b.header(ox=0, oy=24150, oz=-10000), base + 8),
+        (b.header(ox=-1500, oy=23900, oz=-10000), base + 8),
+        (b.header(ox=-60000, oy=cmin, oz=cmin, perm=0), base + 12),
+        (b.header(ox=-60000, oy=cmin + 300, oz=cmin + 200, perm=0), base + 12),
     ]
     sensitive = 0
     for hdr, index in rays:
@@ -825,6 +883,135 @@ def case_fill_protocol(b, field):
         b.send_ray(hdr, [index, base + 8])
 
 
+def case_wide(b):
+    """Long segments crossed by steep rays from far away: normalization shifts and wide transform products."""
+    b.note("wide segments")
+    rng = b.rng
+    base = 1700
+    found = []
+    for attempt in range(20000):
+        perm = rng.choice((0, 1, 2))
+        ax, ay, az = m.axes(perm)
+        step = [0, 0, 0]
+        step[ax] = rng.randint(6000, 30000) * rng.choice((-1, 1))
+        step[ay] = rng.randint(-6000, 6000)
+        step[az] = rng.randint(-3000, 3000)
+        middle = [rng.randint(-40000, 40000) for _ in range(3)]
+        points = [tuple(middle[a] + int((j - 1.5) * step[a]) + rng.randint(-500, 500) for a in range(3))
+                  + (rng.randint(50, m.RADIUS_MAX),) for j in range(4)]
+        if any(not m.COORD_MIN <= q[a] <= m.COORD_MAX for q in points for a in range(3)):
+            continue
+        sx, sy = rng.randint(-65536, 65536), rng.randint(-65536, 65536)
+        dz = rng.randint(40000, 90000)
+        origin = [0, 0, 0]
+        origin[az] = middle[az] - dz
+        origin[ax] = middle[ax] - sx * dz // 65536 + rng.randint(-1500, 1500)
+        origin[ay] = middle[ay] - sy * dz // 65536 + rng.randint(-1500, 1500)
+        if any(not m.COORD_MIN <= origin[a] <= m.COORD_MAX for a in range(3)):
+            continue
+        fields = dict(tag=0, ox=origin[0], oy=origin[1], oz=origin[2], sx=sx, sy=sy, sz=rng.randint(20000, 65536),
+                      perm=perm, tmax=262143)
+        trace = {}
+        m.tile_pair(m.convert_segment(points), 0, 0, m.derive_ray(fields), 0, trace)
+        if not trace["culled"] and trace["shift"] > 0:
+            found.append((points, fields))
+            if len(found) == 24:
+                break
+    assert len(found) == 24
+    for n, (points, fields) in enumerate(found):
+        b.fill_strand(points, base + n)
+    hits = 0
+    for n, (points, fields) in enumerate(found):
+        fields = dict(fields)
+        del fields["tag"]
+        record = m.unpack_record(b.send_ray(b.header(**fields), [base + n, base + (n + 1) % 24]))
+        hits += record["hit"]
+    assert hits >= 8, hits
+
+
+def case_ties(b):
+    """Chord differences of -32768 and 32768, whose sixth is an exact tie in the feeder's rounding."""
+    b.note("rounding ties")
+    rng = b.rng
+    base = 1760
+    strands = []
+    shapes = [(axis, step, wiggle) for wiggle in (6000, 0) for axis, step in ((0, -16384), (1, -16384), (2, -16384),
+                                                                              (0, 16384))]
+    for n, (axis, step, wiggle) in enumerate(shapes):
+        across = (axis + 1) % 3
+        third = 3 - axis - across
+        points = []
+        for j in range(16):
+            point = [0, 0, 0]
+            point[axis] = -step * 15 // 2 + step * j
+            point[across] = 20000 * (n % 4) - 30000 + rng.randint(-300, 300)
+            point[third] = (-1) ** j * wiggle + rng.randint(-500, 500)
+            points.append(tuple(point) + (rng.randint(300, 900),))
+        strands.append((points, axis, across))
+        b.fill_strand(points, base + 16 * n)
+
+    def untied(value):
+        """The sixth with each exact tie rounded to the other neighbour."""
+        product = value * m.SIXTH_Q16
+        even = m.rne(product, 16)
+        if product & 0xFFFF != 0x8000:
+            return even
+        return even - 1 if even == (product >> 16) + 1 else even + 1
+
+    for n, (points, axis, across) in enumerate(strands):
+        sensitive = 0
+        for k in range(13):
+            bezier = b.model.segment(base + 16 * n + k)
+            origin = [(bezier[0][a] + 3 * bezier[1][a] + 3 * bezier[2][a] + bezier[3][a]) // 8 for a in range(3)]
+            origin[across] -= 10000
+            hdr = b.header(ox=origin[0], oy=origin[1], oz=origin[2], perm=across)
+            index = base + 16 * n + k
+            record = b.send_ray(hdr, [index])
+            keep = m.times_sixth
+            m.times_sixth = untied
+            try:
+                other = m.convert_segment(points[k:k + 4])
+            finally:
+                m.times_sixth = keep
+            token = m.tile_pair(other, index, 0, m.derive_ray(hdr), b.model.patch_scale)[0]
+            sensitive += record != m.pack_record(hdr["tag"], token)
+        assert sensitive >= (3 if shapes[n][2] else 1), (n, sensitive)
+
+
+def case_grazing(b, field):
+    """Pairs of rays one unit apart on either side of the radius, so the hit test decides on its last bit."""
+    b.note("grazing rays")
+    rng = b.rng
+    sent = 0
+    while sent < 32:
+        hdr, indices = field_ray(b, field, 1, CASE_STRANDS)
+        index = indices[0]
+        b.next_tag -= 1
+
+        def hit(offset):
+            ray = m.derive_ray(dict(hdr, oy=hdr["oy"] + offset))
+            return m.tile_pair(b.model.segment(index), index, 0, ray, b.model.patch_scale)[0]["hit"]
+
+        if not hit(0):
+            continue
+        direction = rng.choice((-1, 1))
+        inside, outside = 0, direction * 64
+        while hit(outside) and abs(outside) < 8192:
+            inside, outside = outside, outside * 2
+        if hit(outside):
+            continue
+        while abs(outside - inside) > 1:
+            middle = (inside + outside) // 2
+            if hit(middle):
+                inside = middle
+            else:
+                outside = middle
+        for offset in (inside, outside):
+            fields = {key: value for key, value in hdr.items() if key != "tag"}
+            b.send_ray(b.header(**dict(fields, oy=hdr["oy"] + offset)), [index])
+        sent += 1
+
+
 def run_cases(b):
     field = hair_field(b.rng)
     b.note("cases fill")
@@ -838,6 +1025,9 @@ def run_cases(b):
     case_oblique(b)
     case_ray_protocol(b, field)
     case_fill_protocol(b, field)
+    case_wide(b)
+    case_ties(b)
+    case_grazing(b, field)
     b.drain()
     b.note("cases patch scale")
     b.reg_write("PATCH_SCALE", 7)
@@ -885,6 +1075,39 @@ def run_core_reset(b):
     b.drain()
 
     # a write still waiting for idle is answered with an error by a core reset, and has no effect
+    # A strand and a ray cut by a core reset: their later beats are discarded,
+    # so the segments that the strand would go on to write keep their values.
+    b.note("core reset cuts a strand")
+    base = 1600
+    known = hair_field(random.Random(b.rng.random()), strands=1)[0][:20]
+    b.fill_strand(known, base + 5)
+    cut = hair_field(random.Random(b.rng.random()), strands=1)[0][:24]
+    b.fill_beat(cut[:8], True, False, 0, 7, base)
+    hdr, indices = field_ray(b, field, 12, strands)
+    b.expect(b.model.ray(hdr, indices))
+    b.ray_beat(True, False, m.pack_header(**hdr))
+    b.ray_beat(False, False, m.pack_candidates(indices[:6]))
+    b.wait(30)
+    b.core_reset(hold=8)
+    b.fill_beat(cut[8:16], False, False, 0, 7, 0)
+    b.fill_beat(cut[16:24], False, True, 0, 7, 0)
+    b.ray_beat(False, False, m.pack_candidates(indices[6:]))
+    b.ray_beat(False, True, m.pack_candidates(indices[:3]))
+    b.wait(300)
+    b.reg_read("CULLED")
+    b.reg_read("REFINED")
+    sensitive = 0
+    for j in range(16):
+        index = base + 5 + j
+        hdr = b.header(ox=(known[j + 1][0] + known[j + 2][0]) // 2, oy=known[j + 1][1], oz=known[j + 1][2] - 10000)
+        record = b.send_ray(hdr, [index, base + j % 5])
+        ray = m.derive_ray(hdr)
+        stale = m.tile_pair(m.convert_segment(cut[j + 5:j + 9]), index, 0, ray, 0)[0]
+        kept = m.tile_pair(b.model.segment(base + j % 5), base + j % 5, 0, ray, 0)[0]
+        sensitive += record != m.pack_record(hdr["tag"], stale if m.better(stale, kept) else kept)
+    assert sensitive >= 8, sensitive
+    b.drain()
+
     b.note("core reset with a write pending")
     hdr, indices = field_ray(b, field, 12, strands)
     b.ray_beat(True, False, m.pack_header(**hdr))
@@ -903,7 +1126,7 @@ def run_core_reset(b):
         hdr, indices = field_ray(b, field, b.rng.randint(16, 32), strands)
         b.send_ray(hdr, indices)
     b.resume(set())
-    b.ring(2, expect=0xFF, outcome=RING_OK_OR_ERROR, nowait=True)
+    b.ring(2, expect=0xFF, nowait=True)
     for n in range(12):
         hdr, indices = field_ray(b, field, b.rng.randint(1, 24), strands, kinds=("refined", "culled"))
         b.send_ray(hdr, indices)
@@ -1038,6 +1261,39 @@ def run_ring_writes(b):
         b.send_ray(hdr, indices)
 
     # a second request while one is pending is discarded, whatever its hop count
+    # A write while a ray is open, with a first fill beat held behind the write
+    # for 200 cycles: the ray keeps the old scale and closes, then the write
+    # applies and the strand follows.
+    b.note("write with a fill waiting")
+    b.drain()
+    for attempt in range(200):
+        hdr, indices = field_ray(b, field, 7, refill, kinds=("refined", "culled"))
+        old = record_with(b, hdr, [(indices, 2)])
+        mixed = record_with(b, hdr, [(indices[:3], 2), (indices[3:], 0)])
+        if old != mixed:
+            break
+    else:
+        raise RuntimeError("no ray that the scale changes")
+    b.expect(b.model.ray(hdr, indices))
+    b.ray_beat(True, False, m.pack_header(**hdr))
+    b.ray_beat(False, False, m.pack_candidates(indices[:3]))
+    b.ring(0, write=True, data=0, nowait=True)
+    b.wait(250)
+    b.ring_quiet()
+    b.apply_write(0, 0)
+    b.fill_strand(field[33], 32 * 33, concurrent=True)
+    b.wait(200, streams=False)
+    b.ring_quiet()
+    b.ray_beat(False, True, m.pack_candidates(indices[3:]), concurrent=True)
+    b.ring_wait()
+    b.drain()
+    for n in range(4):
+        hdr, indices = field_ray(b, field, 1, [33], kinds=("refined", "culled"))
+        b.send_ray(hdr, indices)
+        hdr, indices = field_ray(b, field, 5, refill + [33], kinds=("refined", "culled"))
+        b.send_ray(hdr, indices)
+    b.reg_write("PATCH_SCALE", 2)
+
     b.note("request while pending")
     hdr, indices = field_ray(b, field, 7, refill)
     b.expect(b.model.ray(hdr, indices))
@@ -1055,6 +1311,16 @@ def run_ring_writes(b):
     b.ring_wait()
     b.drain(100)
     b.op(OP_FORBID_CLEAR)
+    b.reg_read("TILE_ENABLE")
+
+    # A request for this node arriving, with gaps, while its own response is
+    # due: the response waits for the end of the frame, which is discarded.
+    b.note("frame during a response")
+    for n in range(3):
+        b.reg_read("PATCH_SCALE", nowait=True)
+        b.ring(2, write=True, data=0x33, nowait=True, force=True, gaps=True)
+        b.ring_wait()
+        b.op(OP_FORBID_CLEAR)
     b.reg_read("TILE_ENABLE")
 
     # frames for other nodes, and a request sent with gaps between its bytes
