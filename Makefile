@@ -48,7 +48,7 @@ export PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_P
 export PLACE_DENSITY PLACE_REPAIR SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_PORT_BASE SCAN_ROW_BIN CASE_PORT_BUFFERS
 export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_WALL_S
 
-.PHONY: synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
+.PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
         spine-cut spine-cut-bad check-slack check-slack-bad four-state four-state-bad images ci clean FORCE
 
@@ -262,6 +262,11 @@ check-slack-bad:
 # simulator; the run with both resets held off must fail.
 four-state:
 	$(FOUR_STATE_CMD)
+
+# Unit testbenches of the tile and of the top's units, each against its model vectors.
+units:
+	$(PYTHON) tests/unit/run_tile_unit.py --build $(BUILD_ROOT)/units/tile --threads $(THREADS)
+	$(PYTHON) tests/unit/run_top_units.py --build $(BUILD_ROOT)/units/top --threads $(THREADS)
 
 four-state-bad:
 	@status=0; OUT=$(BUILD_ROOT)/four_state_bad $(FOUR_STATE_CMD) +skip_reset > /dev/null || status=$$?; \

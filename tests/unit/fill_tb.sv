@@ -20,7 +20,7 @@ module fill_tb;
   typedef struct {
     int          bank;
     int          row;
-    logic [255:0] data;
+    logic [247:0] data;
   } write_t;
 
   // ------------------------------------------------------------------------
@@ -57,7 +57,7 @@ module fill_tb;
   logic         strand_open;
   logic [BANKS-1:0]        wr_valid;
   logic [BANKS-1:0][7:0]   wr_row;
-  logic [BANKS-1:0][255:0] wr_data;
+  logic [BANKS-1:0][247:0] wr_data;
   logic [BANKS-1:0]        rd_valid = '0;
   logic [BANKS-1:0][7:0]   rd_row = '0;
   logic [BANKS-1:0]        rd_data_valid;
@@ -104,6 +104,8 @@ module fill_tb;
   // ------------------------------------------------------------------------
   // Expected SRAM contents
   // ------------------------------------------------------------------------
+  // A write carries the 248-bit stored segment, and the bank pads it with
+  // zeros to the 256 bits that a read returns.
   logic [255:0] expected [BANKS][ROWS];
   bit           known [BANKS][ROWS];
   int           recent_bank [$];
@@ -223,7 +225,7 @@ module fill_tb;
           end else if (wr_row[entry.bank] !== 8'(entry.row)) begin
             fail($sformatf("bank %0d written at row %0d, expected %0d", entry.bank, wr_row[entry.bank], entry.row));
           end else if (wr_data[entry.bank] !== entry.data) begin
-            fail($sformatf("bank %0d row %0d written %064x, expected %064x", entry.bank, entry.row,
+            fail($sformatf("bank %0d row %0d written %062x, expected %062x", entry.bank, entry.row,
                            wr_data[entry.bank], entry.data));
           end
         end
@@ -566,10 +568,13 @@ module fill_tb;
     if ($sscanf(line, "W %d %d %h", bank, row, data) != 3) begin
       $fatal(1, "fill_tb: bad line %s", line);
     end
+    if (data[255:248] != 8'd0) begin
+      $fatal(1, "fill_tb: stored word wider than 248 bits in %s", line);
+    end
     expected[bank][row] = data;
     known[bank][row] = 1'b1;
     writes_expected++;
-    due_writes.push_back('{bank, row, data});
+    due_writes.push_back('{bank, row, data[247:0]});
     if (new_group) begin
       due_group.push_back(0);
       due_serial.push_back(beat_serial_mode);

@@ -6,7 +6,7 @@
 
 Lines of the output file:
   B first last start count base data   fill beat (data as 128 hex digits)
-  W bank row bezier                    write that the model made for the beat above
+  W bank row word                      stored segment that the model wrote for the beat above
   C                                    configuration write becomes pending
   M map                                BANK_MAP write, applied when the core is idle
   R wait cycles                        core reset (wait = 1: after the fill drains)
@@ -90,6 +90,58 @@ def strand_points(rng, count, style=None):
     if style == "extreme":
         return [extreme_point(rng) for _ in range(count)]
     return tie_points(rng, count)
+
+
+# ---------------------------------------------------------------------------
+# Stored segments
+# ---------------------------------------------------------------------------
+# A bank word holds P1, the sixths of P2 - P0 and P3 - P1, and P2 at bits 0,
+# 64, 124 and 184. Each sixth has x, y and z in 17 bits and the radius in 9.
+SIXTH_FIELDS = ((0, 17), (17, 17), (34, 17), (51, 9))
+
+
+def pack_sixths(values):
+    word = 0
+    for value, (low, width) in zip(values, SIXTH_FIELDS):
+        assert -(1 << (width - 1)) <= value < 1 << (width - 1), "sixth %d outside %d bits" % (value, width)
+        word |= model.bits(value, width) << low
+    return word
+
+
+def unpack_sixths(word):
+    return tuple(model.signed(word >> low, width) for low, width in SIXTH_FIELDS)
+
+
+def stored_segment(points):
+    """Four Catmull-Rom points to the 248-bit bank word."""
+    p0, p1, p2, p3 = points
+    first = [model.times_sixth(p2[axis] - p0[axis]) for axis in range(4)]
+    second = [model.times_sixth(p3[axis] - p1[axis]) for axis in range(4)]
+    return (model.pack_point(p1) | pack_sixths(first) << 64 | pack_sixths(second) << 124
+            | model.pack_point(p2) << 184)
+
+
+def saturate(value, axis):
+    if axis == 3:
+        return model.clamp(value, 0, model.RADIUS_MAX)
+    return model.clamp(value, COORD_MIN, COORD_MAX)
+
+
+def inner_sums(word):
+    """P1 plus the first sixth and P2 minus the second, before saturation."""
+    outer1 = model.unpack_point(word)
+    outer2 = model.unpack_point(word >> 184)
+    sixth1 = unpack_sixths(word >> 64)
+    sixth2 = unpack_sixths(word >> 124)
+    return [outer1[axis] + sixth1[axis] for axis in range(4)], [outer2[axis] - sixth2[axis] for axis in range(4)]
+
+
+def bezier_of_word(word):
+    """Bezier points from a bank word, with B1 and B2 saturated as on a read."""
+    sums1, sums2 = inner_sums(word)
+    inner1 = tuple(saturate(value, axis) for axis, value in enumerate(sums1))
+    inner2 = tuple(saturate(value, axis) for axis, value in enumerate(sums2))
+    return [model.unpack_point(word), inner1, inner2, model.unpack_point(word >> 184)]
 
 
 def pack_line(lanes):
@@ -178,16 +230,40 @@ class Stream:
         self.lines = []
         self.beats = 0
         self.writes = 0
+        self.saturated = 0
 
     def beat(self, beat):
-        written = self.model.fill_beat(beat["data"], beat["first"], beat["last"], beat["start"], beat["count"],
-                                       beat["base"])
+        # The model converts inside fill_beat, so the point windows that it
+        # converts are recorded on the way through for the stored words.
+        windows = []
+        convert = model.convert_segment
+
+        def recording(points):
+            windows.append(tuple(points))
+            return convert(points)
+
+        model.convert_segment = recording
+        try:
+            written = self.model.fill_beat(beat["data"], beat["first"], beat["last"], beat["start"], beat["count"],
+                                           beat["base"])
+        finally:
+            model.convert_segment = convert
+        if len(windows) != len(written):
+            sys.exit("fill_vectors: %d point windows for %d segments" % (len(windows), len(written)))
+
         self.lines.append("B %d %d %d %d %d %0128x" % (beat["first"], beat["last"], beat["start"], beat["count"],
                                                        beat["base"], beat["data"]))
         mapping = self.model.bank_map if self.model.bank_map != 3 else 0
-        for index, bezier in written:
+        for (index, bezier), points in zip(written, windows):
+            word = stored_segment(points)
+            formed = bezier_of_word(word)
+            if formed != [tuple(point) for point in bezier]:
+                sys.exit("fill_vectors: segment %d from the stored word %062x is %s, the model has %s"
+                         % (index, word, formed, bezier))
             bank, row = model.bank_and_row(index, mapping)
-            self.lines.append("W %d %d %064x" % (bank, row, model.pack_segment(bezier)))
+            self.lines.append("W %d %d %064x" % (bank, row, word))
+            sums1, sums2 = inner_sums(word)
+            self.saturated += int([formed[1], formed[2]] != [tuple(sums1), tuple(sums2)])
         self.beats += 1
         self.writes += len(written)
         if self.gaps and self.rng.random() < 0.08:
@@ -363,7 +439,8 @@ def main():
     stream = build_steady(args.seed) if args.steady else build(args.seed)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(stream.lines) + "\n")
-    print("fill_vectors: seed %d, %d beats, %d segment writes" % (args.seed, stream.beats, stream.writes))
+    print("fill_vectors: seed %d, %d beats, %d segment writes, B1 and B2 of every stored word match the model "
+          "(%d saturated)" % (args.seed, stream.beats, stream.writes, stream.saturated))
 
 
 if __name__ == "__main__":

@@ -288,11 +288,7 @@ module reduction_tb;
       begin
         repeat (2000000) @(posedge clk);
         fail("timeout");
-        for (int s = 0; s < 32; s++) begin
-          if (u_dut.allocated[s]) begin
-            $display("slot %0d closed %0d outstanding %0d", s, u_dut.closed[s], u_dut.outstanding[s]);
-          end
-        end
+        $display("slots allocated %08x done %08x", u_dut.allocated, u_dut.done);
         $display("credit %0d pending %0d issue queue %0d taken %0d", u_dut.credit, pending_due.size(), issue_queue.size(), taken_due.size());
       end
     join_any
