@@ -11,9 +11,10 @@ import argparse
 import concurrent.futures
 import os
 import re
-import subprocess
 import sys
 import time
+
+from run_tile_unit import run
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
@@ -59,14 +60,6 @@ RUNS = [
     ("smoke_reset", "chu_smoke_tb", ["+vectors={build}/smoke_rays", "+reset_at=300"], BENCH_LINE),
     ("reset", "chu_reset_tb", [], RESET_LINE),
 ]
-
-
-def run(command, log=None):
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if log:
-        with open(log, "w") as handle:
-            handle.write(result.stdout)
-    return result
 
 
 def build(bench, folder, cell_model, threads):
