@@ -11,9 +11,9 @@ Hypostyle-CHU design review
 
 The plan was reviewed before any design work, against the requirements alone,
 for faults that a concrete case can show. Findings R1 to R18 come from that
-review, and S1 to S6 from a second review of the fixed plan. T1 to T4 come from
-the first syntheses and the first latency measurement of the tile, which
-changed the design. A finding is serious when its case gives a wrong result, a
+review, and S1 to S6 from a second review of the fixed plan. T1 to T5 come from
+the first syntheses, the first latency measurement of the tile and the first
+placement of the reworked top, which changed the design. A finding is serious when its case gives a wrong result, a
 hang or a missed target, and minor when it removes a margin or a corner case.
 
 Bench runs are the ``+test`` runs of ``tb/chu_tb.sv``, unit benches are in
@@ -24,21 +24,26 @@ test or run that covers each.
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | ID   | Severity | Failing case                     | Fix or reason for none           | Covering test or run             |
 +======+==========+==================================+==================================+==================================+
-| R1   | serious  | Spine cut beside the center      | Every bus counted (3,499 bits    | Flow runs 6, 7 and 10 with       |
-|      |          | block. The plan counted 1,536    | with the central conversion of   | ``scripts/spine_cut.py`` counted |
+| R1   | serious  | Spine cut beside the center      | Every bus counted (3,467 bits    | Flow runs 6, 7, 10, 14 and 15    |
+|      |          | block. The plan counted 1,536    | with the central conversion of   | with ``scripts/spine_cut.py``:   |
 |      |          | bits, but the write data, the    | T1) and a spine of 190 um        | 4,389 nets at the west cut and   |
 |      |          | result tokens, the ray and hit   | derived from them, with a split  | an overflow of 12,381 tracks at  |
 |      |          | paths and the ray broadcast also | crossbar as the fallback         | 160 um and 1,081 at 190 um       |
-|      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``). |
-|      |          | against the 2,333 tracks of a    | 8.3).                            | Detailed routing of the top is   |
-|      |          | 112 um spine.                    |                                  | not yet covered.                 |
+|      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``); |
+|      |          | against the 2,333 tracks of a    | 8.3).                            | 3,608 nets and 2,649 tracks, of  |
+|      |          | 112 um spine.                    |                                  | which 2,286 at the center block, |
+|      |          |                                  |                                  | on the present top               |
+|      |          |                                  |                                  | (``runs/chu_place_m1.rst``).     |
+|      |          |                                  |                                  | The overflow is open; detailed   |
+|      |          |                                  |                                  | routing of the top is not yet    |
+|      |          |                                  |                                  | covered.                         |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R2   | serious  | 40 pairs in flight at N = 2 hold | Flops derived from the pair      | Flow runs 1, 2, 5 and 8 (tile    |
 |      |          | about 340 bits each, so a tile   | state, and the outline from the  | synthesis and placement) and     |
 |      |          | has about 17,000 flops against   | 2:1 rule and the tile's area     | ``scripts/check_floorplan.py``   |
-|      |          | the 9,000 planned. The first     | (specification, section 8.4).    | in CI. Final cells and flops by  |
-|      |          | outline (516 x 240 um) was not   |                                  | unit are pending (specification, |
-|      |          | 2:1.                             |                                  | section 12).                     |
+|      |          | the 9,000 planned. The first     | (specification, section 8.4).    | in CI. Synthesis of the present  |
+|      |          | outline (516 x 240 um) was not   |                                  | tile gave 28,102 flops at N = 2  |
+|      |          | 2:1.                             |                                  | (specification, section 12).     |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R3   | serious  | An 18 x 18 multiply in one stage | Every multiply takes two stages, | Unit bench mul2_tb. Flow runs 2, |
 |      |          | needs 620 to 690 ps at SS, which | carry-save and then              | 5, 8 and 11 (tile setup slack of |
@@ -58,7 +63,8 @@ test or run that covers each.
 | R5   | serious  | A 9-candidate ray takes 4 beats  | 12 indices a beat, issue from a  | Bench runs workload              |
 |      |          | at 4 indices a beat, and 32      | window of the whole current      | (refined_pairs_per_cycle, at     |
 |      |          | slots held for about 157 cycles  | beat, lists of at least 15       | least 2.6) and short_lists (C =  |
-|      |          | carry only 32 x 9 / 157 = 1.83   | candidates (specification,       | 4 to 9 against 32C/160).         |
+|      |          | carry only 32 x 9 / 157 = 1.83   | candidates (specification,       | 4 to 9, at least 85% of          |
+|      |          |                                  |                                  | 32C/160).                        |
 |      |          | pairs a cycle.                   | section 4.3), workload lists of  |                                  |
 |      |          |                                  | 16 to 32.                        |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
@@ -179,7 +185,7 @@ test or run that covers each.
 | S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Not yet covered, because the     |
 |      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | top's power grid run is not      |
 |      |          | out the tiles' current, which is | tile's power on the sustained    | built. The planned top IR drop   |
-|      |          | most of the block's current.     | workload, 40 mW each (an         | check of specification section   |
+|      |          | most of the block's current.     | workload, 68 mW each (an         | check of specification section   |
 |      |          |                                  | estimate) until that is measured | 13, with the tile power from the |
 |      |          |                                  | (specification, section 10).     | workload run, will cover it.     |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
@@ -188,8 +194,11 @@ test or run that covers each.
 |      |          | the reset synchronizer, so       | bypass of the synchronizer. The  | ready falls). Unit bench         |
 |      |          | ``rst_n`` falling just before an | ports fall from the port block   | chu_smoke_tb (no port open       |
 |      |          | edge could change ``fill_ready`` | register one cycle before the    | during or right after the        |
-|      |          | inside the neighbour's setup     | internal reset (interface,       | reset).                          |
-|      |          | window.                          | section 10.1).                   |                                  |
+|      |          | inside the neighbour's setup     | internal reset (interface,       | reset). Unit bench chu_reset_tb  |
+|      |          | window.                          | section 10.1).                   | in the four-state simulator (no  |
+|      |          |                                  |                                  | unknown control output after a   |
+|      |          |                                  |                                  | reset, and a failing run without |
+|      |          |                                  |                                  | the reset).                      |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | S6   | serious  | The ring had no flow control.    | The controller keeps at most one | Bench runs ring_writes (a second |
 |      |          | With two requests on the ring a  | request outstanding on the whole | request while one is pending,    |
@@ -199,37 +208,56 @@ test or run that covers each.
 |      |          |                                  | (interface, section 9.3).        | of a response). Unit bench       |
 |      |          |                                  |                                  | ring_tb, test ring_reset.        |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| T1   | serious  | Conversion in each bank, the fix | Central conversion that shares   | Unit bench fill_tb. Flow runs 6, |
-|      |          | of R1, synthesized to about      | nine chord differences (36       | 7 and 10 (cut count and global   |
-|      |          | 58,000 cells for the fill path   | products instead of 64), and a   | route).                          |
-|      |          | against 34,000 planned for the   | rotator onto a 265-bit write bus |                                  |
-|      |          | whole top, and the broadcast     | for each bank. The fill path     |                                  |
-|      |          | carried 739 bits instead of the  | takes about 41,500 cells, and    |                                  |
-|      |          | 529 counted.                     | the cut grows to 3,499 bits      |                                  |
-|      |          |                                  | (specification, sections 3 and   |                                  |
-|      |          |                                  | 8.2).                            |                                  |
+| T1   | serious  | Conversion in each bank, the fix | Central computation of the nine  | Unit bench fill_tb. Bench run    |
+|      |          | of R1, synthesized to about      | shared chord sixths (36 instead  | cases (the saturating            |
+|      |          | 58,000 cells for the fill path   | of 64) in the feeder, and a      | conversion). Flow runs 6, 7 and  |
+|      |          | against 34,000 planned for the   | rotator onto a write bus for     | 10 (cut count and global route,  |
+|      |          | whole top, and the broadcast     | each bank. The banks store P1,   | on the earlier 265-bit write     |
+|      |          | carried 739 bits instead of the  | the two sixths and P2 on 257-bit | buses).                          |
+|      |          | 529 counted.                     | write buses, and the crossbar    |                                  |
+|      |          |                                  | forms B1 and B2. The fill path   |                                  |
+|      |          |                                  | takes 39,750 cells, and the cut  |                                  |
+|      |          |                                  | is 3,467 bits (specification,    |                                  |
+|      |          |                                  | sections 3, 8.2 and 12).         |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | T2   | serious  | The hit unit's first synthesis   | Hit test on the 14-bit           | Unit benches hit_tb and          |
 |      |          | took about 38,000 cells, the     | normalized points with their     | chu_tile_tb against the model,   |
 |      |          | planned size of the whole tile,  | common shift, the raw radius     | and bench run cases. The hit     |
-|      |          | with full-width cubics, three    | cubic shifted by the patch       | unit's cells are pending         |
-|      |          | slopes and a tangent-based       | scale, and the normal (-U, -V,   | (specification, section 12).     |
-|      |          | normal.                          | 0). A pair's side data shrinks   |                                  |
+|      |          | with full-width cubics, three    | cubic shifted by the patch       | unit now synthesizes to 11,900   |
+|      |          | slopes and a tangent-based       | scale, and the normal (-U, -V,   | cells (specification, section    |
+|      |          | normal.                          | 0). A pair's side data shrinks   | 12).                             |
 |      |          |                                  | from 354 to 274 bits (interface, |                                  |
 |      |          |                                  | sections 12.8 and 12.9).         |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| T3   | serious  | The first synthesis of the whole | The hit unit of T2, 274-bit side | Flow runs 5 and 8. The final     |
-|      |          | tile at N = 2 gave about 140,000 | data, pass-through registers on  | cells by unit at N = 1 and N = 2 |
-|      |          | cells and 34,924 flops, against  | the inverted flop output, and a  | are pending (specification,      |
-|      |          | the planned 38,000 and the       | carry-save first stage in every  | section 12).                     |
-|      |          | ceiling of 76,000.               | multiply. Run 5 gave 85,273      |                                  |
-|      |          |                                  | cells, still above the ceiling.  |                                  |
+| T3   | serious  | The first synthesis of the whole | The hit unit of T2, 274-bit side | Flow runs 5, 8 and 11. Synthesis |
+|      |          | tile at N = 2 gave about 140,000 | data, pass-through registers on  | of the present tile at N = 1, 2  |
+|      |          | cells and 34,924 flops, against  | the inverted flop output, and a  | and 3 (specification, section    |
+|      |          | the planned 38,000 and the size  | carry-save first stage in every  | 12). The planned 38,000 cells    |
+|      |          | check's 114,000.                 | multiply. Run 5 gave 85,273      | are not met.                     |
+|      |          |                                  | cells and the present tile       |                                  |
+|      |          |                                  | 83,710, 2.2 times the plan and   |                                  |
+|      |          |                                  | within the size check. N = 1     |                                  |
+|      |          |                                  | comes nearest the plan but       |                                  |
+|      |          |                                  | misses the refine rate, so N = 2 |                                  |
+|      |          |                                  | stands (specification, section   |                                  |
+|      |          |                                  | 12).                             |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | T4   | serious  | The tile in its first form took  | The hit unit of T2 with 10       | Bench run latency                |
 |      |          | 149 cycles from ``seg_valid`` to | stages, and 6 cycles at the top  | (uncontended_latency_cycles, at  |
-|      |          | ``res_valid`` for a refined      | around the tile, 5 to            | most 160). Unit bench            |
-|      |          | pair, which with 6 cycles on     | ``seg_valid`` and 1 to the link  | chu_smoke_tb prints the top's    |
-|      |          | each side at the top put the     | register (specification, section | fixed depths.                    |
+|      |          | ``res_valid`` for a refined      | around the tile, 5 to            | most 160), which measures 152.   |
+|      |          | pair, which with 6 cycles on     | ``seg_valid`` and 1 to the link  | Unit bench chu_smoke_tb prints   |
+|      |          | each side at the top put the     | register (specification, section | the top's fixed depths.          |
 |      |          | token 161 cycles after the read, | 5).                              |                                  |
 |      |          | over the limit of 160.           |                                  |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T5   | serious  | The scan ports have 40% of the   | Each tile chain passes one plain | Run 12                           |
+|      |          | period in every mode, also in    | register at the top on its way   | (``runs/chu_place_ports.rst``).  |
+|      |          | ``func``, where that leaves 429  | in and on its way out            | ``scripts/check_floorplan.py``   |
+|      |          | ps inside the block. The wire    | (``scan_in_stage`` and           | in CI, which fails on a plain    |
+|      |          | from the south-edge test pins to | ``scan_out_stage``). The scan    | flop that is not a listed chain  |
+|      |          | a north tile needs about 365 ps  | swap keeps them plain            | stage. The placed slack of the   |
+|      |          | and the tile pin 249 ps, so the  | (``SCAN_STAGES``), and a tile    | stages is pending with the final |
+|      |          | placed top of run 12 missed      | chain is two flops longer at the | placement.                       |
+|      |          | these paths by 211 ps.           | top (specification, sections 9.2 |                                  |
+|      |          |                                  | and 11).                         |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+

@@ -111,6 +111,16 @@ on every tile link, and the tile's test ports have 40% of the period. The
 split is derived from the top's side of the links in the design
 specification, section 9.2.
 
+The hit port takes most of its cycle outside the block. ``hit_data`` and
+``hit_valid`` leave a head register placed in a region at the west end of the
+spine, and ``hit_ready`` reaches only that register's clock gate and a few
+flags beside it. The ray port's ready is formed from registers only.
+
+The test ports keep 40% of the period in ``func`` as well, which leaves too
+little of the 714 ps cycle for the wire from the south edge to a north tile.
+Each tile chain therefore passes one register at the top between ``scan_in``
+and the tile, and one between the tile and ``scan_out``.
+
 5. Register ring
 ================
 
@@ -131,7 +141,10 @@ with byte 0, and reads back any register whose write may have been lost
 ========================
 
 Both levels have full scan with muxed scan flops. Each chain has its own port
-pair, numbered as in the table below, and ``scan_en`` is common to all.
+pair, numbered as in the table below, and ``scan_en`` is common to all. A tile
+chain seen from the top's ports is two flops longer than in the tile, because
+of the chain stage registers of section 4. They are plain flops without a
+scan mux, which pass the chain's data at every edge in every mode.
 
 +----------------------+----------------------+-----------------------------+
 | ``scan_in[i]``,      | Chain                | Clock                       |
@@ -161,7 +174,9 @@ The modes are set by the test ports as shown in the table below.
 Clock gates take their test enable from ``scan_en``, so every flop shifts in
 ``shift``. No chain ends on a synchronizer's first stage. The chains are
 stitched during placement, so only the final netlists of both levels hold them.
-The chain lengths are given with the layout runs.
+The chain stage registers are not part of the top's own chains. The chain
+lengths are given with the layout runs, and at the top each tile chain is its
+length in the tile plus 2.
 
 7. Power
 ========
@@ -176,7 +191,7 @@ top's analysis until the measured power of each level exists.
 +=================================+===============+==========================+
 | ``fakeram_256x128`` (estimate)  | 6 mW          | 16, 96 mW                |
 +---------------------------------+---------------+--------------------------+
-| ``chu_tile`` at 1.40 GHz, every | 40 mW         | 8, 320 mW                |
+| ``chu_tile`` at 1.40 GHz, every | 68 mW         | 8, 544 mW                |
 | secant unit busy (estimate)     |               |                          |
 +---------------------------------+---------------+--------------------------+
 | Top logic of its own            | to be         |                          |
@@ -186,10 +201,9 @@ top's analysis until the measured power of each level exists.
 The top's IR drop analysis counts each ``chu_tile`` instance as a macro that
 draws the tile's power on the sustained workload, and until that is measured,
 the estimate above. The tile estimate is derived in the design specification,
-section 10, from the planned flop count, and it is made again from the final
-tile. The SRAM model is
-an abstract view with a typical corner only, so every figure that involves the
-SRAMs is an estimate.
+section 10, from the counts of the present tile (40 mW on the planned counts).
+The SRAM model is an abstract view with a typical corner only, so every figure
+that involves the SRAMs is an estimate.
 
 8. Hand-off views
 =================

@@ -33,9 +33,9 @@ valid high and its data unchanged until the beat transfers. The block may wait
 for valid before it raises ready (section 7.3), so a sender that waits for
 ready before raising valid never transfers. The block keeps the same rule on
 the hit port, except at a core reset (section 10.1). Each ready output and
-``hit_valid`` is the AND of a port register and the reset block register of
-section 10.1, and ``hit_data`` comes from a register, so no output has a
-combinational path from any input.
+``hit_valid`` is formed from registers only and masked by the port block
+register of section 10.1, and ``hit_data`` comes from a register, so no output
+has a combinational path from any input.
 
 Bit 0 is the least significant bit. A field written [a:b] holds bits a down to
 b of its bus. Signed fields are two's complement. A fixed-point field in Qm.n
@@ -367,7 +367,7 @@ keeps a strand open.
 7.3 Flow control at the ports
 -----------------------------
 
-Both ready outputs are registered and computed one cycle ahead.
+Both ready outputs are formed from registers and computed one cycle ahead.
 
 The feeder raises ``fill_ready`` only for a beat that it has seen offered.
 ``fill_ready`` is high after an edge only if ``fill_valid`` was sampled high
@@ -396,8 +396,8 @@ port register and one for a beat accepted in the current cycle. It is low in
 the following cases:
 
 - from edge 3 of a core reset until the edge after the internal reset ends
-- while a write is pending and no ray is open after the beat accepted in the
-  current cycle
+- after an edge at which a write was pending, while no ray is open after the
+  beats accepted up to that edge
 - while a fill beat is offered with precedence, from the edge after its
   ``fill_valid`` is first sampled high, or a segment of an accepted fill beat
   is unwritten
@@ -441,7 +441,7 @@ output that changes at edge e.
 +------------------------------------------+----------------------------------+
 | Last token of a ray, ``res_valid`` after | Token in the reduction's link    |
 | edge r                                   | register after edge r + 1,       |
-|                                          | ``hit_valid`` after edge r + 9   |
+|                                          | ``hit_valid`` after edge r + 10  |
 +------------------------------------------+----------------------------------+
 | Header with ``ray_last`` accepted at     | ``hit_valid`` after edge p + 8   |
 | edge p (empty list)                      |                                  |
@@ -988,14 +988,14 @@ B0 to B3, component by component (x, y, z and radius alike):
 
 The bounds lo and hi are -131072 and 131071 for the coordinates and 0 and 1023
 for the radius. The constant 10923 (0x2AAB) is 1/6 in Q1.16. The product is
-formed from signed power-of-two terms in canonic signed-digit form
-("Time-area efficient multiplier-free recursive filter architectures for FPGA
-implementation", section 2):
+formed from shifted terms without a multiplier ("Time-area efficient
+multiplier-free recursive filter architectures for FPGA implementation",
+section 2):
 
 ::
 
-    d * 10923 = (d << 14) - (d << 12) - (d << 10) - (d << 8)
-              - (d << 6) - (d << 4) - (d << 2) - d
+    e         = (d << 5) + (d << 3) + (d << 1) + d
+    d * 10923 = (d << 14) - (e << 7) + e
 
 ``rne(p, 16)`` drops the 16 fraction bits of p and rounds to nearest, with a
 remainder of exactly one half rounded to the even result. The table below gives

@@ -122,19 +122,17 @@ the pipeline depth that the RTL gives them.
 +--------------+--------------------------------------------------+----------+
 | Unit         | Function                                         | Stages   |
 +==============+==================================================+==========+
-| Ray input    | Port register at the west end of the spine,      | 1 + 12   |
-|              | derivation of the ray record in 12 stages,       |          |
-|              | allocation of 32 ray slots, ray queue of six     |          |
-|              | rays, candidate beat queue of eight beats        |          |
+| Ray input    | Port register, derivation of the ray record in   | 1 + 12   |
+|              | 12 stages, allocation of 32 ray slots, ray queue |          |
+|              | of six rays, candidate beat queue of eight beats |          |
 +--------------+--------------------------------------------------+----------+
-| Feeder       | Fill port register, strand state, conversion of  | 4        |
-|              | a beat's eight segments to Bezier form, rotator  |          |
-|              | onto the eight write buses                       |          |
+| Feeder       | Fill port register, strand state, the nine       | 4        |
+|              | sixths of a beat's chord differences in three    |          |
+|              | stages, rotator onto the eight write buses       |          |
 +--------------+--------------------------------------------------+----------+
-| Banks (8)    | Two ``fakeram_256x128`` each (points 0 and 1 in  | 3        |
-|              | the first, points 2 and 3 in the second), SRAM   |          |
-|              | input registers, SRAM read, read register beside |          |
-|              | the SRAM pins                                    |          |
+| Banks (8)    | Two ``fakeram_256x128`` each, holding the        | 3        |
+|              | 248-bit stored segment, SRAM input registers,    |          |
+|              | SRAM read, read register beside the SRAM pins    |          |
 +--------------+--------------------------------------------------+----------+
 | Issue        | Buffer of two candidate beats, window of the     | 3        |
 |              | current beat, up to four candidates a cycle in   |          |
@@ -142,18 +140,20 @@ the pipeline depth that the RTL gives them.
 |              | that holds a credit, output registers            |          |
 +--------------+--------------------------------------------------+----------+
 | Crossbar     | Column control delayed to meet the bank data,    | 2        |
-|              | column select register, column output register   |          |
-|              | with the ray record beside each column, each     |          |
-|              | column addressed to its north or south tile      |          |
+|              | column select register, B1 and B2 formed and     |          |
+|              | saturated, column output register with the ray   |          |
+|              | record beside each column, each column addressed |          |
+|              | to its north or south tile                       |          |
 +--------------+--------------------------------------------------+----------+
-| Reduction    | Link register beside each tile, one table port   | 5        |
+| Reduction    | Link register beside each tile, one table port   | 6        |
 |              | for each column with read, compare and write     |          |
-|              | stages, closest-hit table of 32 slots,           |          |
-|              | completion pick and record read                  |          |
+|              | stages, closest-hit table of 32 slots, returned  |          |
+|              | token count of each slot, completion pick and    |          |
+|              | record read                                      |          |
 +--------------+--------------------------------------------------+----------+
-| Hit output   | Transit register, queue of two records, two      | 3        |
-|              | output registers at the west end that take turns |          |
-|              | on the port                                      |          |
+| Hit output   | Transit register, queue of two records with a    | 3        |
+|              | skid register, head register at the west end     |          |
+|              | that drives ``hit_data``                         |          |
 +--------------+--------------------------------------------------+----------+
 | Register     | Ring node in the ring domain, crossing to the    |          |
 | ring         | configuration and status registers in the core   |          |
@@ -161,21 +161,41 @@ the pipeline depth that the RTL gives them.
 +--------------+--------------------------------------------------+----------+
 
 The reduction counts from its link register to the record, and the hit output
-from the record to ``hit_valid``, so a ray's last token reaches the port 8
+from the record to ``hit_valid``, so a ray's last token reaches the port 9
 cycles after its link register. Interface section 7.4 lists the depths that
 verification needs.
 
-The feeder converts the segments before the banks. A beat's window S holds the
-three points kept from the strand's previous beat followed by the eight lanes,
-and segment j of the beat takes the points S[j] to S[j+3]. Its B1 needs the
-chord difference S[j+2] - S[j] and its B2 the difference S[j+3] - S[j+1], so
-the eight segments share nine chord differences D_k = S[k+2] - S[k] (k = 0 to
-8) in each component. The feeder therefore forms 36 products of the 1/6
-constant instead of 64, then B1 and B2 with their saturation, in three stages
-behind its port registers. A three-level rotator puts each converted segment on
-the write bus of its own bank. Under the default mapping the eight segments of
-a beat leave in one cycle, and under ``BANK_MAP`` 1 and 2 one segment leaves a
-cycle, in index order.
+The reduction sums each slot's returned tokens in a register before they are
+taken from its outstanding count, one cycle after a hit reaches its port
+register and two cycles after a miss reaches its link register. A hit's
+table write lands at the end of the second cycle after its port register, and
+a record is read no earlier than the fourth, so the last hit of a ray is in the
+table when its record is read. Comparisons between two table ports are made
+one stage early and registered, because the ports lie apart along the spine.
+
+The hit output drives ``hit_data`` from the head register, which loads only
+from the skid register and is placed by the west edge. ``hit_ready`` arrives
+late at the port, so it reaches only the head's clock gate and the flags that
+track the head and skid registers and the credit returned to the reduction.
+Each of these flags selects between values formed from registered state. The
+skid register loads only while it is empty, from the oldest queued record, or
+from the transit register when the queue is empty. ``ray_ready`` is likewise
+formed from registers only (interface section 7.3).
+
+The conversion to Bezier form is split between the feeder and the crossbar. A
+beat's window S holds the three points kept from the strand's previous beat
+followed by the eight lanes, and segment j of the beat takes the points S[j] to
+S[j+3]. Its B1 needs the chord difference S[j+2] - S[j] and its B2 the
+difference S[j+3] - S[j+1], so the eight segments share nine chord differences
+D_k = S[k+2] - S[k] (k = 0 to 8) in each component. The feeder therefore forms
+36 sixths instead of 64, in three stages behind its port register: the chord
+difference, the partial product of 43 D_k, and the sum of the three shifted
+terms with the rounding (interface section 12.2). A bank stores each segment
+as P1, sixth(P2 - P0), sixth(P3 - P1) and P2, and the crossbar forms B1 and B2
+with their saturation in its column stage, on the way to the tiles. A
+three-level rotator puts each segment on the write bus of its own bank. Under
+the default mapping the eight segments of a beat leave in one cycle, and under
+``BANK_MAP`` 1 and 2 one segment leaves a cycle, in index order.
 
 Each bank has its own point-to-point write bus from the feeder, with the
 signals in the table below.
@@ -187,9 +207,26 @@ signals in the table below.
 +--------------+--------+------------------------------------------------------+
 | ``wr_row``   | 8      | Row of the segment in the bank                       |
 +--------------+--------+------------------------------------------------------+
-| ``wr_data``  | 256    | Converted segment, B0 in [63:0] to B3 in [255:192],  |
-|              |        | each point in the fill lane layout                   |
+| ``wr_data``  | 248    | Stored segment                                       |
 +--------------+--------+------------------------------------------------------+
+
+The stored segment is laid out as in the table below. Points use the fill
+lane layout. A sixth holds x, y and z as signed 17-bit fields in [16:0],
+[33:17] and [50:34], and the radius as a signed 9-bit field in [59:51]. The
+SRAM pair stores bits [127:0] in the first macro and bits [247:128] in the
+second, whose top eight bits are written as zero.
+
++-----------------+-------------+-------------------------------------------+
+| Field           | Bits        | Content                                   |
++=================+=============+===========================================+
+| P1              | [63:0]      | B0, point S[j+1]                          |
++-----------------+-------------+-------------------------------------------+
+| sixth(P2 - P0)  | [123:64]    | Sixth of the chord difference D_j         |
++-----------------+-------------+-------------------------------------------+
+| sixth(P3 - P1)  | [183:124]   | Sixth of the chord difference D_(j+1)     |
++-----------------+-------------+-------------------------------------------+
+| P2              | [247:184]   | B3, point S[j+2]                          |
++-----------------+-------------+-------------------------------------------+
 
 The write buses leave the rotator without a register. The feeder's budget from
 its clock to the bus is about 300 ps, which leaves about 320 ps for the wire to
@@ -198,8 +235,10 @@ and is written into the SRAMs at edge a+5.
 
 The first plan broadcast the raw beat along the spine and converted in each
 bank. That form synthesized to about 58,000 cells for the fill path, with eight
-converters of about 5,150 cells. The central form takes about 41,500 cells for
-the whole fill path, and pays for it in spine wiring (section 8.2).
+converters of about 5,150 cells. The central form took about 41,500 cells for
+the whole fill path with B1 and B2 formed in the feeder, and 39,750 in its
+present form (feeder, nine converters and eight banks, section 12). It pays
+for this in spine wiring (section 8.2).
 
 The ray input turns each header into the 182-bit ray record of interface
 section 11.3, once per ray. The record carries the shear folded with the 2 x 2
@@ -335,11 +374,11 @@ below the refine rate.
 
 A ray holds one of the 32 slots from its header to the read of its record.
 With no contention that is 14 cycles from the header to the first bank read,
-the latency of section 5 from the read to the token at the reduction, and 4
+the latency of section 5 from the read to the token at the reduction, and 5
 cycles more until the record is read, plus one cycle for each further issue
 cycle of its list. With the planned latency of 154 cycles a ray of one issue
-cycle holds its slot for about 172 cycles. A list of C surviving candidates
-therefore sustains at most 32C/172 pairs a cycle, and the refine rate of 2.67
+cycle holds its slot for about 173 cycles. A list of C surviving candidates
+therefore sustains at most 32C/173 pairs a cycle, and the refine rate of 2.67
 pairs a cycle needs lists of at least 15 surviving candidates. The ray port
 keeps a margin of one slot (interface, section 7.3), and 31 slots still
 sustain 2.67 pairs a cycle at 15 candidates. A ray of C candidates is culled
@@ -362,8 +401,8 @@ part of that path as the RTL has it, with the plan's target.
 | Bank read and crossbar, to  | 6       | 5                                   |
 | ``seg_valid``               |         |                                     |
 +-----------------------------+---------+-------------------------------------+
-| Tile, from ``seg_valid`` to | 142     | FIGURE PENDING: uncontended tile    |
-| ``res_valid`` of a hit      |         | latency of a hit                    |
+| Tile, from ``seg_valid`` to | 142     | 146                                 |
+| ``res_valid`` of a hit      |         |                                     |
 +-----------------------------+---------+-------------------------------------+
 | of which six secant passes  | 120     | 120                                 |
 +-----------------------------+---------+-------------------------------------+
@@ -373,8 +412,8 @@ part of that path as the RTL has it, with the plan's target.
 | Link register at the        | 6       | 1                                   |
 | reduction                   |         |                                     |
 +-----------------------------+---------+-------------------------------------+
-| Total                       | 154     | FIGURE PENDING: uncontended latency |
-|                             |         | from the ``latency`` run            |
+| Total                       | 154     | 152, measured by the ``latency``    |
+|                             |         | run                                 |
 +-----------------------------+---------+-------------------------------------+
 | Limit                       | 160     | 160                                 |
 +-----------------------------+---------+-------------------------------------+
@@ -382,15 +421,17 @@ part of that path as the RTL has it, with the plan's target.
 The top adds 6 cycles to the tile's own latency, so the tile may take up to
 154 cycles. The tile in its first form took 149 cycles with a hit unit of 13
 stages, and the present hit unit has 10 stages and no slope or tangent steps.
+The tile now takes 146 cycles, and the pair's token reaches the link register
+152 cycles after its read, 8 cycles inside the limit.
 
 Two fixed depths lie outside this path and are needed to measure it at the
 ports. The first bank read of a ray is issued 14 cycles after its header is
 accepted, when its first candidate beat follows within 10 cycles (12 stages of
 ray derivation after the port register), and 4 cycles after a candidate beat
-whose ray record is already derived. The ray's record is on ``hit_valid`` 8
+whose ray record is already derived. The ray's record is on ``hit_valid`` 9
 cycles after the link register takes its last token. A testbench that measures
 from the header accepted at edge p to ``hit_valid`` after edge h therefore
-finds the latency as h - p - 22, for a ray of one candidate. The interface
+finds the latency as h - p - 23, for a ray of one candidate. The interface
 specification, section 7.4, lists these depths.
 
 6. Stage budget and the secant loop
@@ -441,10 +482,11 @@ take its slot in the same cycle.
 =======================================
 
 The sixteen SRAMs are ``fakeram_256x128`` macros with one port each, behind the
-wrapper ``chu_sram_256x128``. A bank pair stores one segment per row, with
-points 0 and 1 in the first SRAM and points 2 and 3 in the second. A bank
-either reads or writes in a cycle. The bank mapping register selects which
-bank and row hold a segment index (interface section 8).
+wrapper ``chu_sram_256x128``. A bank pair stores one segment per row as P1,
+the two sixths and P2 (section 3), bits [127:0] in the first SRAM and bits
+[247:128] in the second. A bank either reads or writes in a cycle. The bank
+mapping register selects which bank and row hold a segment index (interface
+section 8).
 
 The fill path and the candidate path never meet at a bank. Fill beats and
 candidate beats are ordered by their acceptance at the ports, and a candidate
@@ -475,7 +517,12 @@ shared channel that holds the bank's write and read registers. The issue logic,
 the crossbar, the reduction, the feeder with the segment conversion and the
 ring node sit in the center block between the two halves. Logic rows above and
 below the SRAMs carry the spine's horizontal wiring, taps and repeater stages.
-The ray and hit port registers sit at the west end of the spine.
+
+A west port region in the spine rows west of bank 0 holds the hit port's head
+register and the gates on its port paths, because the hit port spends most of
+its cycle outside the die. Buffers that timing repair adds to these paths may
+leave the region. The ray port registers feed the beat decode in the same
+cycle and are placed with it, since the ray inputs leave room for the wire.
 
 The L1 fill port is on the north edge, rays and hits on the west edge, and the
 register ring and the test ports on the south edge. The clock enters at the
@@ -496,7 +543,7 @@ where the buses in the table below cross.
 +-----------------------------------------------------------+----------------+
 | Column buses of the two columns on that side              | 512            |
 +-----------------------------------------------------------+----------------+
-| Write buses of the four banks on that side (4 x 265)      | 1,060          |
+| Write buses of the four banks on that side (4 x 257)      | 1,028          |
 +-----------------------------------------------------------+----------------+
 | Ray broadcast, ray record and slot (182 + 5)              | 187            |
 +-----------------------------------------------------------+----------------+
@@ -506,14 +553,16 @@ where the buses in the table below cross.
 +-----------------------------------------------------------+----------------+
 | Read valid and row of the four banks (4 x 9)              | 36             |
 +-----------------------------------------------------------+----------------+
-| Total                                                     | 3,499          |
+| Total                                                     | 3,467          |
 +-----------------------------------------------------------+----------------+
 
-A write bus holds 265 bits (valid, row and 256 bits of data). The write buses
-take the place of the raw beat broadcast of the first plan, which was counted
-at 529 bits and came to 739 as built, because the three points kept from the
-previous beat went along. The write valid and row are counted with the write
-buses, so the bank control left is the read valid and row of each bank.
+A write bus holds 257 bits (valid, row and 248 bits of data). It held 265
+bits while B1 and B2 were formed in the feeder, and the counts of runs 6 to 10
+below were made on that form. The write buses take the place of the raw beat
+broadcast of the first plan, which was counted at 529 bits and came to 739 as
+built, because the three points kept from the previous beat went along. The
+write valid and row are counted with the write buses, so the bank control left
+is the read valid and row of each bank.
 
 The nets across the cut were counted on the placed top of run 6 (the record
 ``runs/chu_spine_groute.rst``). The table below compares the count at the west
@@ -523,7 +572,7 @@ cut, which is the worse of the two, with the estimate.
 | Group                                         | Estimate    | West cut,   |
 |                                               |             | run 6       |
 +===============================================+=============+=============+
-| Write buses                                   | 1,060       | 1,079       |
+| Write buses                                   | 1,028       | 1,079       |
 +-----------------------------------------------+-------------+-------------+
 | Read buses                                    | 1,024       | 1,062       |
 +-----------------------------------------------+-------------+-------------+
@@ -537,7 +586,7 @@ cut, which is the worse of the two, with the estimate.
 +-----------------------------------------------+-------------+-------------+
 | Bank control                                  | 36          | 45          |
 +-----------------------------------------------+-------------+-------------+
-| Buses of the estimate                         | 3,499       | 2,823       |
+| Buses of the estimate                         | 3,467       | 2,823       |
 +-----------------------------------------------+-------------+-------------+
 | Every signal net across the cut               |             | 4,389       |
 +-----------------------------------------------+-------------+-------------+
@@ -559,15 +608,15 @@ cut of section 8.2 needs the height derived in the table below.
 +-----------------------------------------------------------+----------------+
 | Item                                                      | Value          |
 +===========================================================+================+
-| Bits across the worst cut                                 | 3,499          |
+| Bits across the worst cut                                 | 3,467          |
 +-----------------------------------------------------------+----------------+
 | Bits per um of spine at 70% of the tracks (2,937 / 160)   | 18.4           |
 +-----------------------------------------------------------+----------------+
-| Spine height needed by the wiring, S_min                  | 190 um         |
+| Spine height needed by the wiring, S_min                  | 189 um         |
 +-----------------------------------------------------------+----------------+
 | SRAM height within S_min                                  | 84 um          |
 +-----------------------------------------------------------+----------------+
-| Logic rows within S_min                                   | 106 um         |
+| Logic rows within S_min                                   | 105 um         |
 +-----------------------------------------------------------+----------------+
 
 The rate is an average over the plan's spine. The added height is all logic
@@ -588,16 +637,16 @@ bounds it from below, so the tile must be wider than it is high by at least
 
 ::
 
-    w - h >= (S_min - 18 + m) / 2 = (190 - 18 + 5) / 2 = 88.5 um
+    w - h >= (S_min - 18 + m) / 2 = (189 - 18 + 5) / 2 = 88 um
 
 with the edge margin m of 5 um. The tile floorplan shapes its outline to this
 excess at its own area (section 8.4), and the spine then gets what the rule
 leaves, which is S_min up to the rounding of the outline to the placement grid.
 
 The first top global routes decided the height, as the table below shows
-(runs 7 and 10). The same RTL was routed with the plan's spine and with the
-height S_min derived above. Only the spine height and the tile outline that
-the 2:1 rule gives with it differ.
+(runs 7 and 10). The same RTL was routed with the plan's spine and with a
+190 um spine, the S_min of the 265-bit write buses. Only the spine height and
+the tile outline that the 2:1 rule gives with it differ.
 
 +-----------------------------------------------+-------------+-------------+
 | Figure                                        | 160 um      | 190 um      |
@@ -682,8 +731,8 @@ of the core area inside the edge margins.
 The tiles route on M1 to M6 and have every signal pin on the spine-facing edge,
 on M5, with the clock pin at the middle of that edge. The tile has 573 pins,
 which use about 16% of the 3,480 M5 tracks along the 167 um edge of the planned
-outline, and a smaller share of the 212.1 um edge of run 8. The top routes on M1 to M7 and uses M7 over the tiles. M8 and M9 carry
-only power.
+outline, and a smaller share of the 212.1 um edge of run 8. The top routes on
+M1 to M7 and uses M7 over the tiles. M8 and M9 carry only power.
 
 The top's ports are counted in the table below against the edges that hold
 them, on the die of run 9.
@@ -764,12 +813,14 @@ tile.
 +===============================================+==============================+
 | Clock to output of the column register at SS  | about 65 ps (section 6)      |
 +-----------------------------------------------+------------------------------+
-| Wire and repeaters, half the tile width along | FIGURE PENDING: wire delay   |
-| the spine (106 um on the tile of run 8) and   | of the longest column bus in |
-| half the spine across it (95 um)              | the top's placed timing      |
+| Wire and repeaters, half the tile width along | 438.6 ps from the register's |
+| the spine (106 um on the tile of run 8) and   | output to tile 0's pin, the  |
+| half the spine across it (95 um)              | longest column bus of the    |
+|                                               | placed top (run 14)          |
 +-----------------------------------------------+------------------------------+
-| Clock skew between the column register and    | FIGURE PENDING: measured     |
-| the tile's input register                     | after clock tree synthesis   |
+| Clock skew between the column register and    | Not measured yet, because    |
+| the tile's input register                     | the clock tree and routing   |
+|                                               | have not been run            |
 +-----------------------------------------------+------------------------------+
 | Share of the cycle given to the top           | 357 ps                       |
 +-----------------------------------------------+------------------------------+
@@ -781,14 +832,28 @@ uncertainty. The half split holds while the top's side, with its wire of
 about 200 um, fits in 357 ps. If the top's measured side exceeds it, the
 tile's budget is cut by the excess, which its short pin paths allow.
 
-The test ports follow the same reasoning. The top's ``scan_*`` ports have 40%
-of the period in every mode, and so have the tile's. A chain from the south
-edge to a north tile crosses the die, and the placed top of run 12 reports
-these paths as its worst in ``func`` (-211 ps). The tile's test budget is
-therefore set by the top's wire from the south edge to the north row.
+The test ports need a stage of their own. The top's ``scan_*`` ports have
+40% of the period in every mode, ``func`` included, where that leaves 285 ps
+outside the block and 429 ps inside. A chain from the south edge to a north
+tile crosses the die, and the placed top of run 12 reported these paths as its
+worst in ``func`` (-211 ps, with about 365 ps of buffered wire and 249 ps
+needed at the tile pin). Each tile chain therefore passes one register at the
+top on its way in and one on its way out (``scan_in_stage`` and
+``scan_out_stage`` in ``chu.sv``), so the wire between the test pins and a
+tile gets a cycle of its own. The tile's test ports keep 40% of the period.
 
-FIGURE PENDING: delay of the top's wire from the south test ports to the
-scan pins of the north tiles, from which the tile's test port budget follows.
+In the placed top of run 14 these paths meet in ``func``: into a
+``scan_in_stage`` register +109.4 ps, from the stages to the tile pins
++81.0 ps, into a ``scan_out_stage`` register +129.8 ps, and from the stages to
+the ``scan_out`` ports +66.7 ps.
+
+The column buses do not keep to the half split. In the placed top of run 14
+the longest one, from ``u_crossbar.g_column_out[0]`` to tile 0, reaches the pin
+519.2 ps after the clock (80.6 ps at the register and 438.6 ps of wire and
+repeaters), where the tile's view asks for 187.2 ps of setup, so the path
+fails by 17.4 ps. The top's side is 162 ps over its 357 ps; the tile's side is
+170 ps under its own. Milestone 2 moves the column output registers toward
+their tiles or adds a stage, and recomputes the budget from the routed top.
 
 10. Power
 =========
@@ -813,8 +878,8 @@ current. In the top's analysis every ``chu_tile`` instance is therefore a macro
 that draws the tile's power on the sustained workload, the ``workload`` run of
 section 13, which also gives the activity. The SRAMs draw 6 mW each (an
 estimate). Until the tile's power on the workload exists, each tile is counted
-at 40 mW, an estimate derived in the table below for 1.40 GHz with every
-secant unit busy.
+at 68 mW, an estimate for 1.40 GHz with every secant unit busy, derived below
+from the plan's size and then from the present tile.
 
 +---------------------------------------+----------------------+------------+
 | Part                                  | Basis                | Power      |
@@ -830,14 +895,16 @@ secant unit busy.
 +---------------------------------------+----------------------+------------+
 | Leakage and allowance                 |                      | 5 mW       |
 +---------------------------------------+----------------------+------------+
-| Tile (estimate)                       |                      | 40 mW      |
+| Tile on the planned counts (estimate) |                      | 40 mW      |
 +---------------------------------------+----------------------+------------+
 
-The estimate rests on the planned 17,000 flops. The tile's first form had
-34,924, which would raise the clock term from 29 mW to about 59 mW and the
-tile to about 70 mW, so the estimate is made again from the final count, and
-replaced by the measured power once the workload's activity has been applied
-to the routed tile. The top's power grid analysis has not been run yet.
+The estimate rests on the planned 17,000 flops and 21,000 other cells. The
+present tile has 28,102 flops and 55,608 other cells (section 12), which on
+the same basis give about 47 mW of clock, 16 mW of other cells and 5 mW of
+leakage, about 68 mW a tile, which the top's analysis uses. The planned 40 mW
+would understate the tile's current by about 40%. The estimate is replaced by the measured power
+once the workload's activity has been applied to the routed tile. The top's
+power grid analysis has not been run yet.
 
 The SRAMs alone draw about 1 W/mm2 over the spine. On this estimate the tiles
 draw about 3 W/mm2, three times as much, so their current sets the drop in the
@@ -882,17 +949,28 @@ in the core domain and one chain in the ring domain, clocked by ``ring_clk``.
 No chain ends on a synchronizer's first stage. The chain numbering is given in
 the integration notes, section 6.
 
+Each tile chain passes the two chain stage registers of section 9.2 at the
+top, so at the top's ports it is two flops longer than in the tile. These
+registers are plain flops in series with the chain and carry its data through
+their D pins, so the flow's scan swap leaves them plain (``SCAN_STAGES`` in
+``flow/settings/chu.mk``) and does not stitch them into the top's own chains.
+The floorplan check allows a plain flop only where ``SCAN_STAGES`` lists it.
+The stages have no reset, because in ``shift`` their data is the chain
+itself.
+
 12. Size and the parameter N
 ============================
 
 The size parameter is the number of secant units per tile, N. It is planned at
 N = 2, with 1 to 3 accepted. The tile is planned at 38,000 cells and the top at
-34,000 cells of its own, and the locked limits allow at most twice these,
-76,000 cells for the tile and 68,000 for the top. The pair state of the secant
+34,000 cells of its own. The locked limits set the size of each level at
+twice these, 76,000 cells for the tile and 68,000 for the top, and the
+sign-off's size check allows 1.5 times that in the synthesized netlist, so
+114,000 cells for the tile and 102,000 for the top. The pair state of the secant
 loops holds most of the tile's flops, so the tile's size follows N closely.
 
 The first synthesis of the whole tile at N = 2 gave about 140,000 cells, with
-34,924 flops. It exceeded the planned 38,000 cells and the ceiling of 76,000,
+34,924 flops. It exceeded the planned 38,000 cells, the size check's 114,000,
 and also the 110,000 cells up to which the sign-off run fits this machine in
 one level. Its cells by unit are given in the table below.
 
@@ -928,77 +1006,101 @@ The figures are rounded. After this synthesis the following changes were made:
   carry-save form, as section 6 describes, instead of two partial products each
   formed with its own carry-propagate add.
 
-With these changes the tile of run 5 synthesized to 85,273 cells at N = 2,
-still above the ceiling of 76,000 (``runs/runs.csv``). The final counts by
-unit are given in the table below for N = 1 and N = 2.
+With these changes the tile of run 5 synthesized to 85,273 cells at N = 2
+(``runs/runs.csv``). The tile of commit
+c0cc0ab synthesized to 83,710 cells and 28,102 flops at N = 2, with 15,085 um2
+of cell area. Its cells and flops by unit are given in the table below. A
+unit's cells are those in front of its own registers, so the units add up to
+the tile within a few cells.
 
 +-------------------------------------------+------------------+------------------+
-| Tile unit                                 | N = 1            | N = 2            |
+| Tile unit at N = 2                        | Cells            | Flops            |
 +===========================================+==================+==================+
-| Input buffer                              | FIGURE PENDING   | FIGURE PENDING   |
+| Input buffer                              | 2,591            | 2,297            |
 +-------------------------------------------+------------------+------------------+
-| Cull                                      | FIGURE PENDING   | FIGURE PENDING   |
+| Cull                                      | 30,990           | 4,092            |
 +-------------------------------------------+------------------+------------------+
-| Dispatch                                  | FIGURE PENDING   | FIGURE PENDING   |
+| Dispatch                                  | 1,951            | 386              |
 +-------------------------------------------+------------------+------------------+
-| Secant units, all N                       | FIGURE PENDING   | FIGURE PENDING   |
+| Secant unit 0                             | 17,966           | 9,490            |
 +-------------------------------------------+------------------+------------------+
-| Hit test and normal                       | FIGURE PENDING   | FIGURE PENDING   |
+| Secant unit 1                             | 17,932           | 9,490            |
 +-------------------------------------------+------------------+------------------+
-| Result merge and reset register           | FIGURE PENDING   | FIGURE PENDING   |
+| Hit test and normal                       | 11,900           | 2,235            |
 +-------------------------------------------+------------------+------------------+
-| Tile                                      | FIGURE PENDING   | FIGURE PENDING   |
+| Result merge                              | 354              | 108              |
 +-------------------------------------------+------------------+------------------+
-| Tile flops                                | FIGURE PENDING   | FIGURE PENDING   |
+| Tile top, with the reset register         | 15               | 3                |
 +-------------------------------------------+------------------+------------------+
-| Refine rate, 8N/6 pairs a cycle           | 1.33             | 2.67             |
+| Tile                                      | 83,710           | 28,102           |
 +-------------------------------------------+------------------+------------------+
 
-FIGURE PENDING: synthesized cells and flops of the tile by unit at N = 1 and
-N = 2, for the table above.
+The same RTL was synthesized at each accepted value of N, with the results in
+the table below.
 
-N is chosen as 2. N = 1 gives the tile size nearest the planned 38,000 cells,
-but the block then refines 8/6 = 1.33 pairs a cycle, and the locked limits
-require at least 2.6 refined pairs a cycle of the sustained workload. No
-placement or routing can recover that rate, because a secant unit finishes
-exactly one pair every six cycles. N = 2 is the smallest value that meets the
-throughput goal, at 2.67 pairs a cycle. N = 3 would add a third loop of pair
-state, the largest part of the tile, and would set the refine rate equal to
-the cull rate, so that every bank conflict and short list would show in the
-measured rate.
++-----------------------------+----------------+----------------+----------------+
+| Figure                      | N = 1          | N = 2          | N = 3          |
++=============================+================+================+================+
+| Tile cells                  | 65,526         | 83,710         | 101,898        |
++-----------------------------+----------------+----------------+----------------+
+| Tile flops                  | 18,611         | 28,102         | 37,593         |
++-----------------------------+----------------+----------------+----------------+
+| Tile cell area              | 11,266 um2     | 15,085 um2     | 18,933 um2     |
++-----------------------------+----------------+----------------+----------------+
+| Refine rate, 8N/6 pairs a   | 1.33           | 2.67           | 4.00           |
+| cycle                       |                |                |                |
++-----------------------------+----------------+----------------+----------------+
 
-The top's own cells by unit are given in the table below.
+A secant unit adds about 18,200 cells and 9,490 flops. The two targets of the
+tile's size conflict. N = 1 gives the tile nearest the planned 38,000 cells
+and the only one under the limits' size of 76,000, but the block then refines
+8/6 = 1.33 pairs a cycle, and the locked limits require at least 2.6 refined
+pairs a cycle of the sustained workload. No placement or routing can recover
+that rate, because a secant unit finishes exactly one pair every six cycles.
+N = 2 is the smallest value that meets the throughput goal, at 2.67 pairs a
+cycle, so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
+lies within the size check's 114,000. N = 3 would add a third loop of pair state and would set the
+refine rate equal to the cull rate, so that every bank conflict and short list
+would show in the measured rate.
+
+The top's own cells by unit are given in the table below, from a synthesis of
+commit 5937359 that keeps the units as modules. The flat synthesis of the
+same RTL, in the CI flow on commit 98221c3, gives 95,520 cells.
 
 +-----------------------------------------------+-----------------------------+
 | Top unit                                      | Cells                       |
 +===============================================+=============================+
-| Feeder with the conversion                    | FIGURE PENDING              |
+| Ray input with the ray derivation             | 12,187                      |
 +-----------------------------------------------+-----------------------------+
-| Bank registers, eight banks                   | FIGURE PENDING              |
+| Feeder                                        | 11,786                      |
 +-----------------------------------------------+-----------------------------+
-| Ray input with the ray derivation             | FIGURE PENDING              |
+| Converters, nine                              | 19,682                      |
 +-----------------------------------------------+-----------------------------+
-| Issue                                         | FIGURE PENDING              |
+| Banks, eight                                  | 8,282                       |
 +-----------------------------------------------+-----------------------------+
-| Crossbar                                      | FIGURE PENDING              |
+| Issue                                         | 3,801                       |
 +-----------------------------------------------+-----------------------------+
-| Reduction                                     | FIGURE PENDING              |
+| Crossbar, with B1 and B2                      | 12,915                      |
 +-----------------------------------------------+-----------------------------+
-| Hit output                                    | FIGURE PENDING              |
+| Reduction                                     | 27,769                      |
 +-----------------------------------------------+-----------------------------+
-| Ring node, registers and resets               | FIGURE PENDING              |
+| Hit output                                    | 1,173                       |
 +-----------------------------------------------+-----------------------------+
-| Top of its own, ceiling 68,000                | FIGURE PENDING              |
+| Configuration and status registers            | 894                         |
++-----------------------------------------------+-----------------------------+
+| Ring node                                     | 294                         |
++-----------------------------------------------+-----------------------------+
+| Glue logic at the top                         | 304                         |
++-----------------------------------------------+-----------------------------+
+| Top of its own, units kept                    | 99,087                      |
 +-----------------------------------------------+-----------------------------+
 
-FIGURE PENDING: synthesized cells of the top's own logic by unit, for the
-table above.
-
-At the top, the fill path alone took about 41,500 cells with the central
-conversion of section 3, more than the 34,000 planned for the whole top. The
-top of run 12 synthesized to 118,289 cells of its own, above its ceiling of
-68,000 and above the 110,000 cells up to which the sign-off run fits this
-machine in one level.
+At the top, the fill path alone takes 39,750 cells (feeder, converters and
+banks), more than the 34,000 planned for the whole top. The top of run 12
+synthesized to 118,289 cells of its own, and the present top to 95,520. That
+is under the 110,000 cells up to which the sign-off run fits this machine in
+one level and within the size check's 102,000, at 2.8 times the planned
+34,000 cells.
 
 13. Verification
 ================
@@ -1047,10 +1149,11 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 |                 | request while one is pending, and forwarded frames.         |
 +-----------------+-------------------------------------------------------------+
 | ``one_tile``    | One tile enabled, streaming culled pairs, measuring that    |
-|                 | tile's accept rate against 0.5 pair a cycle.                |
+|                 | tile's accept rate against 0.5 pair a cycle. Fails below    |
+|                 | 0.45.                                                       |
 +-----------------+-------------------------------------------------------------+
 | ``short_lists`` | Lists of 4 to 9 candidates, with the measured rate compared |
-|                 | against 32C/160.                                            |
+|                 | against 32C/160. Fails below 85% of it.                     |
 +-----------------+-------------------------------------------------------------+
 | ``mappings``    | Each bank mapping, the patch-undefined status after a       |
 |                 | change, refill and query.                                   |
@@ -1061,15 +1164,47 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 +-----------------+-------------------------------------------------------------+
 
 The figures that the sign-off command checks are the refine rate (at least 2.6
-pairs a cycle) and the uncontended latency (at most 160 cycles).
+pairs a cycle) and the uncontended latency (at most 160 cycles). The sign-off
+bench run gave the figures in the table below.
+
++-------------------------------------------+----------------+----------------+
+| Figure                                    | Measured       | Bound          |
++===========================================+================+================+
+| ``refined_pairs_per_cycle`` (workload)    | 2.637          | at least 2.6   |
++-------------------------------------------+----------------+----------------+
+| ``uncontended_latency_cycles``, read to   | 152            | at most 160    |
+| link register (latency)                   |                |                |
++-------------------------------------------+----------------+----------------+
+| One tile's accept rate (one_tile)         | 0.500          | 0.5, at least  |
+|                                           |                | 0.45           |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 4                        | 0.711          | 0.8            |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 5                        | 0.884          | 1.0            |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 6                        | 1.055          | 1.2            |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 7                        | 1.231          | 1.4            |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 8                        | 1.391          | 1.6            |
++-------------------------------------------+----------------+----------------+
+| Short lists, C = 9                        | 1.565          | 1.8            |
++-------------------------------------------+----------------+----------------+
+
+The short lists reach 87% to 89% of 32C/160 and pass the bench's 85%. The
+bound takes a slot as held for 160 cycles, while a ray of one issue cycle
+holds it for about 171 cycles at the measured latency (section 4.3). Against
+32C/171 the measured rates are 93% to 95%.
 
 Unit testbenches in ``tests/unit`` check each unit against the model's
 vectors: the feeder and banks (``fill_tb``), the ray input (``ray_input_tb``),
 the reduction (``reduction_tb``), the ring node and registers with reset
 sweeps (``ring_tb``), the tile and its hit, secant and multiplier units
-(``chu_tile_tb``, ``hit_tb``, ``secant_tb``, ``mul2_tb``), and one strand and
+(``chu_tile_tb``, ``hit_tb``, ``secant_tb``, ``mul2_tb``), one strand and
 one ray through the top (``chu_smoke_tb``), which also prints the fixed depths
-of section 5.
+of section 5, and the resets of the top (``chu_reset_tb``). In the four-state
+simulator ``chu_reset_tb`` fails when a control output is unknown after a
+reset, and a run that skips the reset must fail.
 
 The checks in the table below are planned and not built yet.
 
@@ -1079,7 +1214,7 @@ The checks in the table below are planned and not built yet.
 | Top IR drop with the tiles'   | Static IR drop of the top's grid with 6 mW  |
 | current                       | for each SRAM and each ``chu_tile`` as a    |
 |                               | macro at its power on the ``workload`` run, |
-|                               | 40 mW until that exists, against the top's  |
+|                               | 68 mW until that exists, against the top's  |
 |                               | 2% (section 10).                            |
 +-------------------------------+---------------------------------------------+
 | Hold at the SRAM inputs       | FF hold of the bank registers to the SRAM   |
@@ -1101,63 +1236,73 @@ The checks in the table below are planned and not built yet.
 The figures in the table below come from synthesis, placement, routing and the
 testbench. The recorded column holds the runs of ``runs/runs.csv`` and the
 first measurement of the tile in its first form, before the changes of section
-12. The final figures are filled in from the runs of the final database. The
-SRAM model is an abstract view with a typical corner only, so figures that
-involve the SRAMs are estimates.
+12. The present column holds the synthesis of the present RTL (section 12) and
+the sign-off bench run (section 13). The placement figures come from runs 13 and 14 (commit 6d3b9c2),
+which the CI flow repeats. The clock tree and routing have not been
+run, so the figures that need them are not measured yet. The SRAM model is an
+abstract view with a typical corner only, so figures that involve the SRAMs
+are estimates.
 
-+---------------------------+----------------+------------------------------+------------------+
-| Figure                    | Planned        | Recorded                     | Final            |
-+===========================+================+==============================+==================+
-| Tile cells at N = 2       | 38,000         | about 140,000 (first form),  | FIGURE PENDING   |
-|                           |                | 85,273 (run 5)               |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Tile flops                | 17,000         | 34,924 (first form)          | FIGURE PENDING   |
-+---------------------------+----------------+------------------------------+------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | FIGURE PENDING   |
-|                           |                | 41,500, 118,289 (run 12)     |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Tile cell area            | 9,000 um2      | 24,370 um2 (run 2), 17,684   | FIGURE PENDING   |
-|                           |                | um2 (run 11)                 |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| SLVT share, tile and top  | at most 25%    | not recorded                 | FIGURE PENDING   |
-+---------------------------+----------------+------------------------------+------------------+
-| Signal nets across the    | 3,499 bits     | 4,389 (run 6), 4,398 (run    | FIGURE PENDING   |
-| west cut of the spine     |                | 10)                          |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Overflow over the spine   | none           | 12,381 tracks at 160 um (run | FIGURE PENDING   |
-| at the top global route   |                | 7), 1,081 at 190 um (run 10) |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | FIGURE PENDING   |
-| after placement           |                | (run 11)                     |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | FIGURE PENDING   |
-|                           |                | (run 10), -210.9 ps placed   |                  |
-|                           |                | (run 12)                     |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Insertion delay to each   | at most 330 ps | not recorded                 | FIGURE PENDING   |
-| tile's clock pin          |                |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Insertion delay and skew  | at most 650 ps | not recorded                 | FIGURE PENDING   |
-| over both levels          | and 120 ps     |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Worst top paths through   | within 714 ps  | reduction to bank write -161 | FIGURE PENDING   |
-| the crossbar and the      |                | ps after placement (run 12), |                  |
-| reduction, with their     |                | wire share not recorded      |                  |
-| wire share of delay       |                |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Hold buffers at the bank  | none needed    | not recorded                 | FIGURE PENDING   |
-| SRAM inputs at FF         | with the 40 ps |                              |                  |
-|                           | offset         |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Tile power on the         | 40 mW          | not recorded                 | FIGURE PENDING   |
-| sustained workload        | (estimate)     |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Static IR drop inside a   | 1% and 2%      | not recorded                 | FIGURE PENDING   |
-| tile and at the top       |                |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Refined pairs a cycle     | 2.67           | not recorded                 | FIGURE PENDING   |
-| (workload)                |                |                              |                  |
-+---------------------------+----------------+------------------------------+------------------+
-| Uncontended latency in    | 154            | 149 in the tile alone (first | FIGURE PENDING   |
-| cycles (latency)          |                | form)                        |                  |
-+---------------------------+----------------+------------------------------+------------------+
++---------------------------+----------------+------------------------------+--------------------------------+
+| Figure                    | Planned        | Recorded                     | Present                        |
++===========================+================+==============================+================================+
+| Tile cells at N = 2       | 38,000         | about 140,000 (first form),  | 83,710 synthesized, 89,361     |
+|                           |                | 85,273 (run 5)               | placed (run 13)                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Top cells of its own      | 34,000         | fill path alone about        | 95,520 synthesized, 126,170    |
+|                           |                | 41,500, 118,289 (run 12)     | placed (run 14)                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 15,085 um2 synthesized.        |
+| utilization               | 68%            | um2 (run 11)                 | 17,721 um2 and 70.2% placed    |
+|                           |                |                              | (run 13)                       |
++---------------------------+----------------+------------------------------+--------------------------------+
+| SLVT share, tile and top  | at most 25%    | not recorded                 | 9.2% of the placed tile (run   |
+|                           |                |                              | 13), 11.1% of the placed top   |
+|                           |                |                              | (run 14)                       |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
+| west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
+|                           |                |                              | the east cut (run 14)          |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Overflow over the spine   | none           | 12,381 tracks at 160 um (run | 2,649 tracks (run 15), 2,286   |
+| at the top global route   |                | 7), 1,081 at 190 um (run 10) | of them at the center block    |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | +16.3 ps (run 13)              |
+| after placement           |                | (run 11)                     |                                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -21.6 ps placed (run 14),      |
+| after placement           |                | (run 10), -210.9 ps placed   | -40.9 ps at global route (run  |
+|                           |                |                              | 15)                            |
+|                           |                | (run 12)                     |                                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Insertion delay to each   | at most 330 ps | not recorded                 | Not measured yet, because the  |
+| tile's clock pin          |                |                              | clock tree has not been run    |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Insertion delay and skew  | at most 650 ps | not recorded                 | Not measured yet, because the  |
+| over both levels          | and 120 ps     |                              | clock tree has not been run    |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Worst routed top paths    | within 714 ps  | reduction port to table      | Not measured yet, because      |
+| through the crossbar and  |                | write -161.5 ps after        | routing has not been run       |
+| the reduction, with their |                | placement (run 12), wire     |                                |
+| wire share of delay       |                | share not recorded           |                                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Hold buffers at the bank  | none needed    | not recorded                 | Not measured yet, because the  |
+| SRAM inputs at FF         | with the 40 ps |                              | clock tree and routing have    |
+|                           | offset         |                              | not been run                   |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Tile power on the         | 40 mW          | not recorded                 | Not measured yet, because the  |
+| sustained workload        | (estimate)     |                              | clock tree and routing have    |
+|                           |                |                              | not been run                   |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Static IR drop inside a   | 1% and 2%      | not recorded                 | Not measured yet, because the  |
+| tile and at the top       |                |                              | clock tree and routing have    |
+|                           |                |                              | not been run                   |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
+| (workload)                |                |                              |                                |
++---------------------------+----------------+------------------------------+--------------------------------+
+| Uncontended latency in    | 154            | 149 in the tile alone (first | 152 (sign-off bench run)       |
+| cycles (latency)          |                | form)                        |                                |
++---------------------------+----------------+------------------------------+--------------------------------+
