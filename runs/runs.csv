@@ -11,3 +11,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 10,chu,groute,-180.9,-61875.3,23.2,1081,,,,,rtl,"190 um spine: overflow 12381 to 1081 tracks, spine height kept at 190 um"
 11,chu_tile,place,-1.3,-1.3,15.3,,,17684.2,89220,0.7008,rtl,"tile with carry-save multipliers and the lean hit test, new machine"
 12,chu,place,-210.9,-19629.5,30.2,,,23163.0,148907,0.1712,rtl,"top after the port and reduction re-pipelining: 118,289 synthesized cells; worst paths are scan ports to north tiles (-211 ps), reduction to bank write (-161 ps), hit output select (-147 ps)"
+13,chu_tile,place,16.3,0.0,17.9,,,17720.8,89361,0.7022,6d3b9c2,tile with split compressor arrays; same logic as run 11
+14,chu,place,-21.6,-183.6,30.5,,,20076.5,126170,0.1484,6d3b9c2,"top with chain stages, reworked ports, converter and reduction, west port region; 95,520 synthesized cells"
+15,chu,groute,-40.9,-1082.8,30.5,2649,,,,,6d3b9c2,"global route of run 14: overflow in the center block (x 360 to 560 um, M6 and M4 horizontal), 0.1% of the die above capacity"
