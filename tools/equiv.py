@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# equiv.py : eqcheck proof of a placed netlist against its RTL
+# equiv.py : eqcheck proof of a layout netlist against its RTL
 # -----------------------------------------------------------------------------
 """Proves the functional netlist of a level equal to its RTL with eqcheck.
 
@@ -36,7 +36,7 @@ def quoted(items):
 def main():
     top = setting("DESIGN_TOP")
     level_dir = setting("LEVEL_DIR")
-    netlist = os.path.join(level_dir, "4_place_func.v")
+    netlist = setting("EQUIV_NETLIST", os.path.join(level_dir, "7_final_func.v"))
     stages = os.path.join(level_dir, "stages")
     libraries = words("SLOW_LIB_FILES") + words("SLOW_MACRO_LIB_FILES", "none")
     sources = words("RTL_FILES")

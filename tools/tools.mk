@@ -33,3 +33,9 @@ FOUR_STATE_CMD = tools/four_state.sh
 
 # Versions, recorded with each run
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
+
+# Router commands of its own, by stage
+ROUTE_HOOKS  := tools/route_hooks.tcl
+
+# Scan shift through every chain of a netlist in the simulator
+SCAN_FLUSH_CMD = tools/scan_flush.sh

@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# route_hooks.tcl : router options of its own, by stage
+# -----------------------------------------------------------------------------
+# Sourced by flow/cts.tcl, flow/route.tcl and flow/final.tcl. Each proc holds a
+# command or option that only this router has.
+
+# Skew bound of the tree builder, which would otherwise spend skew on timing
+proc tool_cts_options {} {
+    return [list -max_skew [setting CTS_MAX_SKEW]]
+}
+
+# Rounds of repair on extracted wires, each routed again and undone if worse
+proc tool_routed_repair {} {
+    unset_dont_use [setting HOLD_CELLS]
+    repair_routed_timing -rounds [setting ECO_ROUNDS] \
+        -setup_margin [setting SETUP_MARGIN] -hold_margin [setting HOLD_MARGIN] \
+        -extract_args [list -ext_model_file [setting RCX_RULES]]
+    set_dont_use [setting DONT_USE_CELLS]
+}
+
+# Opens, shorts and dead ends by metal alone
+proc tool_wiring_faults {} {
+    return [check_wiring]
+}
