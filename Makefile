@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 LEVEL   ?= chu_tile
+comma   := ,
 RTL_DIR ?= rtl
 THREADS ?= 4
 BUILD_ROOT ?= build
@@ -14,7 +15,7 @@ include flow/settings/outline.mk
 
 # Settings that only one level has start empty, so that a recursive make for
 # the other level never takes them from the environment.
-LEVEL_ONLY_SETTINGS = SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS \
+LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS \
                       SYNTH_EXTRA_INPUTS FLOORPLAN_EXTRA_SCRIPTS PDN_EXTRA_SCRIPTS TILE_VIEW_DIR \
                       BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH MACRO_ROW_HALO SRAM_SECOND SCAN_STAGES \
                       NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
@@ -36,7 +37,7 @@ export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEFS RC_FILE 
 export SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS
 export SITE TAP_CELL PORT_BUFFER DONT_USE_CELLS
 export SCAN_FROM SCAN_TO
-export SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN
+export SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN FROZEN_CELL_AREA
 export SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_BLACKBOXES SLVT_MAX_SHARE SLVT_TARGET_SHARE SLVT_SWAP_MIN_SLACK
 export CORE_UTILIZATION CORE_MARGIN PIN_EDGE PIN_LAYER CLOCK_PORT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_DISTANCE PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP MACRO_ROW_HALO
@@ -47,8 +48,12 @@ export PDN_PIN_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_SRA
 export PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH
 export PLACE_DENSITY PLACE_REPAIR SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_PORT_BASE SCAN_ROW_BIN CASE_PORT_BUFFERS
 export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_WALL_S
+export HOLD_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
+export SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
+export VIEW_STAGE SCAN_OUT_PORT
 
 .PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
+        cts route final gds route-all \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
         spine-cut spine-cut-bad check-slack check-slack-bad four-state four-state-bad images ci clean FORCE
 
@@ -93,7 +98,7 @@ synth: $(LEVEL_DIR)/synth.v
 # Floorplan, scan swap and power grid
 # -----------------------------------------------------------------------------
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN PIN_EDGE PIN_LAYER CLOCK_PORT TAP_DISTANCE \
-                     SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     SPINE_HEIGHT TILE_CHANNEL EDGE_MARGIN FROZEN_CELL_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP MACRO_ROW_HALO \
                      BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH SRAM_SECOND NORTH_PORTS WEST_PORTS SOUTH_PORTS \
                      NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS SCAN_FROM SCAN_TO
@@ -132,7 +137,7 @@ PLACE_SETTINGS = PORT_BUFFER DONT_USE_CELLS SLVT_TARGET_SHARE SLVT_SWAP_MIN_SLAC
                  SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCK SCAN_SYNC_FIRST
 
 $(LEVEL_DIR)/4_place.key: $(LEVEL_DIR)/3_pdn.odb FORCE
-	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_cap.tcl $(PLACE_HOOK),$(PLACE_SETTINGS))
+	$(call write_key,$< $(SDC_FILE) $(SLOW_MACRO_LIB_FILES) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_cap.tcl $(PLACE_HOOK),$(PLACE_SETTINGS))
 
 $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/4_place.key
 	$(call run_pnr,place,4_place)
@@ -140,6 +145,55 @@ $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/4_place.key
 	$(PYTHON) scripts/vt_share.py --max $(SLVT_MAX_SHARE) $(LEVEL_DIR)/4_place.def
 
 place: $(LEVEL_DIR)/4_place.odb
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and final stage
+# -----------------------------------------------------------------------------
+# From the clock tree on, every stage times the slow and the fast corner.
+CORNER_INPUTS   = $(SDC_FILE) $(SLOW_MACRO_LIB_FILES) $(FAST_MACRO_LIB_FILES) flow/common.tcl flow/route_common.tcl \
+                  flow/flow_constraints.tcl
+REPAIR_SETTINGS = DONT_USE_CELLS HOLD_CELLS SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS    = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+                  SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
+
+$(LEVEL_DIR)/5_cts.key: $(LEVEL_DIR)/4_place.odb FORCE
+	$(call write_key,$< $(CORNER_INPUTS) flow/cts.tcl flow/clock_taps.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) $(CTS_SETTINGS))
+
+$(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/5_cts.key
+	$(call run_pnr,cts,5_cts)
+	@cat $(LEVEL_DIR)/reports/cts.metrics
+
+$(LEVEL_DIR)/6_route.key: $(LEVEL_DIR)/5_cts.odb FORCE
+	$(call write_key,$< $(CORNER_INPUTS) flow/route.tcl,$(REPAIR_SETTINGS) GROUTE_ADJUSTMENT GROUTE_ITERATIONS)
+
+$(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_route.key
+	$(call run_pnr,route,6_route)
+	@cat $(LEVEL_DIR)/reports/route.metrics
+
+$(LEVEL_DIR)/7_final.key: $(LEVEL_DIR)/6_route.odb FORCE
+	$(call write_key,$< $(CORNER_INPUTS) flow/final.tcl flow/clock_taps.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) \
+	  GROUTE_ADJUSTMENT ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT)
+
+$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/7_final.key
+	$(call run_pnr,final,7_final)
+	@cat $(LEVEL_DIR)/reports/final.metrics
+
+$(LEVEL_DIR)/7_final.v $(LEVEL_DIR)/7_final_func.v $(LEVEL_DIR)/7_final.spef: $(LEVEL_DIR)/7_final.odb
+	@test -f $@
+
+# The GDS merge is KLayout's: the router writes no stream of its own here.
+GDS_INPUTS = $(SC_GDS) $(if $(filter chu,$(LEVEL)),$(TILE_DIR)/7_final.gds)
+
+$(LEVEL_DIR)/7_final.gds: $(LEVEL_DIR)/7_final.odb flow/gds_merge.py $(GDS_INPUTS)
+	$(GDS_CMD) -rd def_file=$(LEVEL_DIR)/7_final.def -rd out=$@ -rd tech=$(LAYER_MAP_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_INPUTS)" -rd top=$(DESIGN_TOP) \
+	  -r flow/gds_merge.py > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; false)
+	@test -f $@
+
+cts: $(LEVEL_DIR)/5_cts.odb
+route: $(LEVEL_DIR)/6_route.odb
+final: $(LEVEL_DIR)/7_final.odb
+gds: $(LEVEL_DIR)/7_final.gds
 
 # -----------------------------------------------------------------------------
 # Placed netlists
@@ -168,8 +222,8 @@ groute: $(LEVEL_DIR)/5_groute.odb
 # Tile views
 # -----------------------------------------------------------------------------
 ifeq ($(LEVEL),chu_tile)
-$(LEVEL_DIR)/abstract.key: $(LEVEL_DIR)/4_place.odb FORCE
-	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP)
+$(LEVEL_DIR)/abstract.key: $(LEVEL_DIR)/$(VIEW_STAGE).odb FORCE
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP VIEW_STAGE)
 
 $(TILE_VIEWS) &: $(LEVEL_DIR)/abstract.key
 	@mkdir -p $(VIEW_DIR)
@@ -199,6 +253,11 @@ top: tile
 
 place-all: tile top
 
+# Both levels to GDS, the tile's views written from its final stage
+route-all:
+	$(MAKE) LEVEL=chu_tile RTL_DIR=$(RTL_DIR) final gds abstract
+	$(MAKE) LEVEL=chu RTL_DIR=$(RTL_DIR) final gds
+
 # Adds the figures of a stage's last run (STAGE, place by default) to the run
 # table; NOTE says what the run decided.
 STAGE ?= place
@@ -222,6 +281,17 @@ bench:
 bench-all:
 	$(MAKE) LEVEL=chu_tile bench
 	$(MAKE) LEVEL=chu bench
+
+# Some sign-off checks on the level as it stands, each set in a folder of its own
+SIGNOFF_CHECKS ?= sdc,constrained
+
+signoff-only:
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(BUILD_ROOT)/signoff_$(LEVEL)_$(subst $(comma),_,$(SIGNOFF_CHECKS))
+
+# The whole sign-off of one level, in its default folder build/signoff/NAME
+signoff-level:
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 early: $(LEVEL_DIR)/4_place.odb
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(LEVEL_DIR)/4_place.def -j $(THREADS)
@@ -247,9 +317,12 @@ check-floorplan-bad:
 	echo "check-floorplan-bad: the checker failed the bad tile, as it must"
 
 # Negative slack of the placed level fails unless signoff/pending lists it.
-check-slack: $(LEVEL_DIR)/4_place.odb
-	$(PYTHON) scripts/check_slack.py --level $(LEVEL) --stage place --metrics $(LEVEL_DIR)/reports/place.metrics \
-	  --pending signoff/pending
+# SLACK_STAGE=final reads the final stage's figures as they stand.
+SLACK_STAGE ?= place
+
+check-slack: $(if $(filter place,$(SLACK_STAGE)),$(LEVEL_DIR)/4_place.odb)
+	$(PYTHON) scripts/check_slack.py --level $(LEVEL) --stage $(SLACK_STAGE) \
+	  --metrics $(LEVEL_DIR)/reports/$(SLACK_STAGE).metrics --pending signoff/pending
 
 # The slack check must fail the bad case, which no open item lists (exit 1).
 check-slack-bad:
@@ -257,6 +330,89 @@ check-slack-bad:
 	  --pending signoff/pending || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-slack-bad: the check gave $$status on the bad case, 1 expected"; exit 1; fi; \
 	echo "check-slack-bad: the check failed the bad case, as it must"
+
+# Router DRC markers and wiring faults of the final stage fail unless
+# signoff/pending lists LEVEL-route. The final stage is not rebuilt here.
+.PHONY: check-route check-route-bad check-utilization check-utilization-bad bumps bumps-bad excerpt
+
+check-route:
+	$(PYTHON) scripts/check_route.py --level $(LEVEL) --metrics $(LEVEL_DIR)/reports/final.metrics \
+	  --pending signoff/pending
+
+# The route check must fail the bad case on its figures, which no open item lists (exit 1).
+check-route-bad:
+	@status=0; output=$$($(PYTHON) scripts/check_route.py --level bad_case --metrics tests/cases/route_bad.metrics \
+	  --pending signoff/pending) || status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'not listed'; then \
+	  echo "check-route-bad: the check gave $$status on the bad case, 1 with unlisted faults expected"; exit 1; fi; \
+	echo "check-route-bad: the check failed the bad case, as it must"
+
+# The tile's final utilization above 68% fails unless signoff/pending lists
+# chu_tile-utilization.
+check-utilization:
+	$(PYTHON) scripts/check_utilization.py --level chu_tile --metrics $(TILE_DIR)/reports/final.metrics \
+	  --pending signoff/pending
+
+check-utilization-bad:
+	@status=0; output=$$($(PYTHON) scripts/check_utilization.py --level bad_case \
+	  --metrics tests/cases/utilization_bad.metrics --pending signoff/pending) || status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'not listed'; then \
+	  echo "check-utilization-bad: the check gave $$status on the bad case, 1 above the target expected"; exit 1; fi; \
+	echo "check-utilization-bad: the check failed the bad case, as it must"
+
+# Feed points of the top's static drop, on the M9 straps under each bump. Each
+# supply's bumps are BUMP_PITCH apart along a row, and rows BUMP_PITCH apart.
+# The sign-off configuration includes the result, so it is validated at once.
+BUMP_PITCH     ?= 50.0
+BUMP_SIZE      ?= 16.0
+BUMP_FEED_STEP ?= 4.0
+BUMP_DEF        = $(firstword $(wildcard $(BUILD_ROOT)/chu/7_final.def) $(BUILD_ROOT)/chu/3_pdn.def)
+
+bumps:
+	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --tile-lef $(VIEW_DIR)/chu_tile.lef --pitch $(BUMP_PITCH) \
+	  --size $(BUMP_SIZE) --step $(BUMP_FEED_STEP) --out signoff/chu_bumps.toml --command "make bumps"
+	$(SIGNOFF_TOOL) validate signoff/chu.toml
+
+# A DEF whose grid has no M9 straps must be refused (exit 1).
+bumps-bad:
+	@status=0; output=$$($(PYTHON) scripts/bump_sources.py --def tests/cases/bumps_bad.def \
+	  --tile-lef $(VIEW_DIR)/chu_tile.lef --pitch $(BUMP_PITCH) --size $(BUMP_SIZE) --step $(BUMP_FEED_STEP) \
+	  --out $(BUILD_ROOT)/bumps_bad/chu_bumps.toml) || status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'no M9 straps'; then \
+	  echo "bumps-bad: the script gave $$status on the DEF without M9 straps, 1 expected"; exit 1; fi; \
+	echo "bumps-bad: the script refused the DEF without M9 straps, as it must"
+
+# Text excerpt of the level's whole sign-off run. For a run still going, give
+# EXCERPT_OPTIONS="--unfinished --log CONSOLE_OUTPUT".
+SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
+
+excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py --run $(SIGNOFF_RUN) --out signoff/reports/$(LEVEL).txt \
+	  --command "make excerpt LEVEL=$(LEVEL)" $(EXCERPT_OPTIONS)
+
+# Scan shift through every chain of the level's netlist (NETLIST_STAGE 7_final
+# or 4_place). The top's chains 0 to 31 run through the tile's netlist.
+.PHONY: scan-flush scan-flush-bad
+
+NETLIST_STAGE ?= 7_final
+SCAN_NETLIST   = $(LEVEL_DIR)/$(NETLIST_STAGE).v
+SCAN_FLUSH_TILE = $(if $(filter chu,$(LEVEL)),$(TILE_DIR)/$(NETLIST_STAGE).v $(TILE_DIR)/reports/scan_chains.txt)
+
+scan-flush:
+	OUT=$(BUILD_ROOT)/scan_flush/$(LEVEL) PYTHON=$(PYTHON) \
+	  $(SCAN_FLUSH_CMD) $(LEVEL) $(SCAN_NETLIST) $(LEVEL_DIR)/reports/scan_chains.txt $(SCAN_FLUSH_TILE)
+
+# The tile's listing with chain 1 one flop short must fail the shift (exit 1).
+scan-flush-bad:
+	@mkdir -p $(BUILD_ROOT)/scan_flush/bad
+	@awk -f tests/cases/scan_chains_short.awk $(TILE_DIR)/reports/scan_chains.txt > $(BUILD_ROOT)/scan_flush/bad/scan_chains.txt
+	@status=0; OUT=$(BUILD_ROOT)/scan_flush/bad PYTHON=$(PYTHON) SCAN_STAGES= $(SCAN_FLUSH_CMD) chu_tile \
+	  $(TILE_DIR)/$(NETLIST_STAGE).v $(BUILD_ROOT)/scan_flush/bad/scan_chains.txt > $(BUILD_ROOT)/scan_flush/bad/check.log || status=$$?; \
+	grep '^chain  1 ' $(BUILD_ROOT)/scan_flush/bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "scan-flush-bad: the check gave $$status on the short chain, 1 expected"; exit 1; fi; \
+	if ! grep -q '^SCAN chain 1 .* FAIL$$' $(BUILD_ROOT)/scan_flush/bad/run.log; then \
+	  echo "scan-flush-bad: the shift did not fail chain 1"; exit 1; fi; \
+	echo "scan-flush-bad: the check failed the short chain, as it must"
 
 # No control output of the top may be unknown after a reset, in the four-state
 # simulator; the run with both resets held off must fail.
@@ -273,9 +429,11 @@ four-state-bad:
 	if [ $$status -ne 1 ]; then echo "four-state-bad: the check gave $$status without a reset, 1 expected"; exit 1; fi; \
 	echo "four-state-bad: the check failed without a reset, as it must"
 
-# Proof of the placed netlist against the RTL
-equiv: $(LEVEL_DIR)/4_place_func.v
-	$(EQUIV_CMD)
+# Proof of the last netlist of the flow against the RTL
+EQUIV_STAGE ?= 7_final
+
+equiv: $(LEVEL_DIR)/$(EQUIV_STAGE)_func.v
+	EQUIV_NETLIST=$< $(EQUIV_CMD)
 
 equiv-all:
 	$(MAKE) LEVEL=chu_tile equiv
@@ -296,6 +454,61 @@ spine-cut-bad:
 	  --settings flow/settings/chu.mk || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "spine-cut-bad: the count took the bad tile"; exit 1; fi; \
 	echo "spine-cut-bad: the count refused the bad tile, as it must"
+
+# Flat timing of the top with its tiles' netlists, one session for each mode and
+# corner, then the targets. FLAT_STAGE=place times the placed netlists without
+# parasitics, for development only, and the summary says so.
+.PHONY: flat-timing flat-bad report-clocks
+
+FLAT_STAGE   ?= final
+FLAT_DIR      = $(BUILD_ROOT)/flat
+FLAT_MODES    = func shift capture
+FLAT_CORNERS  = SS TT FF
+FLAT_NETLIST  = $(if $(filter place,$(FLAT_STAGE)),4_place,7_final)
+FLAT_SESSION  = LEVEL=chu LEVEL_DIR=$(FLAT_DIR) SDC_FILE=constraints/chu.sdc FLAT_STAGE=$(FLAT_STAGE) \
+                FLAT_MACRO_LIB_FILES="$(SRAM_LIB_FILE)" \
+                FLAT_TOP_NETLIST=$(BUILD_ROOT)/chu/$(FLAT_NETLIST).v FLAT_TILE_NETLIST=$(TILE_DIR)/$(FLAT_NETLIST).v \
+                FLAT_TOP_SPEF=$(BUILD_ROOT)/chu/7_final.spef FLAT_TILE_SPEF=$(TILE_DIR)/7_final.spef
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/logs
+	@rm -f $(FLAT_DIR)/reports/flat_* $(FLAT_DIR)/flat_summary.txt
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/logs/flat_$${mode}_$${corner}.log; \
+	  $(FLAT_SESSION) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(PNR_CMD) -threads $(THREADS) -log $$log flow/flat_timing.tcl > /dev/null \
+	    && grep "^flat_timing:" $$log || { echo "flat-timing: the $$mode $$corner session failed ($$log)"; tail -2 $$log; status=1; }; \
+	done; done; \
+	$(PYTHON) scripts/check_flat.py --metrics $(FLAT_DIR)/reports --pending signoff/pending \
+	  --summary $(FLAT_DIR)/flat_summary.txt $(if $(filter place,$(FLAT_STAGE)),--development) || status=1; \
+	exit $$status
+
+# The check must fail the bad set, which lacks the capture session at FF and
+# misses the insertion target in func at SS (exit 1).
+flat-bad:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; $(PYTHON) scripts/check_flat.py --metrics tests/cases/flat_bad --pending signoff/pending \
+	  --summary $(FLAT_DIR)/flat_bad_summary.txt > $(FLAT_DIR)/flat_bad.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "flat-bad: the check gave $$status on the bad set, 1 expected"; exit 1; fi; \
+	if ! grep -q "capture FF is missing" $(FLAT_DIR)/flat_bad.log || ! grep -q "clock insertion.*missed" $(FLAT_DIR)/flat_bad.log; then \
+	  echo "flat-bad: the check failed the bad set without naming both faults"; exit 1; fi; \
+	echo "flat-bad: the check failed the bad set, as it must"
+
+# Clock arrival at the SRAMs against their read registers, and at the port
+# registers, on the top's database at each corner (CLOCKS_STAGE=4_place for the
+# placed one, whose wires are estimated).
+CLOCKS_STAGE ?= 7_final
+
+report-clocks:
+	@mkdir -p $(FLAT_DIR)/logs
+	@for corner in $(FLAT_CORNERS); do \
+	  LEVEL=chu LEVEL_DIR=$(FLAT_DIR) SDC_FILE=constraints/chu.sdc CLOCKS_CORNER=$$corner \
+	  CLOCKS_DB=$(BUILD_ROOT)/chu/$(CLOCKS_STAGE).odb CLOCKS_SPEF=$(BUILD_ROOT)/chu/$(CLOCKS_STAGE).spef \
+	  CLOCKS_MACRO_LIB_FILES="$(VIEW_DIR)/chu_tile_$$corner.lib $(SRAM_LIB_FILE)" \
+	  $(PNR_CMD) -threads $(THREADS) -log $(FLAT_DIR)/logs/clocks_$$corner.log flow/report_clocks.tcl > /dev/null \
+	  || { echo "report-clocks: the $$corner session failed"; tail -2 $(FLAT_DIR)/logs/clocks_$$corner.log; exit 1; }; \
+	  cat $(FLAT_DIR)/reports/clocks_$$corner.rpt; \
+	done
 
 # -----------------------------------------------------------------------------
 # Pictures

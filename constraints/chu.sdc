@@ -15,7 +15,7 @@ if {[info exists SIGNOFF_MODE]} { set mode $SIGNOFF_MODE }
 set core_period   714.0
 set ring_period   10000.0
 set test_period   10000.0
-set period        [expr {$mode eq "func" ? $core_period : $test_period}]
+set period        [expr {$mode in {func flow} ? $core_period : $test_period}]
 
 # -----------------------------------------------------------------------------
 # Clocks clk and ring_clk
@@ -28,7 +28,10 @@ set_clock_uncertainty -hold  8.0  [get_clocks {clk ring_clk}]
 # -----------------------------------------------------------------------------
 # Test mode selection
 # -----------------------------------------------------------------------------
-if {$mode eq "func"} {
+if {$mode eq "flow"} {
+    # Layout mode: scan enable and scan mode are left free at the core period,
+    # so that repair sees the shift paths' hold as well as the functional paths.
+} elseif {$mode eq "func"} {
     # Functional mode: scan enable and scan mode are both held low.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
@@ -64,11 +67,11 @@ set_load 5.0 [all_outputs]
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Functional budgets apply in func; in shift and capture every port gets 40% of
+# Functional budgets apply in func and in the layout's flow mode; in shift and capture every port gets 40% of
 # the test clock.
 proc port_budget {ports outside func_delay} {
     global mode test_period
-    set delay [expr {$mode eq "func" ? $func_delay : 0.4 * $test_period}]
+    set delay [expr {$mode in {func flow} ? $func_delay : 0.4 * $test_period}]
     set inputs  [get_ports -quiet $ports -filter "direction == input"]
     set outputs [get_ports -quiet $ports -filter "direction == output"]
     if {[llength $inputs]} {
@@ -113,7 +116,7 @@ set_output_delay {*}$ring_outside -min 0.0         $ring_outputs
 # -----------------------------------------------------------------------------
 # Chain 40 runs on ring_clk, every other chain on clk; each port gets 40% of
 # its clock in every mode.
-set scan_clk_delay  [expr {0.4 * $period}]
+set scan_clk_delay  [expr {($mode eq "flow" ? 0.1 : 0.4) * $period}]
 set scan_ring_delay [expr {0.4 * $ring_period}]
 set core_chains {}
 for {set chain 0} {$chain < 40} {incr chain} { lappend core_chains $chain }
@@ -137,7 +140,7 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[40]
 # not checked because the synchronizer resolves any arrival. In shift and
 # capture the tester drives the reset pins on the test clock, so they are timed
 # like any other input.
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
     # rst_n feeds only the clk reset synchronizer's first stage.
     set_max_delay $core_period -from [get_ports rst_n] -ignore_clock_latency
     # rst_n: hold is not checked at the synchronizer's first stage.

@@ -14,7 +14,7 @@ if {[info exists SIGNOFF_MODE]} { set mode $SIGNOFF_MODE }
 
 set core_period   714.0
 set test_period   10000.0
-set period        [expr {$mode eq "func" ? $core_period : $test_period}]
+set period        [expr {$mode in {func flow} ? $core_period : $test_period}]
 
 # -----------------------------------------------------------------------------
 # Clock clk
@@ -30,15 +30,18 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk]
 # serves every mode of the top.
 set timing_view [expr {[info exists ::env(CHU_TIMING_VIEW)] && $::env(CHU_TIMING_VIEW) eq "1"}]
 
-if {!$timing_view && $mode eq "func"} {
+if {$timing_view || $mode eq "flow"} {
+    # Timing views and the layout's flow mode leave scan enable and scan mode
+    # free, so that repair also sees the shift paths' hold.
+} elseif {$mode eq "func"} {
     # Functional mode: scan enable and scan mode are both held low.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
-} elseif {!$timing_view && $mode eq "shift"} {
+} elseif {$mode eq "shift"} {
     # Shift mode: scan enable and scan mode are both held high.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
-} elseif {!$timing_view} {
+} else {
     # Capture mode: scan mode high, scan enable low.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
@@ -72,7 +75,7 @@ set outside [at_mean_arrival clk]
 # The tile owns half of the cycle on every link to the top; the top's register
 # and the wire across the spine take the other half.
 set link_share 0.5
-set link_delay [expr {$mode eq "func" ? $link_share * $core_period : 0.4 * $test_period}]
+set link_delay [expr {$mode in {func flow} ? $link_share * $core_period : 0.4 * $test_period}]
 
 set link_inputs  [get_ports {rst_n seg_valid seg_points[*] seg_index[*] seg_slot[*] seg_ray[*] cfg_patch_scale[*]}]
 set link_outputs [get_ports {seg_credit res_valid res_data[*] cnt_culled cnt_refined}]
@@ -85,7 +88,7 @@ set_output_delay {*}$outside -min 0.0         $link_outputs
 # -----------------------------------------------------------------------------
 # Test interface (clk)
 # -----------------------------------------------------------------------------
-set test_delay [expr {0.4 * $period}]
+set test_delay [expr {($mode eq "flow" ? 0.1 : 0.4) * $period}]
 
 set test_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]

@@ -25,11 +25,19 @@ foreach lib $libs { read_liberty $lib }
 read_db $level_dir/$stage.odb
 
 # The view's arcs must not hold the driving cell of the tile's own constraints,
-# so the SDC is read with the drivers left out.
+# so the SDC is read with the drivers left out. Behind the tree the view takes
+# the propagated clock and the extracted wires.
 set ::env(CHU_TIMING_VIEW) 1
+set spef $level_dir/$stage.spef
+if {[file exists $spef]} { set ::clock_tree_built 1 }
 read_sdc [setting SDC_FILE]
 source [setting RC_FILE]
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib.part
 file rename -force $view_dir/${top}_$corner.lib.part $view_dir/${top}_$corner.lib

@@ -61,7 +61,11 @@ proc tile_outline {} {
     global logic_area utilization core_margin spine channel edge_margin
     global site_width row_height
 
-    set core_area [expr {$logic_area / $utilization}]
+    # After RTL freeze the outline is sized from the frozen cell area
+    # (specification, section 8.4.1), not from this synthesis.
+    set sized_area $logic_area
+    if {[setting FROZEN_CELL_AREA none] ne "none"} { set sized_area [setting FROZEN_CELL_AREA] }
+    set core_area [expr {$sized_area / $utilization}]
     set excess    [expr {(2.0 * $spine - 3.0 * $channel + 2.0 * $edge_margin) / 4.0}]
     set core_h    [expr {(-$excess + sqrt($excess * $excess + 4.0 * $core_area)) / 2.0}]
     set core_h    [snap_up $core_h $row_height]

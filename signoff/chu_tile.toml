@@ -7,7 +7,8 @@ patience = 4
 
 [files]
 synth = "build/chu_tile/synth.v"
-def   = "build/chu_tile/4_place.def"
+def   = "build/chu_tile/7_final.def"
+gds   = "build/chu_tile/7_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

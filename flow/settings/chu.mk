@@ -84,7 +84,7 @@ PDN_M9_PITCH      := 21.6
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-PLACE_DENSITY     := 0.70
+PLACE_DENSITY     := 0.55
 PLACE_REPAIR      := timing
 SCAN_ENABLE_FANOUT := 24
 SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
@@ -103,3 +103,15 @@ GROUTE_ITERATIONS := 30
 EQUIV_RESETS       := rst_n=0 ring_rst_n=0
 EQUIV_RESET_CYCLES := 8
 EQUIV_CLOCKS       := clk ring_clk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The trunk from the north pin crosses half the die to the tiles, so the top's
+# tree takes the largest buffers.
+CTS_BUFFERS       := BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ROOT_BUFFER   := BUFx24_ASAP7_75t_SL
+SRAM_MASTERS      := fakeram_256x128
+SRAM_CLOCK_PIN    := clk
+SRAM_CLOCK_LEAD   := 40.0
+SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_SL

@@ -74,3 +74,9 @@ GROUTE_ITERATIONS := 30
 EQUIV_RESETS       := rst_n=0
 EQUIV_RESET_CYCLES := 8
 EQUIV_CLOCKS       := clk
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# The top takes the tile's LEF and timing views from its final stage.
+VIEW_STAGE        := 7_final

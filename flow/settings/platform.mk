@@ -49,3 +49,32 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* FAx1_ASAP7*
 # Plain flop to scan flop
 SCAN_FROM    := DFFHQNx1 DFFHQNx2 DFFHQNx3
 SCAN_TO      := SDFHx1   SDFHx2   SDFHx3
+
+# Delay cells, freed for hold repair alone
+HOLD_CELLS   := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# SLVT buffers keep the insertion delay short; their leakage is small beside the
+# logic's.
+CTS_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE     := 24
+CTS_CLUSTER_DIAMETER := 40
+CTS_MAX_SKEW         := 30
+
+# -----------------------------------------------------------------------------
+# Repair, route and final
+# -----------------------------------------------------------------------------
+SETUP_MARGIN  := 5.0
+HOLD_MARGIN   := 8.0
+ECO_ROUNDS    := 3
+RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+FILL_CELLS    := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
+                   DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+                   DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
+SC_GDS        := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CMD        = $(KLAYOUT) -zz
+KLAYOUT       ?= klayout

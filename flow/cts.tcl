@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock tree, SRAM clock taps and repair at two corners
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] clock_taps.tcl]
+source [setting ROUTE_HOOKS]
+
+open_stage_corners 4_place
+set block [ord::get_db_block]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# far from the bank registers. Their clock pins leave the tree here and join
+# the register tree after it is built.
+set srams [detach_macro_clocks [setting SRAM_CLOCK_PIN clk] [setting SRAM_MASTERS none]]
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf [setting CTS_ROOT_BUFFER] \
+    -buf_list [setting CTS_BUFFERS] \
+    -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
+    -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER] \
+    {*}[tool_cts_options]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_macro_clocks $srams [setting SRAM_CLOCK_PIN clk] [setting SRAM_CLOCK_LEAD 40.0]
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the tree's mean arrival once it is built.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_hold [setting HOLD_MARGIN]
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+stage_reports cts
+report_macro_clocks $srams [setting SRAM_CLOCK_PIN clk] $report_dir/cts_sram_clocks.rpt
+
+write_metrics cts [concat [slack_figures] [cell_summary] [clock_figures]]
+puts "cts: [slack_figures]"
+save_stage 5_cts
