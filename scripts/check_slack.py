@@ -5,7 +5,8 @@
 """Fails when a stage's setup or hold slack is negative and no open item lists it.
 
 The open item's key is LEVEL-STAGE-setup or LEVEL-STAGE-hold, without a colon,
-in the pending file. A missing metrics file or figure fails.
+in the pending file. The figures are read from build/LEVEL/reports/STAGE.metrics
+unless --metrics names another file. A missing metrics file or figure fails.
 """
 import argparse
 import re
@@ -39,9 +40,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
-    parser.add_argument("--metrics", required=True)
+    parser.add_argument("--metrics")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
+    if args.metrics is None:
+        args.metrics = "build/%s/reports/%s.metrics" % (args.level, args.stage)
 
     try:
         figures = read_metrics(args.metrics)
