@@ -61,8 +61,20 @@ module chu_result_merge
   assign res_data = ~res_data_n;
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since a random start state holds any
+  // value until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!waiting_valid || !(reject_valid || token_valid))
       else $error("chu_result_merge: a source delivered in two cycles in a row");
     end

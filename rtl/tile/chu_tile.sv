@@ -52,8 +52,24 @@ module chu_tile
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has lasted two cycles. From a random start the
+  // first two values of rst come from unreset registers (the top's port
+  // register and this one), so only a longer reset shows that the top has
+  // cleared seg_valid.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b1) begin
+    reset_last <= (rst === 1'b1);
+    if (reset_last && rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst === 1'b1) begin
       assert (seg_valid !== 1'b1)
       else $error("chu_tile: pair sent while the tile is in reset");
     end
@@ -217,7 +233,7 @@ module chu_tile
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ($onehot0(unit_out_side_valid) && $onehot0(unit_out_valid))
       else $error("chu_tile: two secant units leave in one cycle");
     end

@@ -162,8 +162,20 @@ module chu_tile_input_buffer #(
   assign head_ray_n = ~{head_rest[REST_W-1:FAR_LO], head_rest[NEAR_LO-1:0]};
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since a random start state holds any
+  // value until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!in_valid || |(write_select & ~entry_full))
       else $error("chu_tile_input_buffer: pair sent without a credit");
     end

@@ -117,7 +117,21 @@ module chu_bank (
   end
 
   // Exclusion of fill writes and reads
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(wr_valid & rd_valid))
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since a random start state holds any
+  // value until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) ~(wr_valid & rd_valid))
     else $error("chu_bank: read of row %0d met a fill write", rd_row);
+`endif
 
 endmodule

@@ -154,10 +154,27 @@ module chu_reduction #(
     end
 
     assign hold_data[l] = hold_q;
+  end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(hold_load[l] & held[l] & ~hold_taken[l]))
+  // Hold overflow
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since a random start state holds any
+  // value until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_hold_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) ~(hold_load[l] & held[l] & ~hold_taken[l]))
       else $error("chu_reduction: hit hold %0d overflow", l);
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
