@@ -8,3 +8,7 @@
 if {$spare_rows} {
     set_opt_config -area_per_period 10
 }
+
+# No cures of wires that switching neighbours could throw (see
+# tools/route_hooks.tcl).
+set_signoff_parts -noise_cures 0

@@ -13,7 +13,7 @@ proc tool_cts_options {} {
 proc tool_routed_repair {} {
     unset_dont_use [setting HOLD_CELLS]
     repair_routed_timing -rounds [setting ECO_ROUNDS] \
-        -setup_margin [setting SETUP_MARGIN] -hold_margin [setting HOLD_MARGIN] \
+        -setup_margin [setting SETUP_MARGIN] -hold_margin [setting ECO_HOLD_MARGIN] \
         -extract_args [list -ext_model_file [setting RCX_RULES]]
     set_dont_use [setting DONT_USE_CELLS]
 }
@@ -21,4 +21,12 @@ proc tool_routed_repair {} {
 # Opens, shorts and dead ends by metal alone
 proc tool_wiring_faults {} {
     return [check_wiring]
+}
+
+# The router's own cures of wires that switching neighbours could throw buffer
+# every net into or over a hardened block, which no limit of the sign-off asks
+# for: at the top they took 39,000 buffers at the global route, and column
+# buses of 20 repeaters. Called on each stage's database.
+proc tool_design_options {} {
+    set_signoff_parts -noise_cures 0
 }
