@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 source [setting ROUTE_HOOKS]
 
 open_stage_corners 4_place
+tool_design_options
 set block [ord::get_db_block]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 

@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] route_common.tcl]
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [setting ROUTE_HOOKS]
 
-open_stage_corners 6_route
+open_stage_corners 6_route 1
+tool_design_options
 set_layer_adjustments
 set block [ord::get_db_block]
 

@@ -3,8 +3,10 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] route_common.tcl]
+source [setting ROUTE_HOOKS]
 
-open_stage_corners 5_cts
+open_stage_corners 5_cts 1
+tool_design_options
 set_layer_adjustments
 
 # -----------------------------------------------------------------------------

@@ -10,7 +10,9 @@ set ::flow_dir [file dirname [info script]]
 # -----------------------------------------------------------------------------
 # From the clock tree on, repair sees the slow and the fast corner at once. The
 # SRAM's typical view stands in both, with the SDC's wider derate.
-proc open_stage_corners {stage} {
+# Behind the clock tree the clocks are propagated, and the SDC is read with the
+# tree built, so that port budgets count from the tree's mean arrival.
+proc open_stage_corners {stage {tree_built 0}} {
     define_corners slow fast
     read_lef [setting TECH_LEF]
     foreach lef [setting SC_LEFS] { read_lef $lef }
@@ -20,7 +22,9 @@ proc open_stage_corners {stage} {
     foreach lib [setting FAST_LIB_FILES] { read_liberty -corner fast $lib }
     foreach lib [setting FAST_MACRO_LIB_FILES none] { if {$lib ne "none"} { read_liberty -corner fast $lib } }
     read_db $::level_dir/$stage.odb
+    if {$tree_built} { set ::clock_tree_built 1 }
     read_flow_constraints
+    if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 
 # The flow mode of the SDC leaves the test ports free at the core period.

@@ -67,9 +67,13 @@ CTS_MAX_SKEW         := 30
 # -----------------------------------------------------------------------------
 # Repair, route and final
 # -----------------------------------------------------------------------------
-SETUP_MARGIN  := 5.0
-HOLD_MARGIN   := 8.0
-ECO_ROUNDS    := 3
+# Hold margins cover the step from estimated to extracted wires at the tree and
+# the global route, and from the router's extraction to sign-off's on the
+# routed database; sign-off's own 8 ps of hold uncertainty covers the clock.
+SETUP_MARGIN    := 5.0
+HOLD_MARGIN     := 6.0
+ECO_HOLD_MARGIN := 4.0
+ECO_ROUNDS      := 3
 RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 FILL_CELLS    := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
                    DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
