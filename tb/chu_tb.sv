@@ -1352,9 +1352,11 @@ module chu_tb;
     #(period_ns / 16.0);
     rst_n = 1'b1;
     ports_open = 1;
+    // The ring reset is held until it has reached the ring node's ports, as
+    // the synchronizer needs, before it is released.
     fork
       begin
-        @(posedge ring_clk);
+        repeat (RESET_TO_PORTS_CYCLES + 1) @(posedge ring_clk);
         #(RING_PERIOD_NS / 8.0);
         ring_rst_n = 1'b1;
         ring_open  = 1;
