@@ -672,12 +672,16 @@ SRAM of bank 3 beside the center block, where only M6 runs horizontally. The
 spine. At the rate of the estimate, the 4,389 nets counted would need about
 240 um. About 1,500 of them are the top's own nets that the placer spread over
 the cut, and the route of run 10 carries them at 190 um with little overflow.
-The spine height is therefore 190 um (``SPINE_HEIGHT`` in
-``flow/settings/outline.mk``). Detailed routing has not been run on the top
-yet. If it fails at the west cut, the top's own logic is first confined to the
-center block by a placement region. Splitting the crossbar into a west and an
-east half, at the middle of each half of the spine, lowers the count further
-and is the next fallback.
+The spine was first set at 190 um (``SPINE_HEIGHT`` in
+``flow/settings/outline.mk``). The first global route of the reworked top
+(run 15) still had 2,649 tracks of overflow, 2,286 of them at the center
+block between x = 360 and 560 um on M4 and M6, where the top's own logic and
+the column buses cross the cut. The spine is therefore 230 um, and the top
+places its cells at a density of 0.55, so that the center block spreads over
+more rows. With both, the global route of run 18 has no gcell edge short of
+tracks. It uses 190 tracks of the 25% reserve that the layer adjustment keeps
+for the detailed router, at 194 edges, and the detailed route ends with no
+violation.
 
 8.4 Outline
 -----------
@@ -724,6 +728,38 @@ and taps on top. The cell areas of the first synthesis and of run 8 are those
 of their placement (runs 2 and 8 in ``runs/``), before the clock tree. The
 cell area of run 8 fills 68.2% of its outline, and the run table records 70.1%
 of the core area inside the edge margins.
+
+8.4.1 Frozen outline
+^^^^^^^^^^^^^^^^^^^^
+
+The outline is frozen with the RTL (section 14.1). The tile's core holds the
+cell area of the routed tile at 68% utilization, and the top's die follows
+from the 2:1 rule with the 230 um spine, 12 um channels and 5 um margins. The
+cell area is that of the routed tile of the previous pass of the flow
+(18,456.0 um2), which the tile's floorplan takes as ``FROZEN_CELL_AREA`` in
+``flow/settings/outline.mk`` in place of the area of each new synthesis. The
+table below gives the result, rounded to the placement grid (rows of 0.27 um,
+core width in steps of 0.432 um) with a core margin of 1.08 um at each edge.
+
++-------------------------------------+--------------------------+
+| Item                                | Value                    |
++=====================================+==========================+
+| Frozen tile cell area               | 18,456.0 um2             |
++-------------------------------------+--------------------------+
+| Tile core at 68% (w x h)            | 227.664 x 119.340 um     |
++-------------------------------------+--------------------------+
+| Tile die (w x h)                    | 229.824 x 121.500 um     |
++-------------------------------------+--------------------------+
+| Tile die area                       | 27,923.6 um2             |
++-------------------------------------+--------------------------+
+| Top die (w x h)                     | 964.440 x 482.220 um     |
++-------------------------------------+--------------------------+
+| Top die area                        | 465,072.3 um2            |
++-------------------------------------+--------------------------+
+
+The routed tile of run 16 fills 68.25% of this core. Its cell area is 87.9
+um2 above the frozen figure, mostly the hold buffers of the scan shift paths,
+which the flow mode of the constraints times at the core period.
 
 8.5 Pins and layers
 -------------------
@@ -1306,3 +1342,15 @@ are estimates.
 | Uncontended latency in    | 154            | 149 in the tile alone (first | 152 (sign-off bench run)       |
 | cycles (latency)          |                | form)                        |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
+
+14.1 RTL freeze
+---------------
+
+The RTL is frozen at commit ac6d9c3. The first pass of both levels through
+clock tree, routing, GDS and sign-off asked for one last change of the RTL,
+which that commit makes: the assertions wait for their module's reset before
+they judge, because gate-level simulation starts from random states. The
+reports of the pass ask for no change of the logic. The outline is frozen
+with it (section 8.4.1). After the freeze, every change of the RTL needs a
+reason from a report, a review finding or a failing test, which its commit
+message gives.

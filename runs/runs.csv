@@ -14,3 +14,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 13,chu_tile,place,16.3,0.0,17.9,,,17720.8,89361,0.7022,6d3b9c2,tile with split compressor arrays; same logic as run 11
 14,chu,place,-21.6,-183.6,30.5,,,20076.5,126170,0.1484,6d3b9c2,"top with chain stages, reworked ports, converter and reduction, west port region; 95,520 synthesized cells"
 15,chu,groute,-40.9,-1082.8,30.5,2649,,,,,6d3b9c2,"global route of run 14: overflow in the center block (x 360 to 560 um, M6 and M4 horizontal), 0.1% of the die above capacity"
+16,chu_tile,final,19.0,0.0,9.5,0,0,18543.9,98807,0.6825,33959c4,first routed tile on the frozen outline; route and final stages timed ideal clocks (found in run 19)
+17,chu,final,3.4,0.0,11.4,190,0,23421.2,161970,0.1254,33959c4,first routed top; SRAM clock pins wired to the nearest leaf nets came 13 to 196 ps late; ideal clocks at route and final
+18,chu,final,16.8,0.0,11.4,,0,23508.3,162564,0.1258,33959c4,each SRAM clock pin on a buffer of its own fed from the ungated tree; ideal clocks at route and final
+19,chu,groute,-301.7,-263520.0,2.3,1004,,,,,ed8314d,"propagated clocks at the global route: 39,193 noise-cure buffers, column buses of 20 repeaters, 17 tracks short; detailed route not started"
+20,chu_tile,final,18.1,0.0,4.9,0,0,18603.5,100827,0.6847,a2acb01,"propagated clocks at route and final, hold margins 6 and 4 ps"
+21,chu,final,-87.2,-2339.0,9.3,1613,0,22632.8,157955,0.1212,a2acb01,"noise cures off, propagated clocks; worst paths hit_ready to the skid register and the reduction read"

@@ -12,29 +12,52 @@ import time
 
 # Lanes run side by side and the steps of a lane in order. A step is a name,
 # the make arguments, and whether the rest of its lane needs it to pass; a list
-# of lanes in a lane forks them. The sign-off runs of the sources share no file
-# with the flow. After the flow each level has a lane of its own, and the
-# top's steps take the tile views as they stand, so that the two lanes never
+# of lanes in a lane forks them. The tile's checks run beside the top's flow,
+# and the top's steps take the tile views as they stand, so that no two lanes
 # write the same checkpoint key. A step after a failed flow is counted as
 # failed without running, because it would only repeat the flow.
+TILE = ["LEVEL=chu_tile"]
 TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
+# The constraints are judged on the placed database by --early; on the routed
+# one CI asks for the supply grid and the macros. The router's own wiring
+# check (check-route) stands for unrouted nets, since sign-off's routing
+# check takes most of an hour at the top.
+ROUTED_TILE = "grid"
+ROUTED_TOP = "macros,grid"
+
 LANES = [
-    [("sign-off chu_tile",    ["LEVEL=chu_tile", "THREADS=4", "bench"], False)],
-    [("sign-off chu",         ["LEVEL=chu", "THREADS=6", "bench"],      False)],
-    [("floorplan bad input",  ["check-floorplan-bad"],               False),
-     ("slack bad input",      ["check-slack-bad"],                   False),
-     ("four-state",           ["four-state"],                        False),
-     ("four-state bad input", ["four-state-bad"],                    False)],
-    [("flow",                 ["place-all"],                         True),
-     [[("early chu_tile",       ["LEVEL=chu_tile", "THREADS=6", "early"], False),
-       ("equivalence chu_tile", ["LEVEL=chu_tile", "equiv"],           False),
-       ("floorplan chu_tile",   ["LEVEL=chu_tile", "check-floorplan"], False),
-       ("slack chu_tile",       ["LEVEL=chu_tile", "check-slack"],     False)],
-      [("early chu",            TOP + ["THREADS=6", "early"],          False),
-       ("equivalence chu",      TOP + ["equiv"],                       False),
-       ("floorplan chu",        TOP + ["check-floorplan"],             False),
-       ("slack chu",            TOP + ["check-slack"],                 False)]]],
+    [("sign-off chu_tile",    TILE + ["THREADS=3", "bench"],     False)],
+    [("sign-off chu",         ["LEVEL=chu", "THREADS=3", "bench"], False)],
+    [("floorplan bad input",  ["check-floorplan-bad"],           False),
+     ("slack bad input",      ["check-slack-bad"],               False),
+     ("route bad input",      ["check-route-bad"],               False),
+     ("utilization bad input", ["check-utilization-bad"],        False),
+     ("flat bad input",       ["flat-bad"],                      False),
+     ("bumps bad input",      ["bumps-bad"],                     False),
+     ("four-state",           ["four-state"],                    False),
+     ("four-state bad input", ["four-state-bad"],                False)],
+    [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),
+     [[("early chu_tile",       TILE + ["THREADS=2", "early"],                False),
+       ("routed chu_tile",      TILE + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TILE}"], False),
+       ("equivalence chu_tile", TILE + ["equiv"],                             False),
+       ("floorplan chu_tile",   TILE + ["check-floorplan"],                   False),
+       ("slack chu_tile",       TILE + ["check-slack", "SLACK_STAGE=final"],  False),
+       ("route chu_tile",       TILE + ["check-route"],                       False),
+       ("utilization chu_tile", TILE + ["check-utilization"],                 False),
+       ("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
+       ("scan bad input",       ["scan-flush-bad"],                           False)],
+      [("flow chu",             TOP + ["THREADS=6", "final"],                 True),
+       [[("early chu",            TOP + ["THREADS=2", "early"],               False),
+         ("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False),
+         ("equivalence chu",      TOP + ["equiv"],                            False),
+         ("floorplan chu",        TOP + ["check-floorplan"],                  False),
+         ("slack chu",            TOP + ["check-slack", "SLACK_STAGE=final"], False),
+         ("route chu",            TOP + ["check-route"],                      False)],
+        [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
+         ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]]],
 ]
+
+SIGNOFF_STEPS = ("bench", "signoff-only")
 
 
 def steps_of(lane):
@@ -51,6 +74,7 @@ VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "
 
 printing = threading.Lock()
 results = {}
+START = time.time()
 
 
 # Each step's output goes to build/ci and is printed whole when the step ends.
@@ -70,13 +94,14 @@ def run(name, arguments):
     # A sign-off step passes on its exit code, and must also have printed a verdict.
     passed = status == 0
     note = verdicts[-1] if verdicts else ""
-    if "bench" in arguments and passed and not verdicts:
+    if any(step in arguments for step in SIGNOFF_STEPS) and passed and not verdicts:
         passed, note = False, "no sign-off verdict"
     if not passed and not note:
         note = f"exit {status}"
     with printing:
         sys.stdout.write(text)
-        print(f"=== {name}: {'PASS' if passed else 'FAIL'} after {seconds:.0f} s  {note}\n", flush=True)
+        print(f"=== {name}: {'PASS' if passed else 'FAIL'} after {seconds:.0f} s "
+              f"(at {time.time() - START:.0f} s)  {note}\n", flush=True)
     return passed, seconds, note
 
 
@@ -104,7 +129,6 @@ def run_lanes(lanes, blocked=None):
 
 def main():
     os.makedirs(os.path.join("build", "ci"), exist_ok=True)
-    start = time.time()
     run_lanes(LANES)
 
     # Summary
@@ -113,7 +137,7 @@ def main():
         passed, seconds, note = results.get(name, (False, 0.0, "not run"))
         print(f"{'PASS' if passed else 'FAIL':<6}{name:<24}{seconds:>7.0f} s  {note}")
     failed = sum(1 for name in ORDER if not results.get(name, (False,))[0])
-    print(f"wall time {time.time() - start:.0f} s")
+    print(f"wall time {time.time() - START:.0f} s")
     print(f"{len(ORDER) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
