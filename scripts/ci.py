@@ -46,7 +46,7 @@ LANES = [
        ("utilization chu_tile", TILE + ["check-utilization"],                 False),
        ("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
        ("scan bad input",       ["scan-flush-bad"],                           False)],
-      [("flow chu",             TOP + ["THREADS=6", "final"],                 True),
+      [("flow chu",             TOP + ["THREADS=6", "final", "gds"],          True),
        [[("early chu",            TOP + ["THREADS=2", "early"],               False),
          ("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False),
          ("equivalence chu",      TOP + ["equiv"],                            False),
@@ -54,7 +54,7 @@ LANES = [
          ("slack chu",            TOP + ["check-slack", "SLACK_STAGE=final"], False),
          ("route chu",            TOP + ["check-route"],                      False)],
         [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
-         ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]]],
+         ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]],
 ]
 
 SIGNOFF_STEPS = ("bench", "signoff-only")
