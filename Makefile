@@ -514,18 +514,24 @@ report-clocks:
 # Pictures
 # -----------------------------------------------------------------------------
 # OpenROAD draws them, since the router has no picture command. Each level's
-# picture comes from its placed DEF as it stands.
+# picture comes from its placed or final DEF as it stands.
 IMAGE_TOOL  := openroad
 IMAGE_WIDTH := 480
 IMAGE_LEFS   = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF_FILE) $(VIEW_DIR)/chu_tile.lef
 
 doc/images/%_place.png: build/%/4_place.def flow/image.tcl
 	@mkdir -p $(@D)
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_KIND=place IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_TOOL) -exit -no_splash -threads $(THREADS) -log build/$*/logs/image.log flow/image.tcl > /dev/null
 	@test -f $@
 
-images: doc/images/chu_tile_place.png doc/images/chu_place.png
+doc/images/%_final.png: build/%/7_final.def flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_KIND=final IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) -exit -no_splash -threads $(THREADS) -log build/$*/logs/image_final.log flow/image.tcl > /dev/null
+	@test -f $@
+
+images: doc/images/chu_tile_final.png doc/images/chu_final.png
 
 # -----------------------------------------------------------------------------
 # Continuous integration
