@@ -15,7 +15,7 @@ include flow/settings/outline.mk
 
 # Settings that only one level has start empty, so that a recursive make for
 # the other level never takes them from the environment.
-LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS \
+LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SLOW_MACRO_LIB_FILES TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES MACRO_LEFS \
                       SYNTH_EXTRA_INPUTS FLOORPLAN_EXTRA_SCRIPTS PDN_EXTRA_SCRIPTS TILE_VIEW_DIR \
                       BANK_CHANNEL CENTRE_WIDTH WEST_PORT_WIDTH MACRO_ROW_HALO SRAM_SECOND SCAN_STAGES \
                       NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
@@ -53,7 +53,7 @@ export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS 
 export VIEW_STAGE SCAN_OUT_PORT
 
 .PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
-        cts route final gds route-all \
+        cts route final gds route-all signoff signoff-level signoff-only vt-share \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
         spine-cut spine-cut-bad check-slack check-slack-bad four-state four-state-bad images ci clean FORCE
 
@@ -532,6 +532,32 @@ doc/images/%_final.png: build/%/7_final.def flow/image.tcl
 	@test -f $@
 
 images: doc/images/chu_tile_final.png doc/images/chu_final.png
+
+# SLVT share of the final cells of a level
+vt-share: $(LEVEL_DIR)/7_final.odb
+	$(PYTHON) scripts/vt_share.py --max $(SLVT_MAX_SHARE) $(LEVEL_DIR)/7_final.def
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+# Both levels from their sources to GDS, the top's feed points, the whole
+# sign-off of the tile and then of the top, and the project's own checks.
+# Every step runs; the target fails if any of them failed.
+SIGNOFF_STEPS = "LEVEL=chu bumps" \
+                "LEVEL=chu_tile THREADS=4 signoff-level" \
+                "LEVEL=chu TILE_REBUILD=0 THREADS=4 signoff-level" \
+                "LEVEL=chu_tile scan-flush" "LEVEL=chu TILE_REBUILD=0 scan-flush" \
+                "four-state" "TILE_REBUILD=0 THREADS=4 flat-timing" \
+                "LEVEL=chu_tile check-utilization" \
+                "LEVEL=chu_tile vt-share" "LEVEL=chu TILE_REBUILD=0 vt-share" \
+                "LEVEL=chu_tile check-route" "LEVEL=chu TILE_REBUILD=0 check-route"
+
+signoff: route-all
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "signoff: every step ran and passed"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
