@@ -131,20 +131,29 @@ test or run that covers each.
 |      |          | while the logic was in reset.    | internal reset (S5).             | ready has fallen). Unit bench    |
 |      |          |                                  |                                  | chu_smoke_tb with ``+reset_at``. |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R15  | minor    | Bank registers on the SRAMs'     | SRAM clock pins about 40 ps      | Not yet covered. FF hold at the  |
-|      |          | clock leaf have about 35 ps of   | ahead of the bank registers      | banks after clock tree           |
-|      |          | clock to output at FF against 50 | (specification, section 9.1).    | synthesis, with the hold buffer  |
-|      |          | ps of hold plus derate and       |                                  | count in the run record, will    |
-|      |          | uncertainty, about 28 ps short   |                                  | cover it.                        |
-|      |          | on each of 2,208 SRAM inputs.    |                                  |                                  |
+| R15  | minor    | Bank registers on the SRAMs'     | SRAM clock pins about 40 ps      | Partly met. Each SRAM clock pin  |
+|      |          | clock leaf have about 35 ps of   | ahead of the bank registers      | has a buffer of its own on the   |
+|      |          | clock to output at FF against 50 | (specification, section 9.1).    | ungated tree, picked for a lead  |
+|      |          | ps of hold plus derate and       |                                  | of 40 ps over the registers that |
+|      |          | uncertainty, about 28 ps short   |                                  | drive its inputs. In the routed  |
+|      |          | on each of 2,208 SRAM inputs.    |                                  | top of run 21 (make report-      |
+|      |          |                                  |                                  | clocks, extracted wires) the     |
+|      |          |                                  |                                  | leads over the read registers    |
+|      |          |                                  |                                  | are -27.7 to +204.8 ps at SS     |
+|      |          |                                  |                                  | (mean 67.7) and -34.8 to +149.2  |
+|      |          |                                  |                                  | ps at TT; FF hold passes (+9.3   |
+|      |          |                                  |                                  | ps at the final stage). Bank 7   |
+|      |          |                                  |                                  | high and bank 5 low are the      |
+|      |          |                                  |                                  | outliers.                        |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Not yet covered. The sign-off    |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | clock checks of the top after    |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | clock tree synthesis will cover  |
-|      |          | only by the 120 ps skew, with    |                                  | it.                              |
-|      |          | the fill registers at the center |                                  |                                  |
-|      |          | and the ray and hit registers    |                                  |                                  |
-|      |          | 300 um west.                     |                                  |                                  |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Partly met. In run 21 at SS the  |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | fill, ray and hit registers lie  |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | within 37 ps of the mean of the  |
+|      |          | only by the 120 ps skew, with    |                                  | port registers and the scan      |
+|      |          | the fill registers at the center |                                  | registers within 66 ps (make     |
+|      |          | and the ray and hit registers    |                                  | report-clocks). The sign-off     |
+|      |          | 300 um west.                     |                                  | clocks check of the top judges   |
+|      |          |                                  |                                  | it.                              |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Not yet covered. The sign-off IR |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | drop of the top, with the tiles' |

@@ -10,7 +10,9 @@ import sys
 import threading
 import time
 
-# Lanes run side by side and the steps of a lane in order. A step is a name,
+# Lanes run side by side and the steps of a lane in order. The two levels'
+# sign-off runs of the sources share a lane, since their mutant proofs take
+# about 11 GB each. A step is a name,
 # the make arguments, and whether the rest of its lane needs it to pass; a list
 # of lanes in a lane forks them. The tile's checks run beside the top's flow,
 # and the top's steps take the tile views as they stand, so that no two lanes
@@ -26,8 +28,8 @@ ROUTED_TILE = "grid"
 ROUTED_TOP = "macros,grid"
 
 LANES = [
-    [("sign-off chu_tile",    TILE + ["THREADS=3", "bench"],     False)],
-    [("sign-off chu",         ["LEVEL=chu", "THREADS=3", "bench"], False)],
+    [("sign-off chu_tile",    TILE + ["THREADS=4", "bench"],     False),
+     ("sign-off chu",         ["LEVEL=chu", "THREADS=4", "bench"], False)],
     [("floorplan bad input",  ["check-floorplan-bad"],           False),
      ("slack bad input",      ["check-slack-bad"],               False),
      ("route bad input",      ["check-route-bad"],               False),
@@ -44,6 +46,7 @@ LANES = [
        ("slack chu_tile",       TILE + ["check-slack", "SLACK_STAGE=final"],  False),
        ("route chu_tile",       TILE + ["check-route"],                       False),
        ("utilization chu_tile", TILE + ["check-utilization"],                 False),
+       ("SLVT share chu_tile",  TILE + ["vt-share"],                          False),
        ("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
        ("scan bad input",       ["scan-flush-bad"],                           False)],
       [("flow chu",             TOP + ["THREADS=6", "final", "gds"],          True),
@@ -52,7 +55,8 @@ LANES = [
          ("equivalence chu",      TOP + ["equiv"],                            False),
          ("floorplan chu",        TOP + ["check-floorplan"],                  False),
          ("slack chu",            TOP + ["check-slack", "SLACK_STAGE=final"], False),
-         ("route chu",            TOP + ["check-route"],                      False)],
+         ("route chu",            TOP + ["check-route"],                      False),
+         ("SLVT share chu",       TOP + ["vt-share"],                         False)],
         [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
          ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]],
 ]
