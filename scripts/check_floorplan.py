@@ -20,6 +20,7 @@ from collections import defaultdict
 UTILIZATION = 0.68          # tile, cells, taps and macros over the core
 UTILIZATION_BELOW = 0.02    # the floorplan may not undershoot by more
 UTILIZATION_ABOVE = 0.04    # placement repair and port buffers may add this much
+FROZEN_TOLERANCE = 0.005    # a frozen outline's rounding to rows and sites
 CHANNEL_MAX = 12.0          # plain channels between tiles, um
 PIN_LAYER = "M5"            # tile signal pins
 CLOCK_OFFSET_MAX = 1.0      # tile clock pin from the middle of its edge, um
@@ -191,7 +192,16 @@ class Checker:
             width, height = self.master(name)["size"]
             area += width * height
         value = area / row_area
-        if self.level == "chu_tile":
+        frozen = self.settings.get("FROZEN_CELL_AREA", "")
+        if self.level == "chu_tile" and frozen:
+            # A frozen outline holds the frozen cell area at the target, and
+            # the placed cells leave the tree and repair room below it.
+            sized = float(frozen) / row_area
+            ok = (abs(target - UTILIZATION) < 1e-9 and abs(sized - UTILIZATION) <= FROZEN_TOLERANCE
+                  and value <= UTILIZATION)
+            self.report("utilization", ok, f"{value:.1%} placed, frozen cell area at {sized:.1%} of the rows, "
+                        f"setting {target:.0%}, target {UTILIZATION:.0%}")
+        elif self.level == "chu_tile":
             ok = (abs(target - UTILIZATION) < 1e-9
                   and UTILIZATION - UTILIZATION_BELOW <= value <= UTILIZATION + UTILIZATION_ABOVE)
             self.report("utilization", ok, f"{value:.1%} placed, setting {target:.0%}, target {UTILIZATION:.0%}")
