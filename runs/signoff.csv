@@ -1,0 +1,25 @@
+name,figure,value
+chu_tile,bench_cycles,2156
+chu_tile,bench_one_tile_pairs_per_cycle,0.5
+chu_tile,bench_refined_pairs_per_cycle,2.637
+chu_tile,bench_short_list_pairs_per_cycle_c4,0.711
+chu_tile,bench_short_list_pairs_per_cycle_c5,0.884
+chu_tile,bench_short_list_pairs_per_cycle_c6,1.055
+chu_tile,bench_short_list_pairs_per_cycle_c7,1.231
+chu_tile,bench_short_list_pairs_per_cycle_c8,1.391
+chu_tile,bench_short_list_pairs_per_cycle_c9,1.565
+chu_tile,bench_uncontended_latency_cycles,152
+chu_tile,bench_window_end_ns,1327.1
+chu_tile,bench_window_start_ns,480.3
+chu_tile,cell_area_um2,18519.4
+chu_tile,core_area_um2,27169.4
+chu_tile,die_area_um2,27923.6
+chu_tile,excepted_endpoints,0
+chu_tile,exceptions,6
+chu_tile,hold_slack_ns,0.005377
+chu_tile,period_ns,0.714
+chu_tile,power_mw,89.1204
+chu_tile,setup_slack_ns,0.023224
+chu_tile,synth_cells,83710
+chu_tile,timed_endpoints,168870
+chu_tile,wire_length_um,391586
