@@ -10,12 +10,14 @@ import sys
 import threading
 import time
 
-# Lanes run side by side and the steps of a lane in order. The two levels'
-# sign-off runs of the sources share a lane, since their mutant proofs take
-# about 11 GB each. A step is a name,
+# Lanes run side by side and the steps of a lane in order. A step is a name,
 # the make arguments, and whether the rest of its lane needs it to pass; a list
-# of lanes in a lane forks them. The tile's checks run beside the top's flow,
-# and the top's steps take the tile views as they stand, so that no two lanes
+# of lanes in a lane forks them. The two levels' sign-off runs of the sources
+# share a lane, since their mutant proofs take about 11 GB each. After a
+# level's flow, the steps that make its checkpoint keys share one lane, and
+# sign-off runs, the scan shift and flat timing, which have no prerequisites,
+# take lanes of their own. The tile's checks run beside the top's flow, and
+# the top's steps take the tile views as they stand, so that no two lanes
 # write the same checkpoint key. A step after a failed flow is counted as
 # failed without running, because it would only repeat the flow.
 TILE = ["LEVEL=chu_tile"]
@@ -40,23 +42,23 @@ LANES = [
      ("four-state bad input", ["four-state-bad"],                False)],
     [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),
      [[("early chu_tile",       TILE + ["THREADS=2", "early"],                False),
-       ("routed chu_tile",      TILE + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TILE}"], False),
        ("equivalence chu_tile", TILE + ["equiv"],                             False),
        ("floorplan chu_tile",   TILE + ["check-floorplan"],                   False),
        ("slack chu_tile",       TILE + ["check-slack", "SLACK_STAGE=final"],  False),
        ("route chu_tile",       TILE + ["check-route"],                       False),
        ("utilization chu_tile", TILE + ["check-utilization"],                 False),
-       ("SLVT share chu_tile",  TILE + ["vt-share"],                          False),
-       ("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
+       ("SLVT share chu_tile",  TILE + ["vt-share"],                          False)],
+      [("routed chu_tile",      TILE + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TILE}"], False)],
+      [("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
        ("scan bad input",       ["scan-flush-bad"],                           False)],
       [("flow chu",             TOP + ["THREADS=6", "final", "gds"],          True),
        [[("early chu",            TOP + ["THREADS=2", "early"],               False),
-         ("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False),
          ("equivalence chu",      TOP + ["equiv"],                            False),
          ("floorplan chu",        TOP + ["check-floorplan"],                  False),
          ("slack chu",            TOP + ["check-slack", "SLACK_STAGE=final"], False),
          ("route chu",            TOP + ["check-route"],                      False),
          ("SLVT share chu",       TOP + ["vt-share"],                         False)],
+        [("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False)],
         [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
          ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]],
 ]
