@@ -1269,72 +1269,75 @@ The checks in the table below are planned and not built yet.
 14. Figures from synthesis and layout
 =====================================
 
-The figures in the table below come from synthesis, placement, routing and the
-testbench. The recorded column holds the runs of ``runs/runs.csv`` and the
-first measurement of the tile in its first form, before the changes of section
-12. The present column holds the synthesis of the present RTL (section 12) and
-the sign-off bench run (section 13). The placement figures come from runs 13 and 14 (commit 6d3b9c2),
-which the CI flow repeats. The clock tree and routing have not been
-run, so the figures that need them are not measured yet. The SRAM model is an
-abstract view with a typical corner only, so figures that involve the SRAMs
-are estimates.
+The figures in the table below come from synthesis, layout, flat timing, the
+testbench and the sign-off runs. The recorded column holds earlier runs of
+``runs/runs.csv`` and the first measurement of the tile in its first form. The
+present column holds the routed tile of run 20 and its whole sign-off run, the
+routed top of run 21, and ``make flat-timing`` and ``make report-clocks`` on
+both. The SRAM model is an abstract view with a typical corner only, so
+figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Figure                    | Planned        | Recorded                     | Present                        |
 +===========================+================+==============================+================================+
-| Tile cells at N = 2       | 38,000         | about 140,000 (first form),  | 83,710 synthesized, 89,361     |
-|                           |                | 85,273 (run 5)               | placed (run 13)                |
+| Tile cells at N = 2       | 38,000         | about 140,000 (first form),  | 83,710 synthesized, 100,827    |
+|                           |                | 85,273 (run 5)               | routed (run 20)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | 95,520 synthesized, 126,170    |
-|                           |                | 41,500, 118,289 (run 12)     | placed (run 14)                |
+| Top cells of its own      | 34,000         | fill path alone about        | 157,955 routed (run 21)        |
+|                           |                | 41,500, 118,289 (run 12)     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 15,085 um2 synthesized.        |
-| utilization               | 68%            | um2 (run 11)                 | 17,721 um2 and 70.2% placed    |
-|                           |                |                              | (run 13)                       |
+| Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,603.5 um2 routed, 68.47% of |
+| utilization               | 68%            | um2 (run 11)                 | the frozen outline (run 20)    |
+|                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| SLVT share, tile and top  | at most 25%    | not recorded                 | 9.2% of the placed tile (run   |
-|                           |                |                              | 13), 11.1% of the placed top   |
-|                           |                |                              | (run 14)                       |
+| SLVT share, tile and top  | at most 25%    | not recorded                 | 10.1% of the routed tile (run  |
+|                           |                |                              | 20), 20.3% of the routed top   |
+|                           |                |                              | (run 21)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
 |                           |                |                              | the east cut (run 14)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Overflow over the spine   | none           | 12,381 tracks at 160 um (run | 2,649 tracks (run 15), 2,286   |
-| at the top global route   |                | 7), 1,081 at 190 um (run 10) | of them at the center block    |
+| Overflow over the spine   | none           | 12,381 tracks at 160 um (run | no gcell edge short of tracks; |
+| at the top global route   |                | 7), 1,081 at 190 um (run 10) | 1,613 tracks into the 25%      |
+|                           |                |                              | reserve; no router violation   |
+|                           |                |                              | (run 21)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | +16.3 ps (run 13)              |
-| after placement           |                | (run 11)                     |                                |
+| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | +23.2 ps setup, +5.4 ps hold   |
+| after placement           |                | (run 11)                     | over every mode and corner     |
+|                           |                |                              | (tile sign-off, run 20)        |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -21.6 ps placed (run 14),      |
-| after placement           |                | (run 10), -210.9 ps placed   | -40.9 ps at global route (run  |
-|                           |                |                              | 15)                            |
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -87.2 ps setup (TNS -2,339     |
+| after placement           |                | (run 10), -210.9 ps placed   | ps), +9.3 ps hold at the final |
+|                           |                |                              | stage (run 21)                 |
 |                           |                | (run 12)                     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay to each   | at most 330 ps | not recorded                 | Not measured yet, because the  |
-| tile's clock pin          |                |                              | clock tree has not been run    |
+| Insertion delay to each   | at most 330 ps | not recorded                 | 336 to 351 ps at SS (flat      |
+| tile's clock pin          |                |                              | timing, run 21)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay and skew  | at most 650 ps | not recorded                 | Not measured yet, because the  |
-| over both levels          | and 120 ps     |                              | clock tree has not been run    |
+| Insertion delay and skew  | at most 650 ps | not recorded                 | 678.1 ps and 123.9 ps at SS    |
+| over both levels          | and 120 ps     |                              | (flat timing, run 21)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Worst routed top paths    | within 714 ps  | reduction port to table      | Not measured yet, because      |
-| through the crossbar and  |                | write -161.5 ps after        | routing has not been run       |
-| the reduction, with their |                | placement (run 12), wire     |                                |
-| wire share of delay       |                | share not recorded           |                                |
+| Worst routed top paths    | within 714 ps  | reduction port to table      | hit_ready to the hit skid      |
+| through the crossbar and  |                | write -161.5 ps after        | register -87.2 ps, reduction   |
+| the reduction, with their |                | placement (run 12), wire     | read -63.3 ps, column bus to   |
+| wire share of delay       |                | share not recorded           | tile 1 -36.8 ps in flat timing |
+|                           |                |                              | (run 21)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Hold buffers at the bank  | none needed    | not recorded                 | Not measured yet, because the  |
-| SRAM inputs at FF         | with the 40 ps |                              | clock tree and routing have    |
-|                           | offset         |                              | not been run                   |
+| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -27.7 to   |
+| SRAM inputs at FF         | with the 40 ps |                              | +204.8 ps at SS; FF hold met   |
+|                           | offset         |                              | at the final stage (run 21);   |
+|                           |                |                              | buffer count not separated     |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile power on the         | 40 mW          | not recorded                 | Not measured yet, because the  |
-| sustained workload        | (estimate)     |                              | clock tree and routing have    |
-|                           |                |                              | not been run                   |
+| Tile power on the         | 40 mW          | not recorded                 | 89.1 mW (tile sign-off, run    |
+| sustained workload        | (estimate)     |                              | 20)                            |
+|                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Static IR drop inside a   | 1% and 2%      | not recorded                 | Not measured yet, because the  |
-| tile and at the top       |                |                              | clock tree and routing have    |
-|                           |                |                              | not been run                   |
+| Static IR drop inside a   | 1% and 2%      | not recorded                 | 0.50% inside the tile (tile    |
+| tile and at the top       |                |                              | sign-off); the top not judged  |
+|                           |                |                              | yet                            |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
 | (workload)                |                |                              |                                |
