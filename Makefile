@@ -271,9 +271,9 @@ record:
 # -----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
-# Sign-off of the sources, the testbench and its mutants, in an output folder
+# Sign-off of the sources, the testbench, its mutants and coverage, in an output folder
 # of the level's own
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_ROOT)/signoff_$(LEVEL)

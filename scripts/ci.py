@@ -12,9 +12,7 @@ import time
 
 # Lanes run side by side and the steps of a lane in order. A step is a name,
 # the make arguments, and whether the rest of its lane needs it to pass; a list
-# of lanes in a lane forks them. The two levels' sign-off runs of the sources
-# share a lane, since their mutant proofs take about 11 GB each. After a
-# level's flow, the steps that make its checkpoint keys share one lane, and
+# of lanes in a lane forks them. After a level's flow, the steps that make its checkpoint keys share one lane, and
 # sign-off runs, the scan shift and flat timing, which have no prerequisites,
 # take lanes of their own. The tile's checks run beside the top's flow, and
 # the top's steps take the tile views as they stand, so that no two lanes
@@ -29,9 +27,14 @@ TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
 ROUTED_TILE = "grid"
 ROUTED_TOP = "macros,grid"
 
-LANES = [
+# The sign-off runs of the sources come after the flows, one level at a time:
+# their mutant proofs hold most of the machine's memory.
+BENCH_LANES = [
     [("sign-off chu_tile",    TILE + ["THREADS=4", "bench"],     False),
      ("sign-off chu",         ["LEVEL=chu", "THREADS=4", "bench"], False)],
+]
+
+FLOW_LANES = [
     [("floorplan bad input",  ["check-floorplan-bad"],           False),
      ("slack bad input",      ["check-slack-bad"],               False),
      ("route bad input",      ["check-route-bad"],               False),
@@ -75,7 +78,8 @@ def steps_of(lane):
                 yield from steps_of(branch)
 
 
-ORDER = [step[0] for lane in LANES for step in steps_of(lane)]
+PHASES = [FLOW_LANES, BENCH_LANES]
+ORDER = [step[0] for lanes in PHASES for lane in lanes for step in steps_of(lane)]
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "SIGNOFF ERROR")
 
 printing = threading.Lock()
@@ -135,7 +139,8 @@ def run_lanes(lanes, blocked=None):
 
 def main():
     os.makedirs(os.path.join("build", "ci"), exist_ok=True)
-    run_lanes(LANES)
+    for lanes in PHASES:
+        run_lanes(lanes)
 
     # Summary
     print("=== summary")
