@@ -155,11 +155,17 @@ test or run that covers each.
 |      |          | 300 um west.                     |                                  | clocks check of the top judges   |
 |      |          |                                  |                                  | it.                              |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Not yet covered. The sign-off IR |
-|      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | drop of the top, with the tiles' |
-|      |          | feed point per bump at a 50 um   | over the spine (specification,   | current of S4, will cover it.    |
-|      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     |                                  |
-|      |          | above the top's 2%.              |                                  |                                  |
+| R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
+|      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |
+|      |          | feed point per bump at a 50 um   | over the spine (specification,   | spine, with 855 feed points on   |
+|      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     | the M9 straps for each supply    |
+|      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml). The    |
+|      |          |                                  |                                  | top's whole sign-off run on run  |
+|      |          |                                  |                                  | 21 reads 8.87% of drop on VDD    |
+|      |          |                                  |                                  | and 8.03% on VSS against 2%,     |
+|      |          |                                  |                                  | worst inside u_tile6; the grid   |
+|      |          |                                  |                                  | from M7 down into the tiles is   |
+|      |          |                                  |                                  | the next work.                   |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R18  | minor    | At N = 3 the refine rate equals  | None needed. N = 2 is chosen     | Bench run workload at N = 2.     |
 |      |          | the cull rate of four pairs a    | (specification, section 12),     |                                  |
@@ -191,12 +197,12 @@ test or run that covers each.
 |      |          | strand.                          | pair or SRAM write (interface,   |                                  |
 |      |          |                                  | section 10.4).                   |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Not yet covered, because the     |
-|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | top's power grid run is not      |
-|      |          | out the tiles' current, which is | tile's power on the sustained    | built. The planned top IR drop   |
-|      |          | most of the block's current.     | workload, 68 mW each (an         | check of specification section   |
-|      |          |                                  | estimate) until that is measured | 13, with the tile power from the |
-|      |          |                                  | (specification, section 10).     | workload run, will cover it.     |
+| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's sign-off    |
+|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | run on run 21: its power and IR  |
+|      |          | out the tiles' current, which is | tile's power on the sustained    | checks count each chu_tile at    |
+|      |          | most of the block's current.     | workload, 68 mW each (an         | 89.12 mW from the tile's own     |
+|      |          |                                  | estimate) until that is measured | sign-off run. The IR drop that   |
+|      |          |                                  | (specification, section 10).     | results fails (R17).             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | S5   | minor    | Ready and valid outputs fell     | The reset assertion is           | Bench run core_reset (ports low  |
 |      |          | with the asynchronous clear of   | synchronized too, with no scan   | from edge 3, no beat taken after |

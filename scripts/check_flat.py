@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+from check_slack import read_pending
+
 MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 
@@ -65,16 +67,6 @@ def read_session(path, mode, corner):
     if (figures["mode"], figures["corner"]) != (mode, corner):
         raise SessionError("%s: holds %s %s, not %s %s" % (path, figures["mode"], figures["corner"], mode, corner))
     return figures
-
-
-def read_pending(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            text = line.split("#", 1)[0].strip()
-            if text:
-                keys.add(re.split(r"\s+", text, maxsplit=1)[0])
-    return keys
 
 
 def session_faults(figures, development):
