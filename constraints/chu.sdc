@@ -115,8 +115,9 @@ set_output_delay {*}$ring_outside -min 0.0         $ring_outputs
 # Test interface (clk and ring_clk, south edge)
 # -----------------------------------------------------------------------------
 # Chain 40 runs on ring_clk, every other chain on clk; each port gets 40% of
-# its clock in every mode.
-set scan_clk_delay  [expr {($mode eq "flow" ? 0.1 : 0.4) * $period}]
+# its clock in every mode, the layout's flow mode too, since func times the
+# scan inputs into the chains' first flops at the core period.
+set scan_clk_delay  [expr {0.4 * $period}]
 set scan_ring_delay [expr {0.4 * $ring_period}]
 set core_chains {}
 for {set chain 0} {$chain < 40} {incr chain} { lappend core_chains $chain }
@@ -140,7 +141,7 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[40]
 # not checked because the synchronizer resolves any arrival. In shift and
 # capture the tester drives the reset pins on the test clock, so they are timed
 # like any other input.
-if {$mode in {func flow}} {
+if {$mode eq "func"} {
     # rst_n feeds only the clk reset synchronizer's first stage.
     set_max_delay $core_period -from [get_ports rst_n] -ignore_clock_latency
     # rst_n: hold is not checked at the synchronizer's first stage.
@@ -149,6 +150,18 @@ if {$mode in {func flow}} {
     set_max_delay $ring_period -from [get_ports ring_rst_n] -ignore_clock_latency
     # ring_rst_n: hold is not checked at the synchronizer's first stage.
     set_false_path -hold -from [get_ports ring_rst_n]
+} elseif {$mode eq "flow"} {
+    # The layout's flow mode times each reset as an input at zero delay from
+    # the mean clock arrival: its hold as shift and capture check it, where
+    # the tester drives the reset on the test clock into the synchronizer's
+    # first stage and, with scan_mode high, past it; its setup within one
+    # period of its clock, as func bounds it. A set_max_delay with
+    # -ignore_clock_latency would also take the clock latency off the hold
+    # check.
+    set_input_delay  {*}$core_outside -max 0.0 [get_ports rst_n]
+    set_input_delay  {*}$core_outside -min 0.0 [get_ports rst_n]
+    set_input_delay  {*}$ring_outside -max 0.0 [get_ports ring_rst_n]
+    set_input_delay  {*}$ring_outside -min 0.0 [get_ports ring_rst_n]
 } else {
     set_input_delay  {*}$core_outside -max [expr {0.4 * $test_period}] [get_ports rst_n]
     set_input_delay  {*}$core_outside -min 0.0                        [get_ports rst_n]
