@@ -77,9 +77,9 @@ PDN_SRAM_M5_PITCH := 2.7
 PDN_M7_WIDTH      := 0.544
 PDN_M7_PITCH      := 10.8
 PDN_M8_WIDTH      := 1.6
-PDN_M8_PITCH      := 21.6
+PDN_M8_PITCH      := 5.4
 PDN_M9_WIDTH      := 1.6
-PDN_M9_PITCH      := 21.6
+PDN_M9_PITCH      := 5.4
 
 # -----------------------------------------------------------------------------
 # Placement
