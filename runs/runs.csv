@@ -20,3 +20,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 19,chu,groute,-301.7,-263520.0,2.3,1004,,,,,ed8314d,"propagated clocks at the global route: 39,193 noise-cure buffers, column buses of 20 repeaters, 17 tracks short; detailed route not started"
 20,chu_tile,final,18.1,0.0,4.9,0,0,18603.5,100827,0.6847,a2acb01,"propagated clocks at route and final, hold margins 6 and 4 ps"
 21,chu,final,-87.2,-2339.0,9.3,1613,0,22632.8,157955,0.1212,a2acb01,"noise cures off, propagated clocks; worst paths hit_ready to the skid register and the reduction read"
+22,chu,final,-39.0,-1160.6,-4.9,1790,0,22867.2,159657,0.1224,f14212a,"trial of a first version of f14212a: scan ports at 40% in the flow mode, resets with func's set_max_delay beside an input delay; rst_n setup -33.4 ps from the 600 ps mean arrival, hold -4.9 ps"
+23,chu,final,-136.7,-2765.7,8.5,,0,22660.5,159847,0.1213,f14212a,"trial of f14212a: rst_n gone from the hold paths; worst path bank 0's write data into its SRAM over a 486 ps unbuffered wire"
+24,chu,final,-57.5,-4749.4,8.2,2577,0,22556.5,156575,0.1208,5cfccef,"trial of 5cfccef (M8 and M9 at 5.4 um): sign-off IR 4.21% on VDD, worst at the tiles' strap centres, top cells within 0.88%"
+25,chu,final,-78.8,-4525.1,9.1,367,0,23037.6,156151,0.1233,5cfccef,"trial: run 24 with M7 straps at 5.4 um as well; not taken, IR not measured"
