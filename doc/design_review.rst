@@ -136,36 +136,40 @@ test or run that covers each.
 |      |          | clock to output at FF against 50 | (specification, section 9.1).    | ungated tree, picked for a lead  |
 |      |          | ps of hold plus derate and       |                                  | of 40 ps over the registers that |
 |      |          | uncertainty, about 28 ps short   |                                  | drive its inputs. In the routed  |
-|      |          | on each of 2,208 SRAM inputs.    |                                  | top of run 21 (make report-      |
+|      |          | on each of 2,208 SRAM inputs.    |                                  | top of run 24 (make report-      |
 |      |          |                                  |                                  | clocks, extracted wires) the     |
 |      |          |                                  |                                  | leads over the read registers    |
-|      |          |                                  |                                  | are -27.7 to +204.8 ps at SS     |
-|      |          |                                  |                                  | (mean 67.7) and -34.8 to +149.2  |
-|      |          |                                  |                                  | ps at TT; FF hold passes (+9.3   |
-|      |          |                                  |                                  | ps at the final stage). Bank 7   |
-|      |          |                                  |                                  | high and bank 5 low are the      |
-|      |          |                                  |                                  | outliers.                        |
+|      |          |                                  |                                  | are -47.0 to +133.1 ps at SS     |
+|      |          |                                  |                                  | (mean 29.0) and -56.8 to +77.0   |
+|      |          |                                  |                                  | ps at FF (mean 4.2); hold is met |
+|      |          |                                  |                                  | at every corner in the top's     |
+|      |          |                                  |                                  | whole sign-off run.              |
+|      |          |                                  |                                  |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Partly met. In run 21 at SS the  |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | fill, ray and hit registers lie  |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | within 37 ps of the mean of the  |
-|      |          | only by the 120 ps skew, with    |                                  | port registers and the scan      |
-|      |          | the fill registers at the center |                                  | registers within 66 ps (make     |
-|      |          | and the ray and hit registers    |                                  | report-clocks). The sign-off     |
-|      |          | 300 um west.                     |                                  | clocks check of the top judges   |
-|      |          |                                  |                                  | it.                              |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Partly met. In run 24 the port   |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | registers lie within 36.3 ps of  |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | their mean at SS and 34.1 ps at  |
+|      |          | only by the 120 ps skew, with    |                                  | FF, the ray port's latest (make  |
+|      |          | the fill registers at the center |                                  | report-clocks); the top's whole  |
+|      |          | and the ray and hit registers    |                                  | sign-off run passes its clocks   |
+|      |          | 300 um west.                     |                                  | check.                           |
+|      |          |                                  |                                  |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |
-|      |          | feed point per bump at a 50 um   | over the spine (specification,   | spine, with 855 feed points on   |
+|      |          | feed point per bump at a 50 um   | over the spine (specification,   | spine, with 2,565 feed points on |
 |      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     | the M9 straps for each supply    |
-|      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml). The    |
-|      |          |                                  |                                  | top's whole sign-off run on run  |
-|      |          |                                  |                                  | 21 reads 8.87% of drop on VDD    |
-|      |          |                                  |                                  | and 8.03% on VSS against 2%,     |
-|      |          |                                  |                                  | worst inside u_tile6; the grid   |
-|      |          |                                  |                                  | from M7 down into the tiles is   |
-|      |          |                                  |                                  | the next work.                   |
+|      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml), M8 and |
+|      |          |                                  |                                  | M9 at a 5.4 um pitch since       |
+|      |          |                                  |                                  | 5cfccef. The top's whole sign-   |
+|      |          |                                  |                                  | off run on run 24 reads 4.21% on |
+|      |          |                                  |                                  | VDD and 3.90% on VSS against 2%  |
+|      |          |                                  |                                  | (8.87% and 8.03% on run 21),     |
+|      |          |                                  |                                  | worst at the tiles, whose        |
+|      |          |                                  |                                  | current the check sinks at the   |
+|      |          |                                  |                                  | middle of their M6 straps; the   |
+|      |          |                                  |                                  | top's own cells lie within 0.88% |
+|      |          |                                  |                                  | (runs/chu_signoff_m2.rst).       |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R18  | minor    | At N = 3 the refine rate equals  | None needed. N = 2 is chosen     | Bench run workload at N = 2.     |
 |      |          | the cull rate of four pairs a    | (specification, section 12),     |                                  |
@@ -197,9 +201,9 @@ test or run that covers each.
 |      |          | strand.                          | pair or SRAM write (interface,   |                                  |
 |      |          |                                  | section 10.4).                   |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's sign-off    |
-|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | run on run 21: its power and IR  |
-|      |          | out the tiles' current, which is | tile's power on the sustained    | checks count each chu_tile at    |
+| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's whole sign- |
+|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | off run on run 24: its power and |
+|      |          | out the tiles' current, which is | tile's power on the sustained    | IR checks count each chu_tile at |
 |      |          | most of the block's current.     | workload, 68 mW each (an         | 89.12 mW from the tile's own     |
 |      |          |                                  | estimate) until that is measured | sign-off run. The IR drop that   |
 |      |          |                                  | (specification, section 10).     | results fails (R17).             |

@@ -1,5 +1,5 @@
 Runs 22 to 25: the top's first whole sign-off run, its constraints and grid
-==========================================================================
+===========================================================================
 
 The top's whole sign-off run on run 21 (started 03:56 UTC, cut off by the end
 of its session with routing, drc, mutants and the timing-constraint checks not

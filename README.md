@@ -21,51 +21,46 @@ the tile 229.824 x 121.500 um (27,923.6 um2) and the top 964.440 x 482.220 um
 (465,072.3 um2). Every known miss stands in [signoff/pending](signoff/pending)
 with its figure.
 
-What is closed, from runs 20 and 21 and the tile's sign-off run (commit
-01d8bb0); a clean checkout's CI flow rebuilt both layouts with the same
-figures:
+What is closed, from run 20 (tile), run 24 (top, rebuilt from 5cfccef with
+the same figures) and the two whole sign-off runs of 2026-12-23:
 
 - The tile `chu_tile` is signed off: its whole sign-off run in every mode
-  (func, shift, capture) at SS, TT and FF gives SIGNOFF PASS, with 26 checks
+  (func, shift, capture) at SS, TT and FF gives SIGNOFF PASS with 27 checks
   passing (excerpt: [signoff/reports/chu_tile.txt](signoff/reports/chu_tile.txt)).
-- Both levels route with no router DRC violation and no open or short in the
-  router's wiring check, and reach GDS.
-- The bench passes on the RTL and on the tile's netlists from random starts;
-  the tile's coverage is 100% of lines and branches and 93.3% of its mutants
-  are caught.
-- Scan shift passes through all 4 chains of the tile and all 41 chains of the
-  top (`make scan-flush`), the four-state reset check passes, and the SLVT
-  share is 10.1% of the tile's cells and 20.3% of the top's.
+- The top's whole sign-off run on run 24 (08:11 to 12:17 UTC; excerpt
+  [signoff/reports/chu.txt](signoff/reports/chu.txt)) ends SIGNOFF FAIL, but
+  every check except slack, ir and record passes on the design: lock, size,
+  structure, design, equiv, crossings, coverage, bench, rtl, placement, grid,
+  gatesim, power, macros, parasitics, electrical, corners, mutants and goals
+  pass, and routing, drc, lvs, clocks, sdc, constrained, exceptions and
+  levels failed only on pending rows that no longer matched, since removed.
+  Hold is met in every mode and corner.
+- Both levels route with no router DRC violation and no open or short, and
+  reach GDS. Scan shift passes through all 4 chains of the tile and all 41 of
+  the top, the four-state reset check passes, and the SLVT share is 10.1% of
+  the tile's cells and 20.8% of the top's. Flat skew over both levels is
+  81.4 ps against 120.
 - Each project check is seen to fail on its bad input under `tests/cases`.
 
-What is open:
+What is open (every item stands in [signoff/pending](signoff/pending)):
 
-- The top is not signed off. Its routed setup slack is -87.2 ps at SS (TNS
-  -2,339 ps, run 21): `hit_ready` into the hit output's skid register, the
-  reduction's read of its port register and bank 3's SRAM inputs
-  ([runs/chu_route_m2.rst](runs/chu_route_m2.rst)).
-- Flat timing of the top with its eight tiles (`make flat-timing`): -63.3 ps
-  inside the top at SS, 678.1 ps of clock insertion against 650 ps and 123.9
-  ps of skew over both levels against 120 ps. Hold is met.
-- The tile's final utilization is 68.47% against 68%: its frozen outline was
-  sized from the previous pass's cell area, and the hold buffers of the scan
-  shift paths came on top.
-- The SRAM clock pins lead their read registers by -27.7 to +204.8 ps at SS
+- The top is not signed off. Setup misses by 63.8 ps in func at SS (234
+  endpoints, TNS -3.714 ns), the crossbar's column 0 output registers into
+  tile 0's segment inputs; the flow's own final figure is -57.5 ps.
+- Static IR drop at the top is 4.21% on VDD and 3.90% on VSS against 2%, at
+  the tiles, where the check sinks each tile's 127 mA at the middle of its
+  M6 straps; the top's own cells lie within 0.88% (design review R17,
+  [runs/chu_signoff_m2.rst](runs/chu_signoff_m2.rst)).
+- The top's record check is open: runs/signoff.csv holds no row for the top
+  until a whole run is made with `--record`.
+- Flat timing (`make flat-timing`, run 24): setup -58.4 ps on the same link,
+  hold -4.2 ps at FF inside the top's reduction, and 702.5 ps of clock
+  insertion against 650 (the tiles' clock pins arrive at 397 to 421 ps).
+- The tile's final utilization is 68.47% against 68%.
+- The SRAM clock pins lead their read registers by -47.0 to +133.1 ps at SS
   against the 40 ps of design review R15, and the port registers lie up to
-  66 ps from their mean (R16).
-- The top's whole sign-off run on run 21 (started 03:56 UTC, not ended when
-  this pass landed; partial excerpt
-  [signoff/reports/chu.txt](signoff/reports/chu.txt)): design, bench,
-  coverage, gatesim, size, structure, equiv, rtl, crossings, placement,
-  macros, grid, power, parasitics, electrical and corners pass. Slack fails
-  (setup -177.9 ps in func at SS from `scan_in[33]` to the first flop of a
-  core chain, because the flow times the test ports at 10% of the period
-  where func gives them 40%; hold -10.0 ps in shift and capture from `rst_n`),
-  IR drop fails (8.87% against 2%, inside the south tiles, design review R17),
-  and lvs failed on a GDS merge fault that placed the mirrored south tiles
-  below the die, fixed in the merge since and not run again. Routing, DRC,
-  mutants, clocks, sdc, constrained, exceptions, levels and record had not
-  been judged.
+  36.3 ps from their mean at SS against R16's 30 ps (make report-clocks),
+  though sign-off's clocks check passes.
 
 ## Targets and measured results
 
@@ -75,16 +70,16 @@ run and runs/signoff.csv the recorded sign-off figures.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | whole run on run 20 (01d8bb0) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run on run 20, repeated at 7776e8b |
 | Tile setup and hold, every mode and corner | not negative | +23.2 ps, +5.4 ps | tile sign-off |
-| Top setup and hold at the final stage | not negative | -87.2 ps, +9.3 ps | run 21 |
-| Router DRC violations | none | tile 0, top 0 | runs 20 and 21 |
-| Flat setup and hold over both levels | not negative | -63.3 ps, +4.9 ps | `make flat-timing`, run 21 |
-| Clock insertion, both levels, SS | at most 650 ps | 678.1 ps | `make flat-timing`, run 21 |
-| Clock skew, both levels, SS | at most 120 ps | 123.9 ps | `make flat-timing`, run 21 |
-| Insertion to each tile's clock pin, SS | at most 330 ps | 336 to 351 ps | `make flat-timing`, run 21 |
+| Top setup and hold at the final stage | not negative | -57.5 ps, +8.2 ps | run 24 (5cfccef) |
+| Router DRC violations | none | tile 0, top 0 | runs 20 and 24 |
+| Flat setup and hold over both levels | not negative | -58.4 ps, -4.2 ps | `make flat-timing`, run 24 |
+| Clock insertion, both levels, SS | at most 650 ps | 702.5 ps | `make flat-timing`, run 24 |
+| Clock skew, both levels, SS | at most 120 ps | 81.4 ps | `make flat-timing`, run 24 |
+| Insertion to each tile's clock pin, SS | at most 330 ps | 397 to 421 ps | `make flat-timing`, run 24 |
 | Tile utilization | 68% | 68.47% | run 20 |
-| SLVT share | at most 25% | tile 10.1%, top 20.3% | runs 20 and 21 |
+| SLVT share | at most 25% | tile 10.1%, top 20.8% | runs 20 and 24 |
 | Tile power, sustained workload | 40 mW (estimate) | 89.1 mW | tile sign-off |
 | Tile IR drop | at most 1% | 0.50% | tile sign-off |
 | Refined pairs per cycle | at least 2.6 | 2.637 | bench, sustained run |
@@ -92,17 +87,17 @@ run and runs/signoff.csv the recorded sign-off figures.
 | Tile coverage, lines and branches | at least 90% | 100% | tile sign-off |
 | Tile mutants caught | 26 of 30 and 14 of 20 | 93.3% | tile sign-off |
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 100,827 routed | run 20 |
-| Top cells of its own | 34,000 planned | 157,955 routed | run 21 |
+| Top cells of its own | 34,000 planned | 156,575 routed | run 24 |
 | Tile die | frozen, 2:1 top | 229.824 x 121.500 um | specification 8.4.1 |
 | Top die | 2:1 | 964.440 x 482.220 um | specification 8.4.1 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush` |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, IR and lvs fail, the rest of the run unfinished | whole run on run 21 |
-| Top IR drop | at most 2% | 8.87% VDD, 8.03% VSS | top sign-off, run 21 |
-| Tile power in the top's IR analysis | its own run's | 89.12 mW a tile | top sign-off, run 21 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, IR and record open, the other failures stale pending rows | whole run on run 24 |
+| Top IR drop | at most 2% | 4.21% VDD, 3.90% VSS | top sign-off, run 24 |
+| Tile power in the top's IR analysis | its own run's | 89.12 mW a tile | top sign-off, run 24 |
 
-Every figure of run 21 comes from the flow as committed at a2acb01; later
-commits change the checks, CI and documents, and the GDS merge (dc50253), which
-moves the south tiles of the top's GDS to their places.
+Every figure of run 24 comes from the flow as committed at 5cfccef (the top's
+feed points at 7776e8b); the tile's from a2acb01. Later commits change only
+documents and records.
 
 ## Building and testing
 
