@@ -938,9 +938,11 @@ The estimate rests on the planned 17,000 flops and 21,000 other cells. The
 present tile has 28,102 flops and 55,608 other cells (section 12), which on
 the same basis give about 47 mW of clock, 16 mW of other cells and 5 mW of
 leakage, about 68 mW a tile, which the top's analysis uses. The planned 40 mW
-would understate the tile's current by about 40%. The estimate is replaced by the measured power
-once the workload's activity has been applied to the routed tile. The top's
-power grid analysis has not been run yet.
+would understate the tile's current by about 40%. The tile's sign-off run
+measures 89.12 mW on the workload, which the top's analysis now uses. The
+top's grid has M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um
+at 5.4 um; its whole sign-off run on run 24 reads 4.21% of static drop on VDD
+and 3.90% on VSS, worst at the tiles (runs/chu_signoff_m2.rst).
 
 The SRAMs alone draw about 1 W/mm2 over the spine. On this estimate the tiles
 draw about 3 W/mm2, three times as much, so their current sets the drop in the
@@ -1273,8 +1275,8 @@ The figures in the table below come from synthesis, layout, flat timing, the
 testbench and the sign-off runs. The recorded column holds earlier runs of
 ``runs/runs.csv`` and the first measurement of the tile in its first form. The
 present column holds the routed tile of run 20 and its whole sign-off run, the
-routed top of run 21, and ``make flat-timing`` and ``make report-clocks`` on
-both. The SRAM model is an abstract view with a typical corner only, so
+routed top of run 24 and its whole sign-off run, and ``make flat-timing`` and
+``make report-clocks`` on both. The SRAM model is an abstract view with a typical corner only, so
 figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
@@ -1285,7 +1287,7 @@ figures that involve the SRAMs are estimates.
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | 157,955 routed (run 21)        |
+| Top cells of its own      | 34,000         | fill path alone about        | 156,575 routed (run 24)        |
 |                           |                | 41,500, 118,289 (run 12)     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,603.5 um2 routed, 68.47% of |
@@ -1293,8 +1295,8 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | SLVT share, tile and top  | at most 25%    | not recorded                 | 10.1% of the routed tile (run  |
-|                           |                |                              | 20), 20.3% of the routed top   |
-|                           |                |                              | (run 21)                       |
+|                           |                |                              | 20), 20.8% of the routed top   |
+|                           |                |                              | (run 24)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1309,35 +1311,37 @@ figures that involve the SRAMs are estimates.
 | after placement           |                | (run 11)                     | over every mode and corner     |
 |                           |                |                              | (tile sign-off, run 20)        |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -87.2 ps setup (TNS -2,339     |
-| after placement           |                | (run 10), -210.9 ps placed   | ps), +9.3 ps hold at the final |
-|                           |                |                              | stage (run 21)                 |
-|                           |                | (run 12)                     |                                |
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -57.5 ps setup (TNS -4,749     |
+| after placement           |                | (run 10), -210.9 ps placed   | ps), +8.2 ps hold at the final |
+|                           |                |                              | stage (run 24); -63.8 ps in    |
+|                           |                | (run 12)                     | the top's whole sign-off run   |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay to each   | at most 330 ps | not recorded                 | 336 to 351 ps at SS (flat      |
-| tile's clock pin          |                |                              | timing, run 21)                |
+| Insertion delay to each   | at most 330 ps | not recorded                 | 397 to 421 ps at SS (flat      |
+| tile's clock pin          |                |                              | timing, run 24)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay and skew  | at most 650 ps | not recorded                 | 678.1 ps and 123.9 ps at SS    |
-| over both levels          | and 120 ps     |                              | (flat timing, run 21)          |
+| Insertion delay and skew  | at most 650 ps | not recorded                 | 702.5 ps and 81.4 ps at SS     |
+| over both levels          | and 120 ps     |                              | (flat timing, run 24)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Worst routed top paths    | within 714 ps  | reduction port to table      | hit_ready to the hit skid      |
-| through the crossbar and  |                | write -161.5 ps after        | register -87.2 ps, reduction   |
-| the reduction, with their |                | placement (run 12), wire     | read -63.3 ps, column bus to   |
-| wire share of delay       |                | share not recorded           | tile 1 -36.8 ps in flat timing |
-|                           |                |                              | (run 21)                       |
+| Worst routed top paths    | within 714 ps  | reduction port to table      | crossbar column 0 output       |
+| through the crossbar and  |                | write -161.5 ps after        | registers into tile 0's        |
+| the reduction, with their |                | placement (run 12), wire     | segment inputs -63.8 ps (top   |
+| wire share of delay       |                | share not recorded           | sign-off, run 24), -58.4 ps in |
+|                           |                |                              | flat timing                    |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -27.7 to   |
-| SRAM inputs at FF         | with the 40 ps |                              | +204.8 ps at SS; FF hold met   |
-|                           | offset         |                              | at the final stage (run 21);   |
-|                           |                |                              | buffer count not separated     |
+| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -47.0 to   |
+| SRAM inputs at FF         | with the 40 ps |                              | +133.1 ps at SS; hold met at   |
+|                           | offset         |                              | every corner in the top's      |
+|                           |                |                              | sign-off (run 24); buffer      |
+|                           |                |                              | count not separated            |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile power on the         | 40 mW          | not recorded                 | 89.1 mW (tile sign-off, run    |
 | sustained workload        | (estimate)     |                              | 20)                            |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Static IR drop inside a   | 1% and 2%      | not recorded                 | 0.50% inside the tile (tile    |
-| tile and at the top       |                |                              | sign-off); the top not judged  |
-|                           |                |                              | yet                            |
+| tile and at the top       |                |                              | sign-off); 4.21% on VDD and    |
+|                           |                |                              | 3.90% on VSS at the top (top   |
+|                           |                |                              | sign-off, run 24)              |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
 | (workload)                |                |                              |                                |
