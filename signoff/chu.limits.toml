@@ -87,3 +87,9 @@ min = 2.6                           # 8N/6 = 2.67 at N = 2, over the steady-stat
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 160
+
+# Outline frozen at RTL freeze: the 2:1 rectangle of 964.440 x 482.220 um
+[[goal]]
+figure = "die_area_um2"
+min = 465071.5
+max = 465073.0

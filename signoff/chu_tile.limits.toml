@@ -26,3 +26,9 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: 229.824 x 121.500 um, the frozen cell area at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27923.0
+max = 27924.5
