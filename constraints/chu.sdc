@@ -64,6 +64,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# The SRAM's typical view sets no transition limit on its inputs, and a bank's
+# write data once reached its SRAM with 1.1 ns of slew. Since the SDC can bound
+# no single pin, every net of the top is held to the largest input transition
+# that the view characterizes (227 ps), below the cells' own 320 ps.
+set_max_transition 227.0 [current_design]
+
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
