@@ -24,3 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 23,chu,final,-136.7,-2765.7,8.5,,0,22660.5,159847,0.1213,f14212a,"trial of f14212a: rst_n gone from the hold paths; worst path bank 0's write data into its SRAM over a 486 ps unbuffered wire"
 24,chu,final,-57.5,-4749.4,8.2,2577,0,22556.5,156575,0.1208,5cfccef,"trial of 5cfccef (M8 and M9 at 5.4 um): sign-off IR 4.21% on VDD, worst at the tiles' strap centres, top cells within 0.88%"
 25,chu,final,-78.8,-4525.1,9.1,367,0,23037.6,156151,0.1233,5cfccef,"trial: run 24 with M7 straps at 5.4 um as well; not taken, IR not measured"
+80,chu,final,-17.9,-60.5,8.3,2719,0,23628.4,161969,0.1265,a4c772b,"trial, not taken: one more register stage on each column bus (RTL), placed in a band of rows above the SRAMs under its tiles' pins; the column links close, but a lone tile is fed 0.455 pairs a cycle against its cull rate of 0.5 (bench run one_tile), since the credit round trip grows by a cycle"
+81,chu,final,-17.4,-91.9,8.3,,0,25117.7,176816,0.1345,18efbef,"trial, not taken: run 80 with the 227 ps transition limit of 18efbef; 14,800 more cells, no electrical miss"
+82,chu,final,-156.9,-18129.7,8.6,1425,0,23912.4,169512,0.1280,18efbef,"trial, not taken: no RTL change, column output registers in bands half way from the centre block to their tiles; links still fail (tile 5 -101.0 ps) and the tree's skew on the ports grew to -93 ps"
+83,chu,final,-127.1,-3223.4,8.4,2572,0,23903.5,173386,0.1280,26142e6,"column bus nets on M6 and M7 (26142e6) with the 227 ps limit: links from -57.5 to between -18.9 and +73.8 ps (tile 3 worst); every path under -36 ps fails on clock skew of -72 to -262 ps under the stock tree"
