@@ -33,7 +33,7 @@ test or run that covers each.
 |      |          | against the 2,333 tracks of a    | 8.3).                            | 3,608 nets and 2,649 tracks, of  |
 |      |          | 112 um spine.                    |                                  | which 2,286 at the center block, |
 |      |          |                                  |                                  | on the present top               |
-|      |          |                                  |                                  | (``runs/chu_place_m1.rst``).     |
+|      |          |                                  |                                  | (``runs/chu_place_both.rst``).   |
 |      |          |                                  |                                  | The overflow is open; detailed   |
 |      |          |                                  |                                  | routing of the top is not yet    |
 |      |          |                                  |                                  | covered.                         |
@@ -169,7 +169,7 @@ test or run that covers each.
 |      |          |                                  |                                  | current the check sinks at the   |
 |      |          |                                  |                                  | middle of their M6 straps; the   |
 |      |          |                                  |                                  | top's own cells lie within 0.88% |
-|      |          |                                  |                                  | (runs/chu_signoff_m2.rst).       |
+|      |          |                                  |                                  | (runs/chu_signoff_first.rst).    |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R18  | minor    | At N = 3 the refine rate equals  | None needed. N = 2 is chosen     | Bench run workload at N = 2.     |
 |      |          | the cull rate of four pairs a    | (specification, section 12),     |                                  |

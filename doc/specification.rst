@@ -888,8 +888,19 @@ the longest one, from ``u_crossbar.g_column_out[0]`` to tile 0, reaches the pin
 519.2 ps after the clock (80.6 ps at the register and 438.6 ps of wire and
 repeaters), where the tile's view asks for 187.2 ps of setup, so the path
 fails by 17.4 ps. The top's side is 162 ps over its 357 ps; the tile's side is
-170 ps under its own. Milestone 2 moves the column output registers toward
-their tiles or adds a stage, and recomputes the budget from the routed top.
+170 ps under its own.
+
+The routed top of run 24 still missed on this link by 57.5 ps. Its wire from
+the column register in the centre block to tile 0's pin ran 637 um on M4 and
+M5, through 15 repeaters, and took 297 ps. A register stage on each column
+bus closed the links (run 80), but lengthened the credit round trip by a
+cycle, so that a lone tile was fed 0.455 pairs a cycle, below its cull rate of
+one pair every two cycles. Output registers moved half way towards their
+tiles gave no gain (run 82). The column bus nets are therefore kept on M6 and
+M7, whose wires have about half the resistance of M4 and M5, with the same
+register and latency. In run 83 the links from the column registers to the
+eight tiles reach between -18.9 and +73.8 ps under the stock clock tree, and
+the rest of their miss is the tree's skew (section 9.1).
 
 10. Power
 =========
@@ -942,7 +953,7 @@ would understate the tile's current by about 40%. The tile's sign-off run
 measures 89.12 mW on the workload, which the top's analysis now uses. The
 top's grid has M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um
 at 5.4 um; its whole sign-off run on run 24 reads 4.21% of static drop on VDD
-and 3.90% on VSS, worst at the tiles (runs/chu_signoff_m2.rst).
+and 3.90% on VSS, worst at the tiles (runs/chu_signoff_first.rst).
 
 The SRAMs alone draw about 1 W/mm2 over the spine. On this estimate the tiles
 draw about 3 W/mm2, three times as much, so their current sets the drop in the

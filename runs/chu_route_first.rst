@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. chu_route_first.rst : first routed pass of both levels
+.. ---------------------------------------------------------------------------
+
 Runs 16 to 21: first routed pass of both levels
 ================================================
 

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. chu_signoff_first.rst : the top's first whole sign-off run
+.. ---------------------------------------------------------------------------
+
 Runs 22 to 25: the top's first whole sign-off run, its constraints and grid
 ===========================================================================
 

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. chu_place_m1.rst : placement of both levels at the end of milestone 1
+.. chu_place_both.rst : placement of both levels at 714 ps
 .. ---------------------------------------------------------------------------
 
 =================================================================
@@ -26,7 +26,7 @@ Run   Level     Stage   WNS ps    TNS ps     Hold ps  Cells     Utilization
 
 The timing is at SS with ideal clocks, 25 ps of uncertainty, 5% derate, scan
 flops and clock gates in, and placement parasitics (runs 13 and 14) or
-global-route parasitics (run 15). Both placed levels are inside the milestone's
+global-route parasitics (run 15). Both placed levels are inside the placement
 aim of -36 ps. The SLVT share of the placed cells is 9.2% in the tile and
 11.1% at the top, under the 25% cap.
 
@@ -76,5 +76,5 @@ tracks in all, and none lies beyond x = 720 um. The tightest place is at
 is above 100%. The overflow is therefore at the center block, where the
 reduction, crossbar and issue logic sit at a density that the horizontal
 layers there cannot serve, rather than along the spine's bank buses. It is
-the next milestone's first floorplan item, to be cleared before detailed
+the first floorplan item of the routed pass, to be cleared before detailed
 routing.

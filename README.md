@@ -50,7 +50,7 @@ What is open (every item stands in [signoff/pending](signoff/pending)):
 - Static IR drop at the top is 4.21% on VDD and 3.90% on VSS against 2%, at
   the tiles, where the check sinks each tile's 127 mA at the middle of its
   M6 straps; the top's own cells lie within 0.88% (design review R17,
-  [runs/chu_signoff_m2.rst](runs/chu_signoff_m2.rst)).
+  [runs/chu_signoff_first.rst](runs/chu_signoff_first.rst)).
 - The top's record check is open: runs/signoff.csv holds no row for the top
   until a whole run is made with `--record`.
 - Flat timing (`make flat-timing`, run 24): setup -58.4 ps on the same link,
