@@ -458,7 +458,7 @@ spine-cut-bad:
 # Flat timing of the top with its tiles' netlists, one session for each mode and
 # corner, then the targets. FLAT_STAGE=place times the placed netlists without
 # parasitics, for development only, and the summary says so.
-.PHONY: flat-timing flat-bad report-clocks
+.PHONY: flat-timing flat-bad report-clocks report-links report-links-bad
 
 FLAT_STAGE   ?= final
 FLAT_DIR      = $(BUILD_ROOT)/flat
@@ -509,6 +509,31 @@ report-clocks:
 	  || { echo "report-clocks: the $$corner session failed"; tail -2 $(FLAT_DIR)/logs/clocks_$$corner.log; exit 1; }; \
 	  cat $(FLAT_DIR)/reports/clocks_$$corner.rpt; \
 	done
+
+# Worst path of each link class through the crossbar, the tiles and the
+# reduction, on the final top with its extracted wires, at SS and FF.
+LINKS_CORNERS = SS FF
+
+report-links:
+	@mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/reports
+	@for corner in $(LINKS_CORNERS); do \
+	  LEVEL=chu LEVEL_DIR=$(FLAT_DIR) SDC_FILE=constraints/chu.sdc LINKS_CORNER=$$corner \
+	  LINKS_DB=$(BUILD_ROOT)/chu/7_final.odb LINKS_SPEF=$(BUILD_ROOT)/chu/7_final.spef \
+	  LINKS_OUT=$(FLAT_DIR)/reports/links_$$corner.tsv \
+	  LINKS_MACRO_LIB_FILES="$(VIEW_DIR)/chu_tile_$$corner.lib $(SRAM_LIB_FILE)" \
+	  $(PNR_CMD) -threads $(THREADS) -log $(FLAT_DIR)/logs/links_$$corner.log flow/report_links.tcl > /dev/null \
+	  || { echo "report-links: the $$corner session failed"; tail -2 $(FLAT_DIR)/logs/links_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/report_links.py --paths $(foreach c,$(LINKS_CORNERS),$(FLAT_DIR)/reports/links_$(c).tsv) \
+	  --def $(BUILD_ROOT)/chu/7_final.def --out $(FLAT_DIR)/reports/links.rpt
+
+# The check must fail the bad path list, which lacks the class hit_port (exit 1).
+report-links-bad:
+	@status=0; $(PYTHON) scripts/report_links.py --paths tests/cases/links_bad.tsv --def tests/cases/links_bad.def \
+	  --out $(FLAT_DIR)/links_bad.rpt > $(FLAT_DIR)/links_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "lacks the classes hit_port" $(FLAT_DIR)/links_bad.log; then \
+	  echo "report-links-bad: the check gave $$status on the bad list without naming hit_port"; exit 1; fi; \
+	echo "report-links-bad: the bad path list fails as it should"
 
 # -----------------------------------------------------------------------------
 # Pictures

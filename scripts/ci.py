@@ -41,6 +41,7 @@ FLOW_LANES = [
      ("utilization bad input", ["check-utilization-bad"],        False),
      ("flat bad input",       ["flat-bad"],                      False),
      ("bumps bad input",      ["bumps-bad"],                     False),
+     ("links bad input",      ["report-links-bad"],              False),
      ("four-state",           ["four-state"],                    False),
      ("four-state bad input", ["four-state-bad"],                False)],
     [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),
@@ -63,7 +64,8 @@ FLOW_LANES = [
          ("SLVT share chu",       TOP + ["vt-share"],                         False)],
         [("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False)],
         [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
-         ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False)]]]]],
+         ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False),
+         ("link paths",           TOP + ["THREADS=2", "report-links"],        False)]]]]],
 ]
 
 SIGNOFF_STEPS = ("bench", "signoff-only")
