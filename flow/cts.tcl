@@ -34,6 +34,13 @@ estimate_parasitics -placement
 attach_macro_clocks $srams [setting SRAM_CLOCK_PIN clk] [setting SRAM_CLOCK_LEAD 40.0]
 
 # -----------------------------------------------------------------------------
+# Scan chains by leaf
+# -----------------------------------------------------------------------------
+if {[setting SCAN_REORDER none] eq "leaf"} {
+    source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
+# -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
 # Port budgets count from the tree's mean arrival once it is built.

@@ -62,6 +62,14 @@ SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 CASE_PORT_BUFFERS := scan_mode
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Chains are restitched leaf by leaf once the tree is built, so that few links
+# cross between leaves and need hold cells in shift.
+SCAN_REORDER      := leaf
+SCAN_LEAF_BIN     := 10.8
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 GROUTE_FROM       := 4_place
