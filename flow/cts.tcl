@@ -10,6 +10,9 @@ open_stage_corners 4_place
 tool_design_options
 set block [ord::get_db_block]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+if {[setting CLOCK_MIN_ROUTING_LAYER none] ne "none"} {
+    set_routing_layers -clock [clock_routing_layers]
+}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -18,6 +21,16 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # far from the bank registers. Their clock pins leave the tree here and join
 # the register tree after it is built.
 set srams [detach_macro_clocks [setting SRAM_CLOCK_PIN clk] [setting SRAM_MASTERS none]]
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# Synthesis leaves the smallest clock gate, which sits in series with every
+# gated register. Where a level names another, each gate takes it.
+set gate_cell [setting CLOCK_GATE_CELL none]
+if {$gate_cell ne "none"} {
+    foreach inst [instances_of ICG*] { replace_cell [$inst getName] $gate_cell }
+}
 
 # -----------------------------------------------------------------------------
 # Clock tree

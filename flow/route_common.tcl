@@ -51,10 +51,15 @@ proc repair_hold {margin} {
 # -----------------------------------------------------------------------------
 # Routing layers and capacity
 # -----------------------------------------------------------------------------
+# Clock nets may keep to the upper layers of the signal range.
+proc clock_routing_layers {} {
+    return [setting CLOCK_MIN_ROUTING_LAYER [setting MIN_ROUTING_LAYER]]-[setting MAX_ROUTING_LAYER]
+}
+
 proc set_layer_adjustments {} {
     set layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
     set_routing_layers -signal $layers
-    set_routing_layers -clock  $layers
+    set_routing_layers -clock  [clock_routing_layers]
     set_global_routing_layer_adjustment $layers [setting GROUTE_ADJUSTMENT]
 }
 

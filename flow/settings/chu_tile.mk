@@ -64,6 +64,10 @@ CASE_PORT_BUFFERS := scan_mode
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+# Clock nets on M4 to M6, whose resistance per micron is about half of M2's and M3's
+CLOCK_MIN_ROUTING_LAYER := M4
+CLOCK_GATE_CELL   := ICGx3_ASAP7_75t_SL
+
 # Chains are restitched leaf by leaf once the tree is built, so that few links
 # cross between leaves and need hold cells in shift.
 SCAN_REORDER      := leaf
