@@ -24,3 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 23,chu,final,-136.7,-2765.7,8.5,,0,22660.5,159847,0.1213,f14212a,"trial of f14212a: rst_n gone from the hold paths; worst path bank 0's write data into its SRAM over a 486 ps unbuffered wire"
 24,chu,final,-57.5,-4749.4,8.2,2577,0,22556.5,156575,0.1208,5cfccef,"trial of 5cfccef (M8 and M9 at 5.4 um): sign-off IR 4.21% on VDD, worst at the tiles' strap centres, top cells within 0.88%"
 25,chu,final,-78.8,-4525.1,9.1,367,0,23037.6,156151,0.1233,5cfccef,"trial: run 24 with M7 straps at 5.4 um as well; not taken, IR not measured"
+60,chu_tile,final,18.3,0.0,8.2,0,0,18158.5,93738,0.6683,43625e1,"wt-tile: chains restitched by clock leaf after the tree (2,534 delay cells against 8,920), clock gates ICGx3 SLVT, clock nets on M4 to M6; insertion 201.1 to 227.2 ps at SS; sign-off slack, electrical and clocks pass (setup +18.8 ps, hold +23.5 ps at SS and +8.1 ps at FF)"
