@@ -28,3 +28,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 81,chu,final,-17.4,-91.9,8.3,,0,25117.7,176816,0.1345,18efbef,"trial, not taken: run 80 with the 227 ps transition limit of 18efbef; 14,800 more cells, no electrical miss"
 82,chu,final,-156.9,-18129.7,8.6,1425,0,23912.4,169512,0.1280,18efbef,"trial, not taken: no RTL change, column output registers in bands half way from the centre block to their tiles; links still fail (tile 5 -101.0 ps) and the tree's skew on the ports grew to -93 ps"
 83,chu,final,-127.1,-3223.4,8.4,2572,0,23903.5,173386,0.1280,26142e6,"column bus nets on M6 and M7 (26142e6) with the 227 ps limit: links from -57.5 to between -18.9 and +73.8 ps (tile 3 worst); every path under -36 ps fails on clock skew of -72 to -262 ps under the stock tree"
+60,chu_tile,final,18.3,0.0,8.2,0,0,18158.5,93738,0.6683,43625e1,"wt-tile: chains restitched by clock leaf after the tree (2,534 delay cells against 8,920), clock gates ICGx3 SLVT, clock nets on M4 to M6; insertion 201.1 to 227.2 ps at SS; sign-off slack, electrical and clocks pass (setup +18.8 ps, hold +23.5 ps at SS and +8.1 ps at FF)"
