@@ -139,7 +139,7 @@ PLACE_SETTINGS = PORT_BUFFER DONT_USE_CELLS SLVT_TARGET_SHARE SLVT_SWAP_MIN_SLAC
                  SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCK SCAN_SYNC_FIRST
 
 $(LEVEL_DIR)/4_place.key: $(LEVEL_DIR)/3_pdn.odb FORCE
-	$(call write_key,$< $(SDC_FILE) $(SLOW_MACRO_LIB_FILES) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_cap.tcl $(PLACE_HOOK),$(PLACE_SETTINGS))
+	$(call write_key,$< $(SDC_FILE) $(SLOW_MACRO_LIB_FILES) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_cap.tcl $(PLACE_HOOK_FILES),$(PLACE_SETTINGS))
 
 $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/4_place.key
 	$(call run_pnr,place,4_place)

@@ -20,6 +20,11 @@ PNR_CMD       = $(PNR_TOOL) -exit -no_splash
 
 # Options of the router's own that the flow scripts take from the tool layer
 PLACE_HOOK   := tools/place_hook.tcl
+PLACE_HOOK_FILES := tools/place_hook.tcl
+ifeq ($(LEVEL),chu)
+PLACE_HOOK   := tools/place_hook_top.tcl
+PLACE_HOOK_FILES += tools/place_hook_top.tcl
+endif
 
 # Equivalence
 # The script reads its settings from the environment, as synthesis does, and
