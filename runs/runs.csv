@@ -24,3 +24,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 23,chu,final,-136.7,-2765.7,8.5,,0,22660.5,159847,0.1213,f14212a,"trial of f14212a: rst_n gone from the hold paths; worst path bank 0's write data into its SRAM over a 486 ps unbuffered wire"
 24,chu,final,-57.5,-4749.4,8.2,2577,0,22556.5,156575,0.1208,5cfccef,"trial of 5cfccef (M8 and M9 at 5.4 um): sign-off IR 4.21% on VDD, worst at the tiles' strap centres, top cells within 0.88%"
 25,chu,final,-78.8,-4525.1,9.1,367,0,23037.6,156151,0.1233,5cfccef,"trial: run 24 with M7 straps at 5.4 um as well; not taken, IR not measured"
+40,chu,route,-141.3,-114472.5,-9.3,91,,,,,a4c772b,"trial on wt-ir: M7 groups of four every 5.4 um over the whole tile; global route 55 tracks short where the edge ports cross the tiles on M7, detailed routing not started"
+41,chu,route,-124.9,-38906.7,7.2,52,,,,,a4c772b,"trial on wt-ir: groups only at the tile middle, pairs at 10.8 um at one offset for all tiles; 27 tracks short at the same crossings, detailed routing not started"
+42,chu,final,-79.6,-1720.4,3.6,496,0,23330.6,161033,0.1249,92af43b,"grid of 92af43b on wt-ir (M7 groups of four at each tile's strap middle): IR-only sign-off 1.48% on VDD and 1.66% on VSS at 89.12 mW a tile, worst u_tile6; setup and hold worse than run 24"
