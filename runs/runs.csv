@@ -29,3 +29,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 82,chu,final,-156.9,-18129.7,8.6,1425,0,23912.4,169512,0.1280,18efbef,"trial, not taken: no RTL change, column output registers in bands half way from the centre block to their tiles; links still fail (tile 5 -101.0 ps) and the tree's skew on the ports grew to -93 ps"
 83,chu,final,-127.1,-3223.4,8.4,2572,0,23903.5,173386,0.1280,26142e6,"column bus nets on M6 and M7 (26142e6) with the 227 ps limit: links from -57.5 to between -18.9 and +73.8 ps (tile 3 worst); every path under -36 ps fails on clock skew of -72 to -262 ps under the stock tree"
 60,chu_tile,final,18.3,0.0,8.2,0,0,18158.5,93738,0.6683,43625e1,"wt-tile: chains restitched by clock leaf after the tree (2,534 delay cells against 8,920), clock gates ICGx3 SLVT, clock nets on M4 to M6; insertion 201.1 to 227.2 ps at SS; sign-off slack, electrical and clocks pass (setup +18.8 ps, hold +23.5 ps at SS and +8.1 ps at FF)"
+40,chu,route,-141.3,-114472.5,-9.3,91,,,,,a4c772b,"trial on wt-ir: M7 groups of four every 5.4 um over the whole tile; global route 55 tracks short where the edge ports cross the tiles on M7, detailed routing not started"
+41,chu,route,-124.9,-38906.7,7.2,52,,,,,a4c772b,"trial on wt-ir: groups only at the tile middle, pairs at 10.8 um at one offset for all tiles; 27 tracks short at the same crossings, detailed routing not started"
+42,chu,final,-79.6,-1720.4,3.6,496,0,23330.6,161033,0.1249,92af43b,"grid of 92af43b on wt-ir (M7 groups of four at each tile's strap middle): IR-only sign-off 1.48% on VDD and 1.66% on VSS at 89.12 mW a tile, worst u_tile6; setup and hold worse than run 24"
