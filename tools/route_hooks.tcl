@@ -9,6 +9,18 @@ proc tool_cts_options {} {
     return [list -max_skew [setting CTS_MAX_SKEW]]
 }
 
+# Estimates that foretell extraction, while the clock trees are built and
+# balanced; the flow's layer values come back when the constraints are read
+proc tool_cts_estimates {} {
+    set_extraction_rules_file [setting RCX_RULES]
+    estimate_parasitics -placement
+}
+
+# Layers that the designed clock tree's nets keep to, in estimates and routing
+proc tool_clock_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
+
 # Rounds of repair on extracted wires, each routed again and undone if worse
 proc tool_routed_repair {} {
     unset_dont_use [setting HOLD_CELLS]
