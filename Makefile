@@ -157,7 +157,7 @@ CTS_SETTINGS    = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAME
                   SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
 
 $(LEVEL_DIR)/5_cts.key: $(LEVEL_DIR)/4_place.odb FORCE
-	$(call write_key,$< $(CORNER_INPUTS) flow/cts.tcl flow/clock_taps.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) $(CTS_SETTINGS))
+	$(call write_key,$< $(CORNER_INPUTS) flow/cts.tcl flow/clock_taps.tcl flow/clock_htree.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) $(CTS_SETTINGS) $(CLOCK_TREE_SETTINGS))
 
 $(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/5_cts.key
 	$(call run_pnr,cts,5_cts)

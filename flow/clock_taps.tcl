@@ -42,9 +42,11 @@ proc ungated_tree_outputs {net} {
             set inst [$iterm getInst]
             if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
             if {[string match macro_clock_buffer_* [$inst getName]]} continue
+            # The designed tree and its taps are walked through but offer no
+            # tap: their nets keep the loads they were built for.
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend outputs $out
+                    if {![$inst isDoNotTouch]} { lappend outputs $out }
                     lappend queue [$out getNet]
                 }
             }
@@ -125,20 +127,36 @@ proc attach_macro_clocks {taken pin_name lead} {
     }
     global_connect
 
-    # One more pick for each buffer, with the delay that the buffer and its
-    # wire were seen to add in place of the estimate.
+    # Then each buffer tries the taps that come nearest its target with the
+    # delay that the buffer and its wire were seen to add, and keeps the one
+    # that brings the pin nearest its target as it stands: that delay grows
+    # with the way from the tap to the buffer.
     estimate_parasitics -placement
+    set tries [setting SRAM_CLOCK_TRIES 16]
     foreach entry $placed {
         lassign $entry inst buffer root pin_x pin_y target
         if {$target eq ""} continue
         set input [$buffer findITerm A]
-        set added [expr {[pin_arrival "[$inst getName]/$pin_name"] - [pin_arrival [iterm_name [driver_of [$input getNet]]]]}]
-        set best [nearest_tap $root $pin_x $pin_y $target $added $reach]
-        if {$best ne "" && [$best getNet] ne [$input getNet]} {
+        set pin   "[$inst getName]/$pin_name"
+        set feed  [driver_of [$input getNet]]
+        set added [expr {[pin_arrival $pin] - [pin_arrival [iterm_name $feed]]}]
+        set best_out  $feed
+        set best_miss [expr {abs([pin_arrival $pin] - $target)}]
+        foreach out [ranked_taps $root $pin_x $pin_y $target $added $reach $tries] {
+            if {[$out getNet] eq [$input getNet]} continue
             $input disconnect
-            $input connect [$best getNet]
+            $input connect [$out getNet]
+            estimate_parasitics -placement
+            set miss [expr {abs([pin_arrival $pin] - $target)}]
+            if {$miss < $best_miss} { set best_out $out; set best_miss $miss }
         }
-        puts [format "clock_taps: %s from %s, %.1f ps behind its feed" [$inst getName] [[$input getNet] getName] $added]
+        if {[$best_out getNet] ne [$input getNet]} {
+            $input disconnect
+            $input connect [$best_out getNet]
+        }
+        estimate_parasitics -placement
+        puts [format "clock_taps: %s from %s, %.1f ps from its target" [$inst getName] [[$best_out getNet] getName] \
+                  [expr {[pin_arrival $pin] - $target}]]
     }
 }
 
@@ -147,6 +165,18 @@ proc driver_of {net} {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
     error "clock_taps: net [$net getName] has no driver"
+}
+
+# The ungated tree outputs within reach whose arrival plus the given delay
+# comes nearest the target, the nearest first, at most count of them
+proc ranked_taps {root pin_x pin_y target delay reach count} {
+    set ranked {}
+    foreach out [ungated_tree_outputs $root] {
+        lassign [iterm_xy $out] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+        lappend ranked [list [expr {abs([pin_arrival [iterm_name $out]] + $delay - $target)}] $out]
+    }
+    return [lmap pair [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] { lindex $pair 1 }]
 }
 
 # The ungated tree output within reach whose arrival plus the given delay comes

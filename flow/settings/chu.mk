@@ -115,3 +115,23 @@ SRAM_MASTERS      := fakeram_256x128
 SRAM_CLOCK_PIN    := clk
 SRAM_CLOCK_LEAD   := 40.0
 SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_SL
+# Designed trunk and H-tree from the clk port to the tile clock pins
+# (flow/clock_htree.tcl): cells of the root, centre, half and quadrant nodes,
+# their layers and rule of double width and spacing. The top's registers and
+# gates hang on taps at the named nodes (root, centre, halves: here one tap at
+# the root, beside the root buffer on the port's net), which wait for the
+# tiles' internal flops behind delay stages. Exported here, since only this
+# level has them; a level without tiles gets the tree builder's tree.
+export CLOCK_TILE_MASTER  := chu_tile
+export CLOCK_GATE_MASTERS := ICG*
+export CLOCK_HTREE_CELLS  := BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_HTREE_LAYERS := M6-M7
+export CLOCK_HTREE_NDR    := CLOCK_HTREE_2W2S
+export CLOCK_TAP_NODES    := root
+export CLOCK_TAP_CELL     := BUFx24_ASAP7_75t_SL
+export CLOCK_DELAY_CELL   := BUFx4_ASAP7_75t_SL
+# Tile latency that the top's registers aim at: min, mean or max of the
+# tile's clock tree path tables (its earliest flop, the middle, its latest).
+export CLOCK_TILE_LATENCY := mean
+CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CLOCK_HTREE_LAYERS CLOCK_HTREE_NDR \
+                       CLOCK_TAP_NODES CLOCK_TAP_CELL CLOCK_DELAY_CELL RCX_RULES CLOCK_TILE_LATENCY
