@@ -24,3 +24,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 23,chu,final,-136.7,-2765.7,8.5,,0,22660.5,159847,0.1213,f14212a,"trial of f14212a: rst_n gone from the hold paths; worst path bank 0's write data into its SRAM over a 486 ps unbuffered wire"
 24,chu,final,-57.5,-4749.4,8.2,2577,0,22556.5,156575,0.1208,5cfccef,"trial of 5cfccef (M8 and M9 at 5.4 um): sign-off IR 4.21% on VDD, worst at the tiles' strap centres, top cells within 0.88%"
 25,chu,final,-78.8,-4525.1,9.1,367,0,23037.6,156151,0.1233,5cfccef,"trial: run 24 with M7 straps at 5.4 um as well; not taken, IR not measured"
+26,chu,final,-11.6,-30.8,8.2,571,0,22763.3,154346,0.1219,fcfd655,"wt-clock: designed trunk and H-tree to the tile clock pins, tree builder below one root tap; tile pins 294 to 299 ps, flat insertion 562.3 and skew 91.9 ps, internal worst -3.1 ps"
+27,chu,cts,-84.8,-17154.0,1.4,,,20908.1,135097,0.1119,fcfd655,"wt-clock: run 26 placed again at PLACE_DENSITY 0.57 and its clock tree stage; H-tree report identical to run 26's"
