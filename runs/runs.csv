@@ -32,3 +32,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 40,chu,route,-141.3,-114472.5,-9.3,91,,,,,a4c772b,"trial on wt-ir: M7 groups of four every 5.4 um over the whole tile; global route 55 tracks short where the edge ports cross the tiles on M7, detailed routing not started"
 41,chu,route,-124.9,-38906.7,7.2,52,,,,,a4c772b,"trial on wt-ir: groups only at the tile middle, pairs at 10.8 um at one offset for all tiles; 27 tracks short at the same crossings, detailed routing not started"
 42,chu,final,-79.6,-1720.4,3.6,496,0,23330.6,161033,0.1249,92af43b,"grid of 92af43b on wt-ir (M7 groups of four at each tile's strap middle): IR-only sign-off 1.48% on VDD and 1.66% on VSS at 89.12 mW a tile, worst u_tile6; setup and hold worse than run 24"
+26,chu,final,-11.6,-30.8,8.2,571,0,22763.3,154346,0.1219,fcfd655,"wt-clock: designed trunk and H-tree to the tile clock pins, tree builder below one root tap; tile pins 294 to 299 ps, flat insertion 562.3 and skew 91.9 ps, internal worst -3.1 ps"
+27,chu,cts,-84.8,-17154.0,1.4,,,20908.1,135097,0.1119,fcfd655,"wt-clock: run 26 placed again at PLACE_DENSITY 0.57 and its clock tree stage; H-tree report identical to run 26's"
