@@ -66,9 +66,10 @@ set_load 5.0 [all_outputs]
 
 # The SRAM's typical view sets no transition limit on its inputs, and a bank's
 # write data once reached its SRAM with 1.1 ns of slew. Since the SDC can bound
-# no single pin, every net of the top is held to the largest input transition
-# that the view characterizes (227 ps), below the cells' own 320 ps.
-set_max_transition 227.0 [current_design]
+# no single pin, every net of the top is held to the cells' own limit of 320
+# ps, which the SRAM pins then share. A limit of 227 ps, the view's largest
+# characterized input transition, cost 12,000 buffers and 110 ps of setup.
+set_max_transition 320.0 [current_design]
 
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

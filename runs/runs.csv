@@ -34,3 +34,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 42,chu,final,-79.6,-1720.4,3.6,496,0,23330.6,161033,0.1249,92af43b,"grid of 92af43b on wt-ir (M7 groups of four at each tile's strap middle): IR-only sign-off 1.48% on VDD and 1.66% on VSS at 89.12 mW a tile, worst u_tile6; setup and hold worse than run 24"
 26,chu,final,-11.6,-30.8,8.2,571,0,22763.3,154346,0.1219,fcfd655,"wt-clock: designed trunk and H-tree to the tile clock pins, tree builder below one root tap; tile pins 294 to 299 ps, flat insertion 562.3 and skew 91.9 ps, internal worst -3.1 ps"
 27,chu,cts,-84.8,-17154.0,1.4,,,20908.1,135097,0.1119,fcfd655,"wt-clock: run 26 placed again at PLACE_DENSITY 0.57 and its clock tree stage; H-tree report identical to run 26's"
+84,chu,final,-25.8,-79.6,6.7,,0,23478.0,166226,0.1257,b5d797d,"integration before the designed clock tree: tile of run 60, M7 groups over the tiles (run 42), column buses on M6 and M7, 227 ps transition limit, stock tree; insertion 387.9 to 642.8 ps"
+85,chu,final,-126.5,-5188.3,7.3,1978,0,24483.1,178583,0.1311,be9ed2d,"integration with the designed clock tree of run 26; insertion 292.6 to 589.7 ps; the reduction's paths fail with hold buffers on them and 30 to 80 ps of skew between top registers"
