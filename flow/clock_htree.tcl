@@ -120,8 +120,10 @@ proc htree::add_buffer {name master_name x y} {
     return $inst
 }
 
+# Nets take a suffix, since the netlist readers of sign-off refuse a net and
+# a cell of one name.
 proc htree::add_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -130,7 +132,7 @@ proc htree::in_pin {inst}  { return [$inst findITerm A] }
 proc htree::out_pin {inst} { return [$inst findITerm Y] }
 
 # A buffer at a node of the tree: input on the given net, output on a new net
-# of the same name as the buffer.
+# named after the buffer.
 proc htree::add_node {name cell x y feed} {
     variable prefix
     set inst [add_buffer $prefix$name $cell $x $y]
