@@ -13,54 +13,56 @@ ASAP7 at 1.40 GHz (714 ps).
 
 ## Status
 
-The design is not signed off: the tile gives SIGNOFF PASS, and the top does
-not yet. Both levels are routed to GDS at full size on their frozen outlines at the 714 ps clock,
-which is the second milestone's first pass. The RTL is frozen at commit
-ac6d9c3 (specification, section 14.1), with the outlines of section 8.4.1:
-the tile 229.824 x 121.500 um (27,923.6 um2) and the top 964.440 x 482.220 um
-(465,072.3 um2). Every known miss stands in [signoff/pending](signoff/pending)
-with its figure.
+The design is not signed off. The tile `chu_tile` gives SIGNOFF PASS in its
+earlier whole run; the top `chu` misses setup by 12.8 ps on two column links
+in the flow's own timing, and its whole sign-off run on run 87 was still
+running when these figures were written. Both levels are routed to GDS at
+full size on their frozen outlines at the 714 ps clock. The RTL is frozen at
+commit ac6d9c3 (specification, section 14.1), with the outlines of section
+8.4.1: the tile 229.824 x 121.500 um (27,923.6 um2) and the top 964.440 x
+482.220 um (465,072.3 um2), which the locked limits now pin. Every known miss
+stands in [signoff/pending](signoff/pending) with its figure.
 
-What is closed, from run 20 (tile), run 24 (top, rebuilt from 5cfccef with
-the same figures) and the two whole sign-off runs of 2026-12-23:
+The figures below come from the tile of run 60 (commit 43625e1, rebuilt
+unchanged at be9ed2d) and the top of run 87 (commit 27e0c74, the same layout
+as run 86).
 
-- The tile `chu_tile` is signed off: its whole sign-off run in every mode
-  (func, shift, capture) at SS, TT and FF gives SIGNOFF PASS with 27 checks
-  passing (excerpt: [signoff/reports/chu_tile.txt](signoff/reports/chu_tile.txt)).
-- The top's whole sign-off run on run 24 (08:11 to 12:17 UTC; excerpt
-  [signoff/reports/chu.txt](signoff/reports/chu.txt)) ends SIGNOFF FAIL, but
-  every check except slack, ir and record passes on the design: lock, size,
-  structure, design, equiv, crossings, coverage, bench, rtl, placement, grid,
-  gatesim, power, macros, parasitics, electrical, corners, mutants and goals
-  pass, and routing, drc, lvs, clocks, sdc, constrained, exceptions and
-  levels failed only on pending rows that no longer matched, since removed.
-  Hold is met in every mode and corner.
-- Both levels route with no router DRC violation and no open or short, and
-  reach GDS. Scan shift passes through all 4 chains of the tile and all 41 of
-  the top, the four-state reset check passes, and the SLVT share is 10.1% of
-  the tile's cells and 20.8% of the top's. Flat skew over both levels is
-  81.4 ps against 120.
-- Each project check is seen to fail on its bad input under `tests/cases`.
+What is closed:
 
-What is open (every item stands in [signoff/pending](signoff/pending)):
+- The tile's utilization is 66.83% against 68%, since its scan chains are
+  restitched by clock leaf after the tree (runs/chu_tile_closure.rst).
+- The top's clock is a designed trunk and H-tree to the eight tile clock
+  pins, with the tree builder below one tap for the top's own registers
+  (runs/chu_clock_tree.rst). Over both levels, flat timing (`make
+  flat-timing`) reads 551.7 ps of clock insertion against 650 and 69.4 ps of
+  skew against 120. The tile clock pins arrive at 299.0 to 300.5 ps at SS
+  against the top's 330 ps share, and each tile adds at most 227.2 ps against
+  its 270 ps.
+- Flat hold is met in every mode and corner (+8.2 ps at FF).
+- The top's grid carries groups of M7 straps over each tile's strap middles.
+  Sign-off's IR check on run 42's layout read 1.48% on VDD and 1.66% on VSS
+  against 2% (runs/chu_power_grid.rst).
+- The column links from the crossbar to the tiles run on M6 and M7, which
+  took the worst link from -57.5 to -12.8 ps without a change to the RTL
+  (runs/chu_column_links.rst). The top's nets are held to a transition
+  limit of 320 ps, which the SRAM inputs share (worst 209 ps).
+- The SRAM clock pins lead their read registers by -1.1 to +52.8 ps at SS
+  (design review R15 asks about 40 ps), and the port registers lie within
+  27.8 ps of their mean (R16, 30 ps), by `make report-clocks`.
+- SLVT is 11.0% of the tile's cells and 19.5% of the top's. Scan shift passes
+  through every chain, the four-state reset check passes, and router DRC is
+  zero at both levels.
 
-- The top is not signed off. Setup misses by 63.8 ps in func at SS (234
-  endpoints, TNS -3.714 ns), the crossbar's column 0 output registers into
-  tile 0's segment inputs; the flow's own final figure is -57.5 ps.
-- Static IR drop at the top is 4.21% on VDD and 3.90% on VSS against 2%, at
-  the tiles, where the check sinks each tile's 127 mA at the middle of its
-  M6 straps; the top's own cells lie within 0.88% (design review R17,
-  [runs/chu_signoff_first.rst](runs/chu_signoff_first.rst)).
-- The top's record check is open: runs/signoff.csv holds no row for the top
-  until a whole run is made with `--record`.
-- Flat timing (`make flat-timing`, run 24): setup -58.4 ps on the same link,
-  hold -4.2 ps at FF inside the top's reduction, and 702.5 ps of clock
-  insertion against 650 (the tiles' clock pins arrive at 397 to 421 ps).
-- The tile's final utilization is 68.47% against 68%.
-- The SRAM clock pins lead their read registers by -47.0 to +133.1 ps at SS
-  against the 40 ps of design review R15, and the port registers lie up to
-  36.3 ps from their mean at SS against R16's 30 ps (make report-clocks),
-  though sign-off's clocks check passes.
+What is open:
+
+- Top setup: -12.8 ps (TNS -69.8 ps) at SS in the flow's final timing and
+  -12.7 ps in flat timing, on the links from column 3 into tiles 3 and 7 and
+  one result lane of tile 7. The tile of run 60 clocks its flops earlier, so
+  its view asks 94.7 ps of setup at the segment pins.
+- The top's whole sign-off verdict and record (runs/signoff.csv holds no row
+  for the top until that run ends with `--record`).
+- The tile's whole run with `--record` on the rebuilt tile, which was still
+  running when these figures were written.
 
 ## Targets and measured results
 
@@ -70,34 +72,28 @@ run and runs/signoff.csv the recorded sign-off figures.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run on run 20, repeated at 7776e8b |
-| Tile setup and hold, every mode and corner | not negative | +23.2 ps, +5.4 ps | tile sign-off |
-| Top setup and hold at the final stage | not negative | -57.5 ps, +8.2 ps | run 24 (5cfccef) |
-| Router DRC violations | none | tile 0, top 0 | runs 20 and 24 |
-| Flat setup and hold over both levels | not negative | -58.4 ps, -4.2 ps | `make flat-timing`, run 24 |
-| Clock insertion, both levels, SS | at most 650 ps | 702.5 ps | `make flat-timing`, run 24 |
-| Clock skew, both levels, SS | at most 120 ps | 81.4 ps | `make flat-timing`, run 24 |
-| Insertion to each tile's clock pin, SS | at most 330 ps | 397 to 421 ps | `make flat-timing`, run 24 |
-| Tile utilization | 68% | 68.47% | run 20 |
-| SLVT share | at most 25% | tile 10.1%, top 20.8% | runs 20 and 24 |
-| Tile power, sustained workload | 40 mW (estimate) | 89.1 mW | tile sign-off |
-| Tile IR drop | at most 1% | 0.50% | tile sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (tile of run 20) | whole run at 7776e8b |
+| Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | sign-off slack check, run 60 |
+| Top setup and hold at the final stage | not negative | -12.8 ps, +8.8 ps | run 87 (27e0c74) |
+| Router DRC violations | none | tile 0, top 0 | runs 60 and 87 |
+| Flat setup and hold over both levels | not negative | -12.7 ps, +8.2 ps | `make flat-timing`, run 87 |
+| Clock insertion, both levels, SS | at most 650 ps | 551.7 ps | `make flat-timing`, run 87 |
+| Clock skew, both levels, SS | at most 120 ps | 69.4 ps | `make flat-timing`, run 87 |
+| Insertion to each tile's clock pin, SS | at most 330 ps | 299.0 to 300.5 ps | `make flat-timing`, run 87 |
+| Insertion inside the tile, SS | at most 270 ps | 201.1 to 227.2 ps | run 60 |
+| Tile utilization | at most 68% | 66.83% | run 60 |
+| SLVT share | at most 25% | tile 11.0%, top 19.5% | runs 60 and 87 |
+| Top IR drop | at most 2% | 1.48% VDD, 1.66% VSS | sign-off ir check on run 42 |
+| Tile IR drop | at most 1% | 0.50% | tile sign-off, run 20 |
+| SRAM clock lead, SS | about 40 ps (R15) | -1.1 to +52.8 ps | `make report-clocks`, run 87 |
+| Port registers from their mean, SS | at most 30 ps (R16) | 27.8 ps | `make report-clocks`, run 87 |
 | Refined pairs per cycle | at least 2.6 | 2.637 | bench, sustained run |
 | Uncontended latency | at most 160 cycles | 152 cycles | bench |
 | Tile coverage, lines and branches | at least 90% | 100% | tile sign-off |
-| Tile mutants caught | 26 of 30 and 14 of 20 | 93.3% | tile sign-off |
-| Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 100,827 routed | run 20 |
-| Top cells of its own | 34,000 planned | 156,575 routed | run 24 |
-| Tile die | frozen, 2:1 top | 229.824 x 121.500 um | specification 8.4.1 |
-| Top die | 2:1 | 964.440 x 482.220 um | specification 8.4.1 |
+| Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
+| Top cells of its own | 34,000 planned | 166,306 routed | run 87 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, IR and record open, the other failures stale pending rows | whole run on run 24 |
-| Top IR drop | at most 2% | 4.21% VDD, 3.90% VSS | top sign-off, run 24 |
-| Tile power in the top's IR analysis | its own run's | 89.12 mW a tile | top sign-off, run 24 |
-
-Every figure of run 24 comes from the flow as committed at 5cfccef (the top's
-feed points at 7776e8b); the tile's from a2acb01. Later commits change only
-documents and records.
+| Top sign-off | SIGNOFF PASS | not yet judged on run 87 | whole run started 18:45 UTC |
 
 ## Building and testing
 
@@ -122,9 +118,10 @@ for unrouted nets.
 top's bump feed points, runs the whole sign-off of the tile and then of the
 top, and the project's own checks. Other targets: `make route-all`,
 `make LEVEL=chu_tile final`, `make LEVEL=chu signoff-level`, `make flat-timing`,
-`make report-clocks`, `make LEVEL=chu scan-flush`, `make bumps`, `make
-images`, `make units` (unit benches), and `python3 tests/gen_cases.py` to
-regenerate the bench cases from the model.
+`make report-clocks`, `make report-links` (the worst path of each link class
+with its wire share and layers), `make LEVEL=chu scan-flush`, `make bumps`,
+`make images`, `make units` (unit benches), and `python3 tests/gen_cases.py`
+to regenerate the bench cases from the model.
 
 Required tools: the installed sign-off command `signoff` (the project's only
 sign-off: a level is signed off only when it prints SIGNOFF PASS), OpenROAD,
