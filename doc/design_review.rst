@@ -11,9 +11,10 @@ Hypostyle-CHU design review
 
 The plan was reviewed before any design work, against the requirements alone,
 for faults that a concrete case can show. Findings R1 to R18 come from that
-review, and S1 to S6 from a second review of the fixed plan. T1 to T5 come from
-the first syntheses, the first latency measurement of the tile and the first
-placement of the reworked top, which changed the design. A finding is serious when its case gives a wrong result, a
+review, and S1 to S6 from a second review of the fixed plan. T1 to T6 come from
+the first syntheses, the first latency measurement of the tile, the first
+placement of the reworked top and its first routed sign-off run, which
+changed the design. A finding is serious when its case gives a wrong result, a
 hang or a missed target, and minor when it removes a margin or a corner case.
 
 Bench runs are the ``+test`` runs of ``tb/chu_tb.sv``, unit benches are in
@@ -131,29 +132,31 @@ test or run that covers each.
 |      |          | while the logic was in reset.    | internal reset (S5).             | ready has fallen). Unit bench    |
 |      |          |                                  |                                  | chu_smoke_tb with ``+reset_at``. |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R15  | minor    | Bank registers on the SRAMs'     | SRAM clock pins about 40 ps      | Partly met. Each SRAM clock pin  |
-|      |          | clock leaf have about 35 ps of   | ahead of the bank registers      | has a buffer of its own on the   |
-|      |          | clock to output at FF against 50 | (specification, section 9.1).    | ungated tree, picked for a lead  |
-|      |          | ps of hold plus derate and       |                                  | of 40 ps over the registers that |
-|      |          | uncertainty, about 28 ps short   |                                  | drive its inputs. In the routed  |
-|      |          | on each of 2,208 SRAM inputs.    |                                  | top of run 24 (make report-      |
-|      |          |                                  |                                  | clocks, extracted wires) the     |
-|      |          |                                  |                                  | leads over the read registers    |
-|      |          |                                  |                                  | are -47.0 to +133.1 ps at SS     |
-|      |          |                                  |                                  | (mean 29.0) and -56.8 to +77.0   |
-|      |          |                                  |                                  | ps at FF (mean 4.2); hold is met |
-|      |          |                                  |                                  | at every corner in the top's     |
-|      |          |                                  |                                  | whole sign-off run.              |
-|      |          |                                  |                                  |                                  |
+| R15  | minor    | Bank registers on the SRAMs'     | SRAM clock pins about 40 ps      | Partly met. The SRAM clock pins  |
+|      |          | clock leaf have about 35 ps of   | ahead of the bank registers      | hang on the designed tree's      |
+|      |          | clock to output at FF against 50 | (specification, section 9.1).    | leaves with a buffer each,       |
+|      |          | ps of hold plus derate and       |                                  | picked for a lead of 40 ps over  |
+|      |          | uncertainty, about 28 ps short   |                                  | the registers that drive their   |
+|      |          | on each of 2,208 SRAM inputs.    |                                  | inputs. In the routed top of run |
+|      |          |                                  |                                  | 87 (make report-clocks,          |
+|      |          |                                  |                                  | extracted wires) the leads over  |
+|      |          |                                  |                                  | the read registers are -1.1 to   |
+|      |          |                                  |                                  | +52.8 ps at SS (mean 32.8) and   |
+|      |          |                                  |                                  | -23.1 to +34.6 ps at FF (mean    |
+|      |          |                                  |                                  | 9.6), against -47.0 to +133.1 ps |
+|      |          |                                  |                                  | at SS in run 24. Flat hold is    |
+|      |          |                                  |                                  | met at every corner (+8.2 ps at  |
+|      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Partly met. In run 24 the port   |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | registers lie within 36.3 ps of  |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | their mean at SS and 34.1 ps at  |
-|      |          | only by the 120 ps skew, with    |                                  | FF, the ray port's latest (make  |
-|      |          | the fill registers at the center |                                  | report-clocks); the top's whole  |
-|      |          | and the ray and hit registers    |                                  | sign-off run passes its clocks   |
-|      |          | 300 um west.                     |                                  | check.                           |
-|      |          |                                  |                                  |                                  |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met in run 87. The port          |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | registers lie within 27.8 ps of  |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | their mean at SS, 21.9 ps at TT  |
+|      |          | only by the 120 ps skew, with    |                                  | and 18.8 ps at FF (make report-  |
+|      |          | the fill registers at the center |                                  | clocks), against 36.3 ps at SS   |
+|      |          | and the ray and hit registers    |                                  | in run 24, since the top's       |
+|      |          | 300 um west.                     |                                  | registers hang below one tap of  |
+|      |          |                                  |                                  | the designed tree                |
+|      |          |                                  |                                  | (runs/chu_clock_tree.rst).       |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |
@@ -279,4 +282,15 @@ test or run that covers each.
 |      |          | placed top of run 12 missed      | chain is two flops longer at the | placement.                       |
 |      |          | these paths by 211 ps.           | top (specification, sections 9.2 |                                  |
 |      |          |                                  | and 11).                         |                                  |
++------+----------+----------------------------------+----------------------------------+----------------------------------+
+| T6   | serious  | The routed top of run 24 missed  | The column bus nets keep to M6   | Runs 80 to 87                    |
+|      |          | setup by 57.5 ps (63.8 ps in its | and M7, with about half the      | (runs/chu_column_links.rst). Run |
+|      |          | whole sign-off run) on the       | resistance of M4 and M5, and the | 87 reads -12.8 ps on the column  |
+|      |          | column buses. The wire from a    | top's clock is a designed tree.  | 3 links into tiles 3 and 7,      |
+|      |          | column register in the centre    | A register stage on each bus     | which stays open in              |
+|      |          | block to tile 0's pin ran 637 um | closed the links but fed a lone  | signoff/pending. Bench run       |
+|      |          | on M4 and M5 through 15          | tile only 0.455 pairs a cycle,   | one_tile measured the stage's    |
+|      |          | repeaters and took 297 ps.       | below its cull rate, so it was   | cost.                            |
+|      |          |                                  | not taken (specification,        |                                  |
+|      |          |                                  | section 9.2).                    |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+

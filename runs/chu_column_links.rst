@@ -2,9 +2,9 @@
 .. chu_column_links.rst : top setup on the crossbar's column links
 .. ---------------------------------------------------------------------------
 
-======================================================
-Runs 80 to 86: the column links and the SRAM slew bound
-======================================================
+=======================================================
+Runs 80 to 87: the column links and the SRAM slew bound
+=======================================================
 
 1. Cause
 ========
@@ -70,18 +70,18 @@ The figures at the final stage are given below (flow's own timing, SS and FF
 loaded together).
 
 =====================================  ===========  ===========  ===========
-Figure                                 Run 24       Run 83       Run 86
+Figure                                 Run 24       Run 83       Run 87
 =====================================  ===========  ===========  ===========
 Clock tree                             stock        stock        designed
 Setup WNS (ps)                         -57.5        -127.1       -12.8
 Setup TNS (ps)                         -4,749.4     -3,223.4     -69.8
 Hold (ps)                              +8.2         +8.4         +8.8
-Worst column link into a tile (ps)     -57.5        -18.9        see below
+Worst column link into a tile (ps)     -57.5        -18.9        -12.8
 Cells                                  156,575      173,386      166,306
 =====================================  ===========  ===========  ===========
 
 Run 83 kept the stock tree, and its remaining misses were all clock skew of
-72 to 262 ps between top registers. Run 86 has the designed tree of
+72 to 262 ps between top registers. Run 87 (run 86 with the tree's nets renamed, same figures) has the designed tree of
 ``runs/chu_clock_tree.rst``, the tile of run 60 and the grid of run 42.
 
 5. Not checked
