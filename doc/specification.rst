@@ -820,6 +820,35 @@ SRAM inputs their 50 ps of hold at FF, where the bank registers are about
 project's own script measures insertion and skew over both levels and reports
 the insertion to each tile.
 
+The trunk and the H-tree are placed by script (``flow/clock_htree.tcl``) at
+places computed from the tile pins, four levels of BUFx24 SLVT on M6 and M7
+under a rule of double width and spacing. The tree builder then builds only
+the top's own registers, below one tap beside the root buffer, with delay
+stages that aim them at the tile pins' arrival plus the tiles' internal
+latency from their Liberty. The table below gives the measured arrivals at
+SS in the routed top of run 87 (``make flat-timing`` and ``make
+report-clocks``, extracted wires of both levels).
+
++-----------------------------------------------------------+----------------+
+| Figure                                                    | Run 87, SS     |
++===========================================================+================+
+| Arrival at the eight tile clock pins                      | 299.0 to 300.5 |
+|                                                           | ps             |
++-----------------------------------------------------------+----------------+
+| Tile clock pin to a tile flop (tile of run 60, alone)     | 201.1 to 227.2 |
+|                                                           | ps             |
++-----------------------------------------------------------+----------------+
+| Latest register over both levels                          | 551.7 ps       |
++-----------------------------------------------------------+----------------+
+| Skew of the late arrivals over both levels                | 69.4 ps        |
++-----------------------------------------------------------+----------------+
+| SRAM clock pins ahead of their read registers             | -1.1 to +52.8  |
+|                                                           | ps             |
++-----------------------------------------------------------+----------------+
+| Port registers from their mean                            | at most 27.8   |
+|                                                           | ps             |
++-----------------------------------------------------------+----------------+
+
 The ring domain has its own small tree from ``ring_clk``. In ``shift`` and
 ``capture`` every clock runs at 10 ns.
 
@@ -952,8 +981,14 @@ leakage, about 68 mW a tile, which the top's analysis uses. The planned 40 mW
 would understate the tile's current by about 40%. The tile's sign-off run
 measures 89.12 mW on the workload, which the top's analysis now uses. The
 top's grid has M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um
-at 5.4 um; its whole sign-off run on run 24 reads 4.21% of static drop on VDD
-and 3.90% on VSS, worst at the tiles (runs/chu_signoff_first.rst).
+at 5.4 um. Its whole sign-off run on run 24 read 4.21% of static drop on VDD
+and 3.90% on VSS, worst at the tiles (runs/chu_signoff_first.rst), because the
+check sinks each tile's current at the middle of its M6 straps, up to 4.5 um
+from the nearest M7 via. Over each tile the top now has eleven groups of four
+M7 straps (VSS, VDD, VSS, VDD) every 5.4 um, the middle group centred on the
+straps' middle, and the core's pairs elsewhere, where the edge ports cross
+the tiles on M7. Sign-off's IR check on run 42 reads 1.48% on VDD and 1.66%
+on VSS (runs/chu_power_grid.rst).
 
 The SRAMs alone draw about 1 W/mm2 over the spine. On this estimate the tiles
 draw about 3 W/mm2, three times as much, so their current sets the drop in the
