@@ -702,9 +702,10 @@ RTL freeze.
 | Item                        | Plan           | First          | Runs 8 and 9   |
 |                             |                | synthesis      |                |
 +=============================+================+================+================+
-| Tile cells at N = 2         | 38,000         | about 140,000  | 85,273         |
+| Tile cells at N = 2         | 38,000         | about 140,000  | 83,710         |
 |                             |                |                | synthesized,   |
-|                             |                |                | 90,357 placed  |
+|                             |                |                | 93,738 routed  |
+|                             |                |                | (run 60)       |
 +-----------------------------+----------------+----------------+----------------+
 | Tile flops                  | 17,000         | 34,924         | not recorded   |
 +-----------------------------+----------------+----------------+----------------+
@@ -1320,9 +1321,9 @@ The checks in the table below are planned and not built yet.
 The figures in the table below come from synthesis, layout, flat timing, the
 testbench and the sign-off runs. The recorded column holds earlier runs of
 ``runs/runs.csv`` and the first measurement of the tile in its first form. The
-present column holds the routed tile of run 20 and its whole sign-off run, the
-routed top of run 24 and its whole sign-off run, and ``make flat-timing`` and
-``make report-clocks`` on both. The SRAM model is an abstract view with a typical corner only, so
+present column holds the routed tile of run 60, the routed top of run 87,
+and ``make flat-timing``, ``make report-clocks`` and ``make report-links`` on
+both, with the sign-off runs that each row names. The SRAM model is an abstract view with a typical corner only, so
 figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
@@ -1333,16 +1334,16 @@ figures that involve the SRAMs are estimates.
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | 156,575 routed (run 24)        |
+| Top cells of its own      | 34,000         | fill path alone about        | 166,306 routed (run 87)        |
 |                           |                | 41,500, 118,289 (run 12)     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,603.5 um2 routed, 68.47% of |
-| utilization               | 68%            | um2 (run 11)                 | the frozen outline (run 20)    |
+| Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,158.5 um2 routed, 66.83% of |
+| utilization               | 68%            | um2 (run 11)                 | the frozen outline (run 60)    |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| SLVT share, tile and top  | at most 25%    | not recorded                 | 10.1% of the routed tile (run  |
-|                           |                |                              | 20), 20.8% of the routed top   |
-|                           |                |                              | (run 24)                       |
+| SLVT share, tile and top  | at most 25%    | not recorded                 | 11.0% of the routed tile (run  |
+|                           |                |                              | 60), 19.5% of the routed top   |
+|                           |                |                              | (run 87)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1353,41 +1354,45 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              | reserve; no router violation   |
 |                           |                |                              | (run 21)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | +23.2 ps setup, +5.4 ps hold   |
+| Tile setup slack at SS    | not negative   | +25.8 ps (run 8), -1.3 ps    | +18.8 ps setup, +8.1 ps hold   |
 | after placement           |                | (run 11)                     | over every mode and corner     |
-|                           |                |                              | (tile sign-off, run 20)        |
+|                           |                |                              | (sign-off slack check, run 60) |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -57.5 ps setup (TNS -4,749     |
-| after placement           |                | (run 10), -210.9 ps placed   | ps), +8.2 ps hold at the final |
-|                           |                |                              | stage (run 24); -63.8 ps in    |
-|                           |                | (run 12)                     | the top's whole sign-off run   |
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -12.8 ps setup (TNS -69.8 ps), |
+| after placement           |                | (run 10), -210.9 ps placed   | +8.8 ps hold at the final      |
+|                           |                |                              | stage (run 87); -63.8 ps in    |
+|                           |                | (run 12)                     | the whole sign-off run on run  |
+|                           |                |                              | 24                             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay to each   | at most 330 ps | not recorded                 | 397 to 421 ps at SS (flat      |
-| tile's clock pin          |                |                              | timing, run 24)                |
+| Insertion delay to each   | at most 330 ps | not recorded                 | 299.0 to 300.5 ps at SS (flat  |
+| tile's clock pin          |                |                              | timing, run 87)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay and skew  | at most 650 ps | not recorded                 | 702.5 ps and 81.4 ps at SS     |
-| over both levels          | and 120 ps     |                              | (flat timing, run 24)          |
+| Insertion delay and skew  | at most 650 ps | not recorded                 | 551.7 ps and 69.4 ps at SS     |
+| over both levels          | and 120 ps     |                              | (flat timing, run 87)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Worst routed top paths    | within 714 ps  | reduction port to table      | crossbar column 0 output       |
-| through the crossbar and  |                | write -161.5 ps after        | registers into tile 0's        |
-| the reduction, with their |                | placement (run 12), wire     | segment inputs -63.8 ps (top   |
-| wire share of delay       |                | share not recorded           | sign-off, run 24), -58.4 ps in |
-|                           |                |                              | flat timing                    |
+| Worst routed top paths    | within 714 ps  | reduction port to table      | column 3 output registers into |
+| through the crossbar and  |                | write -161.5 ps after        | tile 3's segment inputs -12.8  |
+| the reduction, with their |                | placement (run 12), wire     | ps, 18.9% of it wire, mostly   |
+| wire share of delay       |                | share not recorded           | on M6 and M7; tile 7's result  |
+|                           |                |                              | into its link register -1.6 ps |
+|                           |                |                              | behind hold buffers (make      |
+|                           |                |                              | report-links, run 87)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -47.0 to   |
-| SRAM inputs at FF         | with the 40 ps |                              | +133.1 ps at SS; hold met at   |
-|                           | offset         |                              | every corner in the top's      |
-|                           |                |                              | sign-off (run 24); buffer      |
-|                           |                |                              | count not separated            |
+| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -1.1 to    |
+| SRAM inputs at FF         | with the 40 ps |                              | +52.8 ps at SS (run 87); flat  |
+|                           | offset         |                              | hold met at every corner;      |
+|                           |                |                              | buffer count not separated     |
+|                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile power on the         | 40 mW          | not recorded                 | 89.1 mW (tile sign-off, run    |
 | sustained workload        | (estimate)     |                              | 20)                            |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Static IR drop inside a   | 1% and 2%      | not recorded                 | 0.50% inside the tile (tile    |
-| tile and at the top       |                |                              | sign-off); 4.21% on VDD and    |
-|                           |                |                              | 3.90% on VSS at the top (top   |
-|                           |                |                              | sign-off, run 24)              |
+| tile and at the top       |                |                              | sign-off, run 20); 1.48% on    |
+|                           |                |                              | VDD and 1.66% on VSS at the    |
+|                           |                |                              | top (sign-off ir check, run    |
+|                           |                |                              | 42)                            |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
 | (workload)                |                |                              |                                |
