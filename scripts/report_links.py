@@ -127,7 +127,7 @@ def main():
                       f"{path['cell']:7.1f}  {path['wire']:7.1f}  {share:6.1f}  "
                       + "  ".join(f"{layers[layer]:6.1f}" for layer in LAYERS[1:8])
                       + f"  {path['start']} -> {path['end']}\n")
-        out.write("lengths in um by layer (M2 to M7) over the nets of each path\n")
+        out.write("lengths in um by layer (M2 to M8) over the whole nets of each path, every branch included\n")
     print(open(args.out).read(), end="")
 
 
