@@ -38,3 +38,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 85,chu,final,-126.5,-5188.3,7.3,1978,0,24483.1,178583,0.1311,be9ed2d,"integration with the designed clock tree of run 26; insertion 292.6 to 589.7 ps; the reduction's paths fail with hold buffers on them and 30 to 80 ps of skew between top registers"
 86,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,80a3162,"run 85 with the transition limit at 320 ps (80a3162, made in a scratch worktree at THREADS=6); worst SRAM input slew 209 ps; insertion 294.3 to 551.7 ps"
 87,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,40e0514,"run 86 with the designed tree's nets renamed (suffix _net), since sign-off's netlist reader refused a net and a cell of one name (clock_htree_centre); same figures"
+88,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,27e0c74,"trial, in a scratch worktree: CLOCK_TILE_LATENCY = min, aiming the top's registers at the tiles' earliest flops; the tap took the same delay stages and the layout is run 87's to the digit"

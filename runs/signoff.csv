@@ -11,15 +11,15 @@ chu_tile,bench_short_list_pairs_per_cycle_c9,1.565
 chu_tile,bench_uncontended_latency_cycles,152
 chu_tile,bench_window_end_ns,1327.1
 chu_tile,bench_window_start_ns,480.3
-chu_tile,cell_area_um2,18519.4
+chu_tile,cell_area_um2,18074.5
 chu_tile,core_area_um2,27169.4
 chu_tile,die_area_um2,27923.6
 chu_tile,excepted_endpoints,0
 chu_tile,exceptions,6
-chu_tile,hold_slack_ns,0.005377
+chu_tile,hold_slack_ns,0.008119
 chu_tile,period_ns,0.714
-chu_tile,power_mw,89.1204
-chu_tile,setup_slack_ns,0.023224
+chu_tile,power_mw,88.3684
+chu_tile,setup_slack_ns,0.018796
 chu_tile,synth_cells,83710
 chu_tile,timed_endpoints,168870
-chu_tile,wire_length_um,391586
+chu_tile,wire_length_um,401955

@@ -1,0 +1,83 @@
+.. ---------------------------------------------------------------------------
+.. chu_integration.rst : both levels with the closure changes together
+.. ---------------------------------------------------------------------------
+
+==========================================================
+Runs 84 to 88: the closure changes together at both levels
+==========================================================
+
+1. Runs
+=======
+
+The tile of run 60 (``runs/chu_tile_closure.rst``), the top grid of run 42
+(``runs/chu_power_grid.rst``), the column bus layers and the transition limit
+(``runs/chu_column_links.rst``) and the designed clock tree of run 26
+(``runs/chu_clock_tree.rst``) were merged and carried through the final stage
+of the top, each run from a full top rebuild on the tile's views. The table
+below gives the flow's final figures at SS.
+
+====  ========  ===========  ==========  =========  =========================
+Run   Commit    Setup (ps)   TNS (ps)    Hold (ps)  Change
+====  ========  ===========  ==========  =========  =========================
+84    b5d797d   -25.8        -79.6       +6.7       stock tree
+85    be9ed2d   -126.5       -5,188.3    +7.3       designed tree, 227 ps limit
+86    80a3162   -12.8        -69.8       +8.8       limit at 320 ps
+87    27e0c74   -12.8        -69.8       +8.8       tree nets renamed
+88    27e0c74   -12.8        -69.8       +8.8       CLOCK_TILE_LATENCY = min
+====  ========  ===========  ==========  =========  =========================
+
+Run 85 lost 110 ps against run 86 on the reduction's paths, where repair had
+put strings of hold buffers and 30 to 80 ps of skew between top registers.
+Run 88 aimed the top's registers at the tiles' earliest flops in place of
+their mean; the tap took the same delay stages, and the layout came out the
+same to the digit.
+
+2. Flat timing and clocks
+=========================
+
+``make flat-timing`` on run 87 reads the figures in the table below, from the
+routed netlists and extracted wires of both levels.
+
+=======  ======  ===========  ==========  ===============  =========
+Mode     Corner  Setup (ps)   Hold (ps)   Insertion (ps)   Skew (ps)
+=======  ======  ===========  ==========  ===============  =========
+func     SS      -12.7        +23.6       551.7            69.4
+func     FF      +81.2        +8.2        382.2            53.9
+shift    FF      +432.3       +8.2        382.2            53.9
+capture  FF      +432.3       +8.2        382.2            53.9
+=======  ======  ===========  ==========  ===============  =========
+
+Flat hold, -4.2 ps at FF in run 24 on ``u_reduction.g_slot[1].entry_q[89]``
+into ``u_reduction.record_data[105]``, is met in every mode and corner. In run
+24 the two registers hung on different branches of the stock tree, which also
+drove the tile clock pins, and the flat view loads those branches with the
+tiles' own clock inputs in place of the pin capacitance of the tile's view.
+With the designed tree the tile pins hang on the H-tree alone and the top's
+registers below one tap. The cause in run 24 was not isolated by a run of its
+own, so this is the reading of the two layouts, not a measurement.
+
+``make report-clocks`` on run 87 gives SRAM clock leads over their read
+registers of -1.1 to +52.8 ps at SS (mean 32.8) and -23.1 to +34.6 ps at FF,
+against the 40 ps of design review R15, and port registers within 27.8 ps of
+their mean at SS, 21.9 ps at TT and 18.8 ps at FF, against R16's 30 ps.
+
+3. What stays open
+==================
+
+Setup misses by 12.8 ps on the links from ``u_crossbar.g_column_out[3]`` into
+``u_tile3`` and ``u_tile7``. The tile of run 60 clocks its flops about 40 ps
+earlier than run 20's, so its view asks 94.7 ps of setup at the segment pins
+in place of 64.9. One result lane of tile 7 into ``u_reduction.g_link[7]``
+misses by 1.6 ps behind 508 ps of hold buffers. ``make report-links`` lists
+both (section 14 of the specification).
+
+4. Sign-off runs
+================
+
+The tile's whole run with ``--record`` started on be9ed2d and the top's on
+27e0c74 (18:45 UTC). Their verdicts are in section 5 when they end.
+
+5. Verdicts
+===========
+
+Not yet written: the runs had not ended.
