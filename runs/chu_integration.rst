@@ -80,4 +80,8 @@ The tile's whole run with ``--record`` started on be9ed2d and the top's on
 5. Verdicts
 ===========
 
-Not yet written: the runs had not ended.
+The tile's whole run (18:12 to 18:59 UTC, tile files of be9ed2d, the tile of
+run 60) gives SIGNOFF PASS with 27 checks, and recorded its figures in
+runs/signoff.csv: setup +18.8 ps, hold +8.1 ps, 66.83% utilization, 88.37 mW,
+IR drop 0.51% (excerpt in signoff/reports/chu_tile.txt). The top's verdict is
+not yet written: its run had not ended.
