@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================================
-Runs 84 to 88: the closure changes together at both levels
+Runs 84 to 90: the closure changes together at both levels
 ==========================================================
 
 1. Runs
@@ -70,6 +70,15 @@ earlier than run 20's, so its view asks 94.7 ps of setup at the segment pins
 in place of 64.9. One result lane of tile 7 into ``u_reduction.g_link[7]``
 misses by 1.6 ps behind 508 ps of hold buffers. ``make report-links`` lists
 both (section 14 of the specification).
+
+Two trials on the clock balance did not gain. Aiming the top's registers 21 ps
+earlier (run 89, ``CLOCK_TILE_LATE_DERATE`` of 0.95) changed nothing, because
+the tap already carries no delay stage: the top's registers arrive at 501.7
+ps from the depth of their own leaves, at or past the target. Clocking the
+tiles 18 ps later with BUFx12 quadrant buffers (run 90) took the tile pins to
+317.7 ps and setup to -17.0 ps (TNS -174.0 ps). A shallower leaf tree for the
+top's registers, or a tile input side that asks less setup, is what remains
+to try.
 
 4. Sign-off runs
 ================
