@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # The last violations are mended on the routed database, round by round, with
 # each round routed and extracted again.
 tool_routed_repair
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -135,3 +135,11 @@ export CLOCK_DELAY_CELL   := BUFx4_ASAP7_75t_SL
 export CLOCK_TILE_LATENCY := mean
 CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CLOCK_HTREE_LAYERS CLOCK_HTREE_NDR \
                        CLOCK_TAP_NODES CLOCK_TAP_CELL CLOCK_DELAY_CELL RCX_RULES CLOCK_TILE_LATENCY
+
+# -----------------------------------------------------------------------------
+# Final stage
+# -----------------------------------------------------------------------------
+# Cells on paths under this setup slack (ps, slow corner) after the repair on
+# extracted wires take their SLVT twins. The flow's slack reads about 6 ps
+# below sign-off's on the column links (runs 87 and its whole run).
+VT_SWAP_SLACK     := 5.0
