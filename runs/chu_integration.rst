@@ -92,5 +92,23 @@ The tile's whole run with ``--record`` started on be9ed2d and the top's on
 The tile's whole run (18:12 to 18:59 UTC, tile files of be9ed2d, the tile of
 run 60) gives SIGNOFF PASS with 27 checks, and recorded its figures in
 runs/signoff.csv: setup +18.8 ps, hold +8.1 ps, 66.83% utilization, 88.37 mW,
-IR drop 0.51% (excerpt in signoff/reports/chu_tile.txt). The top's verdict is
-not yet written: its run had not ended.
+IR drop 0.51% (excerpt in signoff/reports/chu_tile.txt).
+
+The top's whole run on run 87 (27e0c74, from 18:45 UTC) had judged lock,
+size, structure, design, equiv, placement, rtl, crossings, coverage, bench,
+power, grid, gatesim, parasitics, electrical, corners, macros and ir by 20:50
+UTC, all passing, with ir at 1.47% on VDD and 1.64% on VSS. Slack is open:
+setup in func at SS misses by 6.1 ps on 7 of 56,314 endpoints (total 22.1
+ps), the column 3 links into tiles 3 and 7, and every other slack item
+passes. Routing, drc, lvs, mutants and the constraint checks had not ended.
+
+6. Last setup misses
+====================
+
+Run 91 adds a scripted step to the final stage (``flow/vt_swap.tcl``): after
+the repair on extracted wires, every cell on a path under 5 ps of setup slack
+at SS takes its SLVT twin, which has the same footprint, so no wire moves.
+On run 87's layout it swapped 67 cells in two rounds, and the flow then read
++4.4 ps of setup (TNS 0) and +8.8 ps of hold, flat timing +5.0 ps of setup at
+SS and +8.2 ps of hold at FF, and the SLVT share rose from 19.5% to 19.6%.
+Sign-off's slack check on run 91 had not ended when this was written.

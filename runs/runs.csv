@@ -41,3 +41,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 88,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,27e0c74,"trial, in a scratch worktree: CLOCK_TILE_LATENCY = min, aiming the top's registers at the tiles' earliest flops; the tap took the same delay stages and the layout is run 87's to the digit"
 89,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,27e0c74,"trial, in a scratch worktree: CLOCK_TILE_LATE_DERATE = 0.95 to aim the top's registers earlier; the tap already had no delay stage (registers at 501.7 ps, at or past the target), so the layout is run 87's"
 90,chu,final,-17.0,-174.0,7.8,692,0,23696.4,166065,0.1269,27e0c74,"trial, not taken, in a scratch worktree: BUFx12 in place of BUFx24 at the H-tree quadrants to clock the tiles later; tile pins at 317.7 ps, setup -17.0 ps, TNS -174.0 ps"
+91,chu,final,4.4,0.0,8.8,654,0,23393.6,166306,0.1252,1d1f1e8,"run 87 with the SLVT swap of the final stage (made in a scratch worktree at THREADS=4): 67 cells on the column 3 links and the tile 7 lane; insertion 294.3 to 551.7 ps"
