@@ -96,11 +96,12 @@ IR drop 0.51% (excerpt in signoff/reports/chu_tile.txt).
 
 The top's whole run on run 87 (27e0c74, from 18:45 UTC) had judged lock,
 size, structure, design, equiv, placement, rtl, crossings, coverage, bench,
-power, grid, gatesim, parasitics, electrical, corners, macros and ir by 20:50
-UTC, all passing, with ir at 1.47% on VDD and 1.64% on VSS. Slack is open:
+power, grid, gatesim, parasitics, electrical, corners, macros, ir, lvs and
+mutants by 20:50 UTC, all passing, with ir at 1.47% on VDD and 1.64% on VSS. Slack is open:
 setup in func at SS misses by 6.1 ps on 7 of 56,314 endpoints (total 22.1
 ps), the column 3 links into tiles 3 and 7, and every other slack item
-passes. Routing, drc, lvs, mutants and the constraint checks had not ended.
+passes. Routing, drc, the constraint checks and record had not ended when the
+session landed, which stopped the run.
 
 6. Last setup misses
 ====================
