@@ -60,16 +60,6 @@ foreach pin [all_registers -clock $clock -clock_pins] {
 }
 set register_mean [mean [dict values $registers]]
 
-# Registers among the given pins' instances
-proc arrivals_of {pins} {
-    set found {}
-    foreach pin $pins {
-        set name [get_full_name [$pin instance]]
-        if {[dict exists $::registers $name]} { dict set found $name [dict get $::registers $name] }
-    }
-    return $found
-}
-
 set file [open $report_dir/clocks_$corner.rpt w]
 puts $file "Clock arrivals of $clock at the top, corner $corner, wires $wires"
 puts $file "Times in ps from the $clock port, midway between early and late arrival."
@@ -93,7 +83,7 @@ set leads {}
 foreach sram [lsort -dictionary [lmap cell $srams { get_full_name $cell }]] {
     set arrival [midway [get_pins $sram/$sram_pin]]
     set ends [get_fanout -from [get_pins $sram/rd_out*] -endpoints_only -flat]
-    set readers [arrivals_of $ends]
+    set readers [registers_among $ends $registers]
     if {![dict size $readers]} { error "report_clocks: no register captures the read data of $sram" }
     set reader_mean [mean [dict values $readers]]
     lappend leads [expr {$reader_mean - $arrival}]
@@ -106,24 +96,7 @@ puts $file [format "Lead over %d SRAMs: least %.1f, mean %.1f, most %.1f" [lleng
 # -----------------------------------------------------------------------------
 # Port registers
 # -----------------------------------------------------------------------------
-# Scan enable and scan mode reach every flop, so they are no port paths here.
-set port_groups {
-    fill {fill_*}
-    ray  {ray_*}
-    hit  {hit_*}
-    scan {scan_in[*] scan_out[*]}
-}
-set port_registers {}
-dict for {group patterns} $port_groups {
-    set inputs  [get_ports -quiet $patterns -filter "direction == input"]
-    set outputs [get_ports -quiet $patterns -filter "direction == output"]
-    set pins {}
-    if {[llength $inputs]}  { lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat] }
-    if {[llength $outputs]} { lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat] }
-    set found [arrivals_of $pins]
-    if {![dict size $found]} { error "report_clocks: no register on the $group ports" }
-    dict set port_registers $group $found
-}
+set port_registers [port_registers $registers]
 set all_ports [dict merge {*}[dict values $port_registers]]
 set port_mean [mean [dict values $all_ports]]
 
