@@ -462,27 +462,33 @@ spine-cut-bad:
 # Flat timing of the top with its tiles' netlists, one session for each mode and
 # corner, then the targets. FLAT_STAGE=place times the placed netlists without
 # parasitics, for development only, and the summary says so.
-.PHONY: flat-timing flat-bad report-clocks report-links report-links-bad
+.PHONY: flat-timing flat-bad report-clocks report-links report-links-bad report-insertion report-insertion-bad
 
 FLAT_STAGE   ?= final
 FLAT_DIR      = $(BUILD_ROOT)/flat
 FLAT_MODES    = func shift capture
 FLAT_CORNERS  = SS TT FF
 FLAT_NETLIST  = $(if $(filter place,$(FLAT_STAGE)),4_place,7_final)
-FLAT_SESSION  = LEVEL=chu LEVEL_DIR=$(FLAT_DIR) SDC_FILE=constraints/chu.sdc FLAT_STAGE=$(FLAT_STAGE) \
+FLAT_SESSION  = LEVEL=chu SDC_FILE=constraints/chu.sdc FLAT_STAGE=$(FLAT_STAGE) \
                 FLAT_MACRO_LIB_FILES="$(SRAM_LIB_FILE)" \
                 FLAT_TOP_NETLIST=$(BUILD_ROOT)/chu/$(FLAT_NETLIST).v FLAT_TILE_NETLIST=$(TILE_DIR)/$(FLAT_NETLIST).v \
                 FLAT_TOP_SPEF=$(BUILD_ROOT)/chu/7_final.spef FLAT_TILE_SPEF=$(TILE_DIR)/7_final.spef
 
+# One flat session for each mode ($(2)) and corner ($(3)) into the folder $(1),
+# one after another, since each loads the whole top; status is 1 if any failed.
+define flat_sessions
+status=0; for mode in $(2); do for corner in $(3); do \
+  log=$(1)/logs/flat_$${mode}_$${corner}.log; \
+  $(FLAT_SESSION) LEVEL_DIR=$(1) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+    $(PNR_CMD) -threads $(THREADS) -log $$log flow/flat_timing.tcl > /dev/null \
+    && grep "^flat_timing:" $$log || { echo "$@: the $$mode $$corner session failed ($$log)"; tail -2 $$log; status=1; }; \
+done; done
+endef
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)/logs
 	@rm -f $(FLAT_DIR)/reports/flat_* $(FLAT_DIR)/flat_summary.txt
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  log=$(FLAT_DIR)/logs/flat_$${mode}_$${corner}.log; \
-	  $(FLAT_SESSION) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
-	    $(PNR_CMD) -threads $(THREADS) -log $$log flow/flat_timing.tcl > /dev/null \
-	    && grep "^flat_timing:" $$log || { echo "flat-timing: the $$mode $$corner session failed ($$log)"; tail -2 $$log; status=1; }; \
-	done; done; \
+	@$(call flat_sessions,$(FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS)); \
 	$(PYTHON) scripts/check_flat.py --metrics $(FLAT_DIR)/reports --pending signoff/pending \
 	  --summary $(FLAT_DIR)/flat_summary.txt $(if $(filter place,$(FLAT_STAGE)),--development) || status=1; \
 	exit $$status
@@ -538,6 +544,31 @@ report-links-bad:
 	if [ $$status -ne 1 ] || ! grep -q "lacks the classes hit_port" $(FLAT_DIR)/links_bad.log; then \
 	  echo "report-links-bad: the check gave $$status on the bad list without naming hit_port"; exit 1; fi; \
 	echo "report-links-bad: the bad path list fails as it should"
+
+# Clock insertion to each tile, to the top's registers, the port registers and
+# the SRAMs, from flat timing of the final top in func at SS and at FF.
+INSERTION_DIR     = $(BUILD_ROOT)/insertion
+INSERTION_CORNERS = SS FF
+
+report-insertion:
+	@mkdir -p $(INSERTION_DIR)/logs
+	@rm -f $(INSERTION_DIR)/reports/flat_*
+	@$(call flat_sessions,$(INSERTION_DIR),func,$(INSERTION_CORNERS)); \
+	$(PYTHON) scripts/report_insertion.py --out $(INSERTION_DIR)/insertion.rpt \
+	  --lists $(foreach corner,$(INSERTION_CORNERS),$(INSERTION_DIR)/reports/flat_func_$(corner)_insertion.tsv) || status=1; \
+	exit $$status
+
+# The report must fail the bad list, which lacks tile u_tile5 and the SRAM
+# section and holds a line cut short (exit 1).
+report-insertion-bad:
+	@mkdir -p $(INSERTION_DIR)
+	@status=0; $(PYTHON) scripts/report_insertion.py --lists tests/cases/insertion_bad.tsv \
+	  --out $(INSERTION_DIR)/insertion_bad.rpt > $(INSERTION_DIR)/insertion_bad.log 2>&1 || status=$$?; \
+	cat $(INSERTION_DIR)/insertion_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "unparsed line" $(INSERTION_DIR)/insertion_bad.log \
+	  || ! grep -q "lacks sram" $(INSERTION_DIR)/insertion_bad.log; then \
+	  echo "report-insertion-bad: the report gave $$status on the bad list, 1 naming its unparsed line and the missing SRAM section expected"; exit 1; fi; \
+	echo "report-insertion-bad: the report failed the bad list, as it must"
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -117,23 +117,29 @@ foreach group $groups {
 # targets leave them out.
 set macros [setting SRAM_MASTERS fakeram_256x128]
 set macro_pins 0
+set macro_arrivals {}
 set unclocked 0
 set sinks {}
+set register_arrivals {}
+set late_by_group {}
 foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [$pin instance] ref_name] in $macros} {
-        incr macro_pins
-        continue
-    }
-    set name  [get_full_name $pin]
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![known $late] || ![known $early]} {
         incr unclocked
         continue
     }
+    if {[get_property [$pin instance] ref_name] in $macros} {
+        incr macro_pins
+        lappend macro_arrivals $late
+        continue
+    }
+    set name [get_full_name $pin]
+    dict set register_arrivals [get_full_name [$pin instance]] $late
     set group [lindex [split $name /] 0]
     if {$group ni $tiles} { set group top }
     dict incr count $group
+    dict lappend late_by_group $group $late
     if {$early < [dict get $earliest $group]} { dict set earliest $group $early }
     if {$late > [dict get $latest $group]}    { dict set latest $group $late }
     if {$late < [dict get $late_min $group]}  { dict set late_min $group $late }
@@ -194,6 +200,28 @@ close $file
 report_clock_latency -clock $clock -digits 1 >> $report_dir/${session}_clock.rpt
 report_clock_skew -setup -clock $clock -digits 1 >> $report_dir/${session}_clock.rpt
 report_clock_skew -hold -clock $clock -digits 1 >> $report_dir/${session}_clock.rpt
+
+# -----------------------------------------------------------------------------
+# Insertion by group
+# -----------------------------------------------------------------------------
+# Every figure here is a late arrival, so that a group's spread is its skew as
+# above. make report-insertion reads this list.
+proc insertion_row {file kind name values {clock_pin -}} {
+    puts $file [join [list $kind $name [llength $values] $clock_pin \
+        [format %.1f [extreme $values min]] [format %.1f [extreme $values max]]] \t]
+}
+
+set file [open $report_dir/${session}_insertion.tsv w]
+puts $file "# flat_insertion mode $mode corner $corner stage $stage parasitics $parasitics tiles [llength $tiles]"
+insertion_row $file top top [dict get $late_by_group top]
+foreach name $tiles {
+    insertion_row $file tile $name [dict get $late_by_group $name] [format %.1f [dict get $tile_pins $name]]
+}
+dict for {group found} [port_registers $register_arrivals] {
+    insertion_row $file port $group [dict values $found]
+}
+if {[llength $macro_arrivals]} { insertion_row $file sram sram $macro_arrivals }
+close $file
 
 # -----------------------------------------------------------------------------
 # Metrics
