@@ -530,7 +530,7 @@ report-links:
 	  LEVEL=chu LEVEL_DIR=$(FLAT_DIR) SDC_FILE=constraints/chu.sdc LINKS_CORNER=$$corner \
 	  LINKS_DB=$(BUILD_ROOT)/chu/7_final.odb LINKS_SPEF=$(BUILD_ROOT)/chu/7_final.spef \
 	  LINKS_OUT=$(FLAT_DIR)/reports/links_$$corner.tsv \
-	  LINKS_MACRO_LIB_FILES="$(VIEW_DIR)/chu_tile_$$corner.lib $(SRAM_LIB_FILE)" \
+	  LINKS_MACRO_LIB_FILES="$(VIEW_DIR)/chu_tile_$$corner.lib $(SRAM_LIB_FILE)" MACRO_LEFS="$(VIEW_DIR)/chu_tile.lef $(SRAM_LEF_FILE)" \
 	  $(PNR_CMD) -threads $(THREADS) -log $(FLAT_DIR)/logs/links_$$corner.log flow/report_links.tcl > /dev/null \
 	  || { echo "report-links: the $$corner session failed"; tail -2 $(FLAT_DIR)/logs/links_$$corner.log; exit 1; }; \
 	done
