@@ -818,30 +818,33 @@ paths are budgeted against the neighbouring partitions. The SRAM clock pins hang
 on the register tree about 40 ps ahead of the bank registers. This gives the
 SRAM inputs their 50 ps of hold at FF, where the bank registers are about
 28 ps short on a common leaf, and gives the read path the same 40 ps. The
-project's own script measures insertion and skew over both levels and reports
-the insertion to each tile.
+project's own scripts measure insertion and skew over both levels
+(``make flat-timing``) and the insertion to each tile
+(``make report-insertion``).
 
 The trunk and the H-tree are placed by script (``flow/clock_htree.tcl``) at
 places computed from the tile pins, four levels of BUFx24 SLVT on M6 and M7
 under a rule of double width and spacing. The tree builder then builds only
 the top's own registers, below one tap beside the root buffer, with delay
 stages that aim them at the tile pins' arrival plus the tiles' internal
-latency from their Liberty. The table below gives the measured arrivals at
-SS in the routed top of run 87 (``make flat-timing`` and ``make
-report-clocks``, extracted wires of both levels).
+latency from their Liberty.
+
+The figures below are measured on the routed top of run 91 (commit 1d1f1e8
+for the top's flow, with the tile files of be9ed2d, the tile of run 60), with
+the routed netlists and extracted wires of both levels. Run 91 keeps the
+clock tree of run 87, and ``make flat-timing`` and ``make report-clocks`` read
+the same clock figures on both. The table below gives the figures over both
+levels at SS.
 
 +-----------------------------------------------------------+----------------+
-| Figure                                                    | Run 87, SS     |
+| Figure                                                    | Run 91, SS     |
 +===========================================================+================+
-| Arrival at the eight tile clock pins                      | 299.0 to 300.5 |
-|                                                           | ps             |
-+-----------------------------------------------------------+----------------+
-| Tile clock pin to a tile flop (tile of run 60, alone)     | 201.1 to 227.2 |
-|                                                           | ps             |
-+-----------------------------------------------------------+----------------+
 | Latest register over both levels                          | 551.7 ps       |
 +-----------------------------------------------------------+----------------+
 | Skew of the late arrivals over both levels                | 69.4 ps        |
++-----------------------------------------------------------+----------------+
+| Tile clock pin to a tile flop (tile of run 60, alone)     | 201.1 to 227.2 |
+|                                                           | ps             |
 +-----------------------------------------------------------+----------------+
 | SRAM clock pins ahead of their read registers             | -1.1 to +52.8  |
 |                                                           | ps             |
@@ -849,6 +852,62 @@ report-clocks``, extracted wires of both levels).
 | Port registers from their mean                            | at most 27.8   |
 |                                                           | ps             |
 +-----------------------------------------------------------+----------------+
+
+``make report-insertion`` measures the insertion to each tile in ``func``, flat
+across the hierarchy, with the tile's netlist and parasitics read into every
+copy and each corner in a session of its own. The table below gives its
+figures for run 91. Each figure is a late arrival in ps from the ``clk`` port, with
+the 5% derate, and the margin is what the latest flop of the group leaves of
+the 650 ps limit. The port rows are the top's own registers on the fill, ray,
+hit and scan port paths, and the SRAM clock pins carry no margin, since the
+limit applies to flops.
+
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Clock pins    | SS                                    | FF                                    |
+|               +---------+----------+---------+--------+---------+----------+---------+--------+
+|               | Tile    | Earliest | Latest  | Margin | Tile    | Earliest | Latest  | Margin |
+|               | pin     |          |         |        | pin     |          |         |        |
++===============+=========+==========+=========+========+=========+==========+=========+========+
+| ``u_tile0``   | 299.7   | 488.2    | 514.4   | 135.6  | 226.6   | 348.9    | 369.7   | 280.3  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile1``   | 300.5   | 489.1    | 515.3   | 134.7  | 227.4   | 349.7    | 370.5   | 279.5  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile2``   | 299.0   | 487.6    | 513.8   | 136.2  | 226.4   | 348.8    | 369.5   | 280.5  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile3``   | 300.2   | 488.9    | 515.1   | 134.9  | 227.6   | 350.0    | 370.8   | 279.2  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile4``   | 299.8   | 488.2    | 514.4   | 135.6  | 226.7   | 349.0    | 369.7   | 280.3  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile5``   | 300.5   | 489.0    | 515.2   | 134.8  | 227.3   | 349.7    | 370.4   | 279.6  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile6``   | 299.1   | 487.6    | 513.8   | 136.2  | 226.5   | 348.8    | 369.6   | 280.4  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile7``   | 299.8   | 488.4    | 514.6   | 135.4  | 227.1   | 349.5    | 370.2   | 279.8  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Hit port      |         | 513.9    | 534.8   | 115.2  |         | 360.0    | 368.5   | 281.5  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Scan port     |         | 495.3    | 541.0   | 109.0  |         | 339.8    | 371.1   | 278.9  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| SRAM clock    |         | 451.2    | 507.6   |        |         | 318.2    | 371.4   |        |
+| pins          |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+
+The tile pins lie within 1.5 ps of each other at SS and 1.2 ps at FF, 29.5 ps
+under the top's 330 ps share at SS. Inside the tiles the flops follow 188.4 to
+214.9 ps after their pin at SS, within the tiles' 270 ps share. The least
+margin to 650 ps is 134.7 ps over the tiles' flops (``u_tile1``) and 98.3 ps
+over every flop, at one of the top's own registers, which arrive up to 36.4 ps
+after the latest tile flop.
 
 The ring domain has its own small tree from ``ring_clk``. In ``shift`` and
 ``capture`` every clock runs at 10 ns.
