@@ -9,231 +9,416 @@ Hypostyle-CHU integration notes
 1. Block
 ========
 
-``chu`` is a hardened block that contains eight hardened ``chu_tile`` instances
-and sixteen ``fakeram_256x128`` macros. The L1 fill port is on the north edge,
-the ray and hit ports on the west edge, and the register ring and the test
-ports on the south edge. The ports, formats and protocol rules are given in the
-interface specification, and the floorplan and clocking in the design
-specification.
+``chu`` is a hardened block of 964.440 x 482.220 um, a 2:1 rectangle frozen
+with the RTL (design specification, section 8.4.1). It contains eight copies
+of the hardened tile ``chu_tile`` (229.824 x 121.500 um) and sixteen
+``fakeram_256x128`` SRAMs. Tiles ``u_tile0`` to ``u_tile3`` form the north row
+from west to east, and ``u_tile4`` to ``u_tile7`` the south row, mirrored
+about the horizontal axis so that every tile's pin edge faces the spine
+between the rows. The spine is 228.96 um high and holds the SRAMs, in eight
+banks of two, and the top's own logic. The channels between tiles are
+11.664 um wide and hold no cells (design specification, section 8).
 
-The outline is a 2:1 rectangle, fixed at RTL freeze. The latest layout runs
-use a die of 894.2 x 447.1 um, with tiles of 212.1 x 123.7 um and a spine of
-190 um (design specification, sections 8.3 and 8.4). The tile is still above
-its planned size (design specification, section 12), so the outline can still
-change before the freeze.
+The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
+rules are given in the interface specification, and the floorplan and
+clocking in the design specification. The tile signs off on its own (SIGNOFF
+PASS in its whole sign-off run). The top is not signed off yet: its last whole
+run, on run 87, held setup open at -6.1 ps, and run 91, whose layout these
+notes describe, has not been judged by sign-off (section 9).
 
-2. Clocks
+2. Pins and layers
+==================
+
+The top's signal pins lie on three edges, as the table below gives them for
+the final layout of run 91. Positions are measured from the die's lower left
+corner.
+
++--------+----------------------------+-------+-------+------------------------------------------+
+| Edge   | Ports                      | Pins  | Layer | Span                                     |
++========+============================+=======+=======+==========================================+
+| North  | ``clk``, ``rst_n``,        | 535   | M7    | x = 406.8 to 542.2 um, ``clk`` at        |
+|        | ``fill_*``                 |       |       | 482.192 um, the middle of the edge       |
++--------+----------------------------+-------+-------+------------------------------------------+
+| West   | ``ray_*``, ``hit_*``       | 278   | M6    | y = 177.8 to 291.7 um, within the spine  |
++--------+----------------------------+-------+-------+------------------------------------------+
+| South  | ``ring_*``, ``scan_*``     | 104   | M7    | x = 422.3 to 542.1 um                    |
++--------+----------------------------+-------+-------+------------------------------------------+
+
+The top routes signals on M1 to M7 and uses M7 over the tiles. M8 and M9
+carry only power. The supply pins ``VDD`` and ``VSS`` are the vertical M9
+straps, 1.6 um wide, that run over the whole height of the die, each supply's
+5.4 um apart and interleaved with the other's (section 7).
+
+The tile's pins are given in the table below, from its LEF view.
+
++------------------+--------+------------------------------------------------------------+
+| Pins             | Layer  | Place                                                      |
++==================+========+============================================================+
+| 573 signal pins  | M5     | The spine-facing edge, x = 4.1 to 225.3 um. The segment    |
+|                  |        | link, ``cfg_patch_scale`` and ``rst_n`` lie west of the    |
+|                  |        | clock, the test, credit, counter and result pins east of   |
+|                  |        | it.                                                        |
++------------------+--------+------------------------------------------------------------+
+| ``clk``          | M5     | x = 114.912 um, the middle of the spine-facing edge        |
++------------------+--------+------------------------------------------------------------+
+| ``VDD``, ``VSS`` | M6     | Horizontal straps of 0.288 um across the tile, each        |
+|                  |        | supply's 5.4 um apart, which the top joins from M7         |
++------------------+--------+------------------------------------------------------------+
+
+The tile routes on M1 to M6, and its view blocks those layers over its whole
+area.
+
+3. Clocks
 =========
 
 The block has the two clocks of the table below. They are asynchronous to each
 other, and every crossing between them goes through the block's own
 synchronizers.
 
-+--------------+---------------+---------------+-------------------------------+
-| Clock        | ``func``      | ``shift``,    | Notes                         |
-|              |               | ``capture``   |                               |
-+==============+===============+===============+===============================+
-| ``clk``      | 714 ps        | 10 ns         | Shared with the L1. Enters at |
-|              |               |               | the middle of the north edge. |
-+--------------+---------------+---------------+-------------------------------+
-| ``ring_clk`` | 10 ns         | 10 ns         | Clocks the ring node and the  |
-|              |               |               | ring chain only.              |
-+--------------+---------------+---------------+-------------------------------+
++--------------+----------+------------------------+----------------------------------+
+| Clock        | ``func`` | ``shift``, ``capture`` | Pin                              |
++==============+==========+========================+==================================+
+| ``clk``      | 714 ps   | 10 ns                  | North edge, M7, at the middle    |
++--------------+----------+------------------------+----------------------------------+
+| ``ring_clk`` | 10 ns    | 10 ns                  | South edge, M7, x = 426.384 um   |
++--------------+----------+------------------------+----------------------------------+
 
-The insertion delay from the ``clk`` port to any flop of either level is at
+The insertion delay from the ``clk`` pin to any flop of either level is at
 most 650 ps, with at most 120 ps of skew, so that the block balances with the
-L1 and traversal partitions on the same spine. The design specification,
-section 9, splits this budget between the levels. The measured insertion to
-each tile is reported with each layout run.
+L1 and traversal partitions on the same spine. The budget is split as 330 ps
+from the pin to a tile's clock pin and 270 ps inside the tile (design
+specification, section 9.1). The top's designed trunk and H-tree drive the
+eight tile pins, and the top's own registers are aimed at the tiles' flops.
 
-3. Resets
-=========
+The table below gives the insertion that ``make report-insertion`` measures on
+the build of run 91 (commit 1d1f1e8 for the top's flow, with the tile files of
+be9ed2d, the tile of run 60), in ``func`` and flat over both levels, with each
+tile's netlist and extracted parasitics read into every copy. Each figure is a
+late arrival in ps from the ``clk`` pin with the 5% derate, and the margin is
+what the latest flop of the group leaves of the 650 ps limit. The port rows
+are the top's own registers on the port paths.
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each
-alone. Both are active low and may be asserted and released at any time,
-because each is sampled, on assertion and on release, by a two-stage
-synchronizer in its own domain. Each must stay low for at least four cycles of
-its own clock. At power-up both are asserted and released together.
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Clock pins    | SS                                    | FF                                    |
+|               +---------+----------+---------+--------+---------+----------+---------+--------+
+|               | Tile    | Earliest | Latest  | Margin | Tile    | Earliest | Latest  | Margin |
+|               | pin     |          |         |        | pin     |          |         |        |
++===============+=========+==========+=========+========+=========+==========+=========+========+
+| ``u_tile0``   | 299.7   | 488.2    | 514.4   | 135.6  | 226.6   | 348.9    | 369.7   | 280.3  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile1``   | 300.5   | 489.1    | 515.3   | 134.7  | 227.4   | 349.7    | 370.5   | 279.5  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile2``   | 299.0   | 487.6    | 513.8   | 136.2  | 226.4   | 348.8    | 369.5   | 280.5  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile3``   | 300.2   | 488.9    | 515.1   | 134.9  | 227.6   | 350.0    | 370.8   | 279.2  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile4``   | 299.8   | 488.2    | 514.4   | 135.6  | 226.7   | 349.0    | 369.7   | 280.3  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile5``   | 300.5   | 489.0    | 515.2   | 134.8  | 227.3   | 349.7    | 370.4   | 279.6  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile6``   | 299.1   | 487.6    | 513.8   | 136.2  | 226.5   | 348.8    | 369.6   | 280.4  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| ``u_tile7``   | 299.8   | 488.4    | 514.6   | 135.4  | 227.1   | 349.5    | 370.2   | 279.8  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Hit port      |         | 513.9    | 534.8   | 115.2  |         | 360.0    | 368.5   | 281.5  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| Scan port     |         | 495.3    | 541.0   | 109.0  |         | 339.8    | 371.1   | 278.9  |
+| registers     |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
+| SRAM clock    |         | 451.2    | 507.6   |        |         | 318.2    | 371.4   |        |
+| pins          |         |          |         |        |         |          |         |        |
++---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 
-During a core reset, ``fill_ready``, ``ray_ready`` and ``hit_valid`` fall from
-registers one cycle before the logic behind them resets, and the ring keeps
-working. During a ring reset, the ring node ignores its input and drives no
-frame, and the fill, ray and hit ports keep working. The exact sequence and
-what each reset clears are given in interface section 10.
-
-After a core reset, ``ray_ready`` rises by itself, one cycle after the internal
-reset ends. ``fill_ready`` rises only once the L1 offers a beat, because the
-block raises it for a beat it has seen (interface, section 7.3), so the L1
-must not wait for ``fill_ready`` before it raises ``fill_valid``. The L1 and
-the traversal unit need no other action after a core reset of the block. The
-block discards the rest of a ray or strand that its reset cut. The register
-ring gets answers from the core again from the 128th core cycle after its
-reset.
-
-The reset synchronizers have no test bypass, and ``scan_mode`` selects no reset
-path. In test modes the reset ports act through the synchronizers as in
-functional mode, and the scan chains, which hold the synchronizer flops like
-every other register, set the internal resets directly.
+The tiles' own share, from their clock pin to their flops, is 188.4 to
+214.9 ps at SS and 122.3 to 143.2 ps at FF. The least margin to 650 ps is
+98.3 ps at SS, at one of the top's own registers, and 134.7 ps over the tiles'
+flops. The skew of the late arrivals over both levels is 69.4 ps at SS
+(``make flat-timing``). The ring clock has a small tree of its own, which
+these reports do not measure.
 
 4. Port budgets
 ===============
 
 The neighbouring partitions and the block share each cycle as given in the
-table below. A budget is the external delay on the input or output, and it
-applies to an interface's ready signal as well as to its data.
+table below. A budget is the external delay on an input or an output, and it
+applies to an interface's ready signal as well as to its data. Every delay
+counts from the mean clock arrival at the block's registers, not from the
+clock pin, and the minimum delays are zero.
 
-+---------------------+---------+--------------------+---------------------+
-| Interface           | Edge    | Ports              | Budget              |
-+=====================+=========+====================+=====================+
-| L1 fill             | north   | ``fill_*``         | 320 ps, inputs and  |
-|                     |         |                    | outputs, ``func``   |
-+---------------------+---------+--------------------+---------------------+
-| Rays and candidates | west    | ``ray_*``          | 285 ps, inputs and  |
-|                     |         |                    | outputs, ``func``   |
-+---------------------+---------+--------------------+---------------------+
-| Hits                | west    | ``hit_*``          | 355 ps, inputs and  |
-|                     |         |                    | outputs, ``func``   |
-+---------------------+---------+--------------------+---------------------+
-| Register ring       | south   | ``ring_in_*``,     | 40% of 10 ns in     |
-|                     |         | ``ring_out_*``     | every mode          |
-+---------------------+---------+--------------------+---------------------+
-| Test                | south   | ``scan_*``         | 40% of 10 ns in     |
-|                     |         |                    | every mode          |
-+---------------------+---------+--------------------+---------------------+
-| Every port          |         |                    | 40% of 10 ns in     |
-|                     |         |                    | ``shift`` and       |
-|                     |         |                    | ``capture``         |
-+---------------------+---------+--------------------+---------------------+
++--------------------------------------+--------------+--------------------------+------------------------+
+| Ports                                | Clock        | ``func``                 | ``shift``, ``capture`` |
++======================================+==============+==========================+========================+
+| ``fill_*`` (north)                   | ``clk``      | 320 ps                   | 4 ns                   |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``ray_*`` (west)                     | ``clk``      | 285 ps                   | 4 ns                   |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``hit_*`` (west)                     | ``clk``      | 355 ps                   | 4 ns                   |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``ring_in_*``, ``ring_out_*``        | ``ring_clk`` | 4 ns                     | 4 ns                   |
+| (south)                              |              |                          |                        |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``scan_en``, ``scan_mode``,          | ``clk``      | 285.6 ps                 | 4 ns                   |
+| ``scan_in[39:0]``,                   |              |                          |                        |
+| ``scan_out[39:0]`` (south)           |              |                          |                        |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``scan_in[40]``, ``scan_out[40]``    | ``ring_clk`` | 4 ns                     | 4 ns                   |
+| (south)                              |              |                          |                        |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``rst_n`` (north)                    | ``clk``      | at most 714 ps from the  | 4 ns                   |
+|                                      |              | pin, no hold check       |                        |
++--------------------------------------+--------------+--------------------------+------------------------+
+| ``ring_rst_n`` (south)               | ``ring_clk`` | at most 10 ns from the   | 4 ns                   |
+|                                      |              | pin, no hold check       |                        |
++--------------------------------------+--------------+--------------------------+------------------------+
 
-Every input is driven by a BUFx4 LVT cell, and every output is loaded with
-5 fF. Inside the block, the top and each tile own half of the cycle (357 ps)
-on every tile link, and the tile's test ports have 40% of the period. The
-split is derived from the top's side of the links in the design
-specification, section 9.2.
+The 4 ns budgets are 40% of the 10 ns period, and the test ports keep 40% of
+their clock's period in ``func`` too. Each reset port enters only the first
+stage of its own two-flop synchronizer in ``func``, so its delay is bounded
+without regard to the clock's latency. In ``shift`` and ``capture`` the
+tester drives the resets on the test clock, and they are timed as inputs.
+Every input is driven by a BUFx4 LVT cell (``BUFx4_ASAP7_75t_L``), every
+output is loaded with 5 fF, and every net of the top is held to a transition
+of 320 ps.
 
 The hit port takes most of its cycle outside the block. ``hit_data`` and
-``hit_valid`` leave a head register placed in a region at the west end of the
-spine, and ``hit_ready`` reaches only that register's clock gate and a few
-flags beside it. The ray port's ready is formed from registers only.
+``hit_valid`` leave a head register placed at the west end of the spine, and
+``hit_ready`` reaches only that register's clock gate and a few flags beside
+it. The ray port's ready is formed from registers only. Inside the block the
+top and each tile own half of the cycle (357 ps) on every tile link, and the
+tile's test ports have 40% of the period (design specification, section 9.2).
 
-The test ports keep 40% of the period in ``func`` as well, which leaves too
-little of the 714 ps cycle for the wire from the south edge to a north tile.
-Each tile chain therefore passes one register at the top between ``scan_in``
-and the tile, and one between the tile and ``scan_out``.
+5. Resets
+=========
 
-5. Register ring
-================
+Each clock domain has its own reset, and each reset alone clears only its own
+domain, as the table below states. Both are active low and may be asserted and
+released at any time, because each is sampled, on assertion and on release,
+by a two-stage synchronizer in its own domain. Each must stay low for at least
+four cycles of its own clock. The exact sequence of edges is given in
+interface section 10.
 
-The block holds one node of the daisy-chained register ring. The controller
-reaches it with the hop count of its position on the ring, and the node
-forwards every frame for a later node one ``ring_clk`` cycle after each byte.
++------------------+--------------------------------+------------------------+------------------------+
+| Reset            | Clears                         | Keeps                  | Ports                  |
++==================+================================+========================+========================+
+| ``rst_n``, core  | Every ray in flight (without a | SRAM contents, which   | ``fill_ready``,        |
+| domain (``clk``) | record), the feeder's strand   | are then marked        | ``ray_ready`` and      |
+|                  | state, the banks, crossbar,    | undefined, the ring    | ``hit_valid`` fall     |
+|                  | issue logic and tile credits,  | node and ring traffic  | from registers one     |
+|                  | the tiles through their        |                        | cycle before the logic |
+|                  | registered reset, the          |                        | behind them resets     |
+|                  | reduction and the hit output.  |                        |                        |
+|                  | The configuration returns to   |                        |                        |
+|                  | its defaults and the counters  |                        |                        |
+|                  | to zero.                       |                        |                        |
++------------------+--------------------------------+------------------------+------------------------+
+| ``ring_rst_n``,  | The ring node, its framing,    | The configuration, the | ``ring_out_valid`` and |
+| ring domain      | the request it holds (without  | counters, the SRAMs    | ``ring_out_data`` are  |
+| (``ring_clk``)   | a response) and the ring side  | and all core traffic   | forced low, and        |
+|                  | of the crossing                |                        | incoming bytes are     |
+|                  |                                |                        | ignored                |
++------------------+--------------------------------+------------------------+------------------------+
 
-The ring has no flow control, so the controller must keep at most one request
-outstanding on the whole ring, as interface section 9.3 states. Its time-out
-must exceed the response time of a configuration write, which waits until the
-core is idle and so depends on the longest ray or strand that the traversal
-unit and the L1 keep in transfer. A ring reset is the way to recover after a
-time-out. After the reset the controller sends whole frames again, starting
-with byte 0, and reads back any register whose write may have been lost
-(interface, section 9.3).
+After a core reset, ``ray_ready`` rises by itself, one cycle after the
+internal reset ends. ``fill_ready`` rises only once the L1 offers a beat,
+because the block raises it for a beat it has seen (interface, section 7.3), so
+the L1 must not wait for ``fill_ready`` before it raises ``fill_valid``. The
+block discards the rest of a ray or strand that its reset cut, and the L1 and
+the traversal unit need no other action. The register ring gets answers from
+the core again from the 128th ``clk`` cycle after the core reset. After a ring
+reset the ring controller starts again with a whole frame. The controller must
+keep at most one request outstanding on the ring, with a time-out longer than
+the longest ray or strand in transfer, since a configuration write waits for
+the core to be idle (interface, section 9.3). At power-up both resets are
+asserted and released together.
 
-6. Scan chains and ports
-========================
+The reset synchronizers have no test bypass, and ``scan_mode`` selects no reset
+path. In the test modes the reset pins act through the synchronizers as in
+``func``, and the scan chains, which hold the synchronizer flops like every
+other register, set the internal resets directly.
 
-Both levels have full scan with muxed scan flops. Each chain has its own port
-pair, numbered as in the table below, and ``scan_en`` is common to all. A tile
-chain seen from the top's ports is two flops longer than in the tile, because
-of the chain stage registers of section 4. They are plain flops without a
-scan mux, which pass the chain's data at every edge in every mode.
+6. Scan chains and test modes
+=============================
 
-+----------------------+----------------------+-----------------------------+
-| ``scan_in[i]``,      | Chain                | Clock                       |
-| ``scan_out[i]``      |                      |                             |
-+======================+======================+=============================+
-| i = 4t + c, for 0 to | Chain c of           | ``clk``                     |
-| 31                   | ``u_tile<t>``        |                             |
-+----------------------+----------------------+-----------------------------+
-| 32 to 39             | Top core chains      | ``clk``                     |
-+----------------------+----------------------+-----------------------------+
-| 40                   | Ring chain           | ``ring_clk``                |
-+----------------------+----------------------+-----------------------------+
+Both levels have full scan with muxed scan flops, and ``scan_en`` is common to
+every chain. Each chain has its own pin pair, numbered as in the table below,
+which gives the lengths of the final netlists of run 60 (tile) and run 91
+(top). A tile chain seen from the top's pins is two flops longer than in the
+tile, because it passes one plain register at the top on its way in and one
+on its way out, so that the wire between the south edge and a north tile gets
+a cycle of its own. These stage registers have no scan mux and pass the
+chain's data at every edge in every mode.
 
-The modes are set by the test ports as shown in the table below.
++------------------------+--------------------------------+--------------+--------------+
+| ``scan_in[i]``,        | Chain                          | Clock        | Flops at the |
+| ``scan_out[i]``        |                                |              | top's pins   |
++========================+================================+==============+==============+
+| i = 4t + c, c = 0 or 2 | Chain c of ``u_tile<t>``       | ``clk``      | 7,027        |
+|                        | (7,025 flops in the tile)      |              |              |
++------------------------+--------------------------------+--------------+--------------+
+| i = 4t + c, c = 1 or 3 | Chain c of ``u_tile<t>``       | ``clk``      | 7,028        |
+|                        | (7,026 flops in the tile)      |              |              |
++------------------------+--------------------------------+--------------+--------------+
+| 32 to 38               | Top core chains                | ``clk``      | 3,138        |
++------------------------+--------------------------------+--------------+--------------+
+| 39                     | Top core chain                 | ``clk``      | 3,139        |
++------------------------+--------------------------------+--------------+--------------+
+| 40                     | Ring chain                     | ``ring_clk`` | 73           |
++------------------------+--------------------------------+--------------+--------------+
 
-+---------------+-------------+---------------+-----------------------------------+
-| Mode          | ``scan_en`` | ``scan_mode`` | Clocks                            |
-+===============+=============+===============+===================================+
-| ``func``      | 0           | 0             | ``clk`` 714 ps, ``ring_clk`` 10   |
-|               |             |               | ns                                |
-+---------------+-------------+---------------+-----------------------------------+
-| ``shift``     | 1           | 1             | all 10 ns                         |
-+---------------+-------------+---------------+-----------------------------------+
-| ``capture``   | 0           | 1             | all 10 ns                         |
-+---------------+-------------+---------------+-----------------------------------+
+The modes are set by the test pins as shown in the table below.
+
++-------------+-------------+---------------+------------------------------------+
+| Mode        | ``scan_en`` | ``scan_mode`` | Clocks                             |
++=============+=============+===============+====================================+
+| ``func``    | 0           | 0             | ``clk`` 714 ps, ``ring_clk`` 10 ns |
++-------------+-------------+---------------+------------------------------------+
+| ``shift``   | 1           | 1             | every clock 10 ns                  |
++-------------+-------------+---------------+------------------------------------+
+| ``capture`` | 0           | 1             | every clock 10 ns                  |
++-------------+-------------+---------------+------------------------------------+
 
 Clock gates take their test enable from ``scan_en``, so every flop shifts in
 ``shift``. No chain ends on a synchronizer's first stage. The chains are
-stitched during placement, so only the final netlists of both levels hold them.
-The chain stage registers are not part of the top's own chains. The chain
-lengths are given with the layout runs, and at the top each tile chain is its
-length in the tile plus 2.
+stitched during placement, so only the final netlists of both levels hold
+them. ``make scan-flush`` shifts through every chain of a level's final
+netlist in the simulator.
 
 7. Power
 ========
 
-The block has one supply domain, with power on M8 and M9 at the top. The static
-IR drop limit of 3% per rail is split into 1% inside a tile and 2% at the top,
-since the drops of the two levels add. The figures in the table below feed the
-top's analysis until the measured power of each level exists.
+The block has one supply domain, with the supply pins of section 2. The
+static IR drop limit of 3% per rail is split into 1% inside a tile and 2% at
+the top, because the drops of the two levels add (design specification,
+section 10). The table below gives the loads that the top's analysis uses and
+the drops that the whole sign-off runs measured.
 
-+---------------------------------+---------------+--------------------------+
-| Load                            | Each          | Count and total          |
-+=================================+===============+==========================+
-| ``fakeram_256x128`` (estimate)  | 6 mW          | 16, 96 mW                |
-+---------------------------------+---------------+--------------------------+
-| ``chu_tile`` at 1.40 GHz, every | 68 mW         | 8, 544 mW                |
-| secant unit busy (estimate)     |               |                          |
-+---------------------------------+---------------+--------------------------+
-| Top logic of its own            | to be         |                          |
-|                                 | measured      |                          |
-+---------------------------------+---------------+--------------------------+
++----------------------------------------+----------------------------+--------------------------------+
+| Item                                   | Figure                     | Source                         |
++========================================+============================+================================+
+| ``chu_tile`` on the sustained workload | 88.37 mW each, 8 copies    | Tile's whole sign-off run      |
+|                                        |                            | (tile of run 60)               |
++----------------------------------------+----------------------------+--------------------------------+
+| ``fakeram_256x128`` (estimate)         | 6 mW each, 16 copies, 96   | ``signoff/chu.limits.toml``    |
+|                                        | mW                         |                                |
++----------------------------------------+----------------------------+--------------------------------+
+| Static drop inside a tile              | 0.51%, limit 1%            | Tile's whole sign-off run      |
++----------------------------------------+----------------------------+--------------------------------+
+| Static drop at the top                 | 1.47% on VDD, 1.64% on     | Top's whole sign-off run on    |
+|                                        | VSS, limit 2%              | run 87                         |
++----------------------------------------+----------------------------+--------------------------------+
 
-The top's IR drop analysis counts each ``chu_tile`` instance as a macro that
-draws the tile's power on the sustained workload, and until that is measured,
-the estimate above. The tile estimate is derived in the design specification,
-section 10, from the counts of the present tile (40 mW on the planned counts).
-The SRAM model is an abstract view with a typical corner only, so every figure
-that involves the SRAMs is an estimate.
+The top is fed from a regular bump array, which ``make bumps`` places and
+writes as feed points into ``signoff/chu_bumps.toml`` for the sign-off's drop
+analysis. The bumps are 16 um square. Along a row VDD and VSS bumps alternate
+at 25 um, so that each supply's bumps are 50 um apart, and the rows are 50 um
+apart with the supplies swapped from row to row. Nine rows cover the die,
+five of them over the spine (y = 141.11 to 341.11 um), where the SRAMs draw
+about 1 W/mm2, and each supply has 171 bumps. Each bump feeds the M9 straps of
+its own supply under it at points 4 um apart, 2,565 points for each supply.
+The committed file matches the final DEF of run 91. The drop figures in the
+table above hold for this bump plan, so the package must place bumps of this
+size and pitch over the block.
 
-8. Hand-off views
-=================
+8. SRAM model
+=============
 
-The block is handed over with the views in the table below, built by the
-project's make targets from a clean checkout.
+The SRAM ``fakeram_256x128`` has an abstract view with one typical Liberty
+corner. Its timing view stands for every corner, with a derate of 10% early
+and late in place of the 5% of the characterized cells, and its power is
+taken as 6 mW a macro. Every figure that involves the SRAMs is therefore an
+estimate, in particular the bank read path (design
+specification, section 9.3), the SRAM clock leads over their read registers
+(-1.1 to +52.8 ps at SS and -23.1 to +34.6 ps at FF), the hold at the SRAM
+inputs, and the drop at the top. The SRAM clock pins hang on the top's
+register tree about 40 ps ahead of the bank registers, which gives the SRAM
+inputs their hold at FF (design review R15).
 
-+---------------+-------------------+---------------------------------------+
-| View          | Levels            | Content                               |
-+===============+===================+=======================================+
-| LEF           | ``chu_tile``,     | Abstracts with pins and blockages     |
-|               | ``chu``           |                                       |
-+---------------+-------------------+---------------------------------------+
-| Liberty       | ``chu_tile``,     | Timing models at SS (0.63 V, 100 C)   |
-|               | ``chu``           | and FF                                |
-+---------------+-------------------+---------------------------------------+
-| GDS           | ``chu_tile``,     | Layout, the top merged with its tiles |
-|               | ``chu``           | and SRAMs                             |
-+---------------+-------------------+---------------------------------------+
-| Netlist       | ``chu_tile``,     | Final netlists with scan chains       |
-|               | ``chu``           |                                       |
-+---------------+-------------------+---------------------------------------+
-| SPEF          | ``chu_tile``,     | Parasitics at the slow and the fast   |
-|               | ``chu``           | corner                                |
-+---------------+-------------------+---------------------------------------+
-| SDC           | ``chu_tile``,     | Constraints for ``func``, ``shift``   |
-|               | ``chu``           | and ``capture``                       |
-+---------------+-------------------+---------------------------------------+
-| Reports       | ``chu_tile``,     | Sign-off reports of each level        |
-|               | ``chu``           |                                       |
-+---------------+-------------------+---------------------------------------+
+9. Sources of the figures
+=========================
 
-Until both levels sign off, the README states which targets are open.
+The layout that these notes describe is run 91 of ``runs/runs.csv``, the top
+built by the flow of commit 1d1f1e8 on the tile of run 60 (tile files of
+commit be9ed2d). The table below names the run and the make target or
+sign-off run behind each figure. The budgets and limits come from
+``constraints/`` and ``signoff/``, not from a run.
+
++--------------------------------------+----------------------+------------------------------------+
+| Figures                              | Run                  | Made by                            |
++======================================+======================+====================================+
+| Outline, pins, supply straps, chain  | Runs 91 (top) and 60 | Final DEF and scan chain lists of  |
+| lengths                              | (tile)               | the flow, the tile's LEF view      |
++--------------------------------------+----------------------+------------------------------------+
+| Insertion to each tile and the       | Run 91               | ``make report-insertion``          |
+| tiles' share (section 3)             |                      |                                    |
++--------------------------------------+----------------------+------------------------------------+
+| Flat skew 69.4 ps, flat setup +5.0   | Run 91               | ``make flat-timing``               |
+| ps at SS and hold +8.2 ps at FF      |                      |                                    |
++--------------------------------------+----------------------+------------------------------------+
+| SRAM clock leads and port register   | Run 91, the same as  | ``make report-clocks``             |
+| arrivals                             | run 87               |                                    |
++--------------------------------------+----------------------+------------------------------------+
+| Link paths (design specification,    | Run 91               | ``make report-links``              |
+| section 9.3)                         |                      |                                    |
++--------------------------------------+----------------------+------------------------------------+
+| Top setup +4.4 ps and hold +8.8 ps   | Run 91               | The flow's final stage             |
+| at the final stage                   |                      |                                    |
++--------------------------------------+----------------------+------------------------------------+
+| Bump plan                            | Run 91               | ``make bumps``, whose output for   |
+|                                      |                      | run 91's DEF equals the committed  |
+|                                      |                      | file                               |
++--------------------------------------+----------------------+------------------------------------+
+| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run,         |
+| 0.51%, tile SIGNOFF PASS             |                      | ``runs/signoff.csv``               |
++--------------------------------------+----------------------+------------------------------------+
+| Top drop 1.47% and 1.64%, top setup  | Run 87 (commit       | Top's whole sign-off run           |
+| -6.1 ps                              | 27e0c74)             | (``runs/chu_integration.rst``)     |
++--------------------------------------+----------------------+------------------------------------+
+
+Run 91 differs from run 87 only in the SLVT twins that the final stage gave
+67 cells on the closing paths, with no wire moved, so its clock figures are
+those of run 87. Sign-off has not yet judged run 91, and the scan shift was
+not repeated on its netlist for these notes.
+
+10. Hand-off views
+==================
+
+``make handoff`` builds the views of both levels into ``build/handoff/``, and
+``make handoff-check`` checks them. The table below lists them.
+
++-----------+----------------------------------------------+------------------------------------+
+| View      | Files                                        | Content                            |
++===========+==============================================+====================================+
+| LEF       | ``lef/chu_tile.lef``, ``lef/chu.lef``        | Abstracts with pins and routing    |
+|           |                                              | obstructions                       |
++-----------+----------------------------------------------+------------------------------------+
+| Liberty   | ``lib/chu_tile_{SS,TT,FF}.lib``,             | Timing models at SS (0.63 V, 100   |
+|           | ``lib/chu_{SS,TT,FF}.lib``                   | C), TT and FF                      |
++-----------+----------------------------------------------+------------------------------------+
+| GDS       | ``gds/chu_tile.gds``, ``gds/chu.gds``        | Layout, the top merged with its    |
+|           |                                              | tiles and the SRAM views           |
++-----------+----------------------------------------------+------------------------------------+
+| Netlist   | ``netlist/chu_tile.v``, ``chu_tile.pg.v``,   | Final netlists with the scan       |
+|           | ``chu.v``, ``chu.pg.v``                      | chains, without and with supply    |
+|           |                                              | pins                               |
++-----------+----------------------------------------------+------------------------------------+
+| SPEF      | ``spef/chu_tile_{SS,TT,FF}.spef``,           | Parasitics of the final layouts    |
+|           | ``chu_{SS,TT,FF}.spef``                      |                                    |
++-----------+----------------------------------------------+------------------------------------+
+| SDC       | ``sdc/chu_tile_{func,shift,capture}.sdc``,   | Constraints of each mode           |
+|           | ``chu_{func,shift,capture}.sdc``             |                                    |
++-----------+----------------------------------------------+------------------------------------+
+
+The list holds no view of the SRAM of its own. Its LEF and Liberty are the
+kit's ``fakeram_256x128`` views, and ``gds/chu.gds`` holds its layout. The
+excerpts of the sign-off runs stand in
+``signoff/reports/``. Until the top signs off, the README states which targets
+are open, and ``signoff/pending`` lists each miss with its figure.
