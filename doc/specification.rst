@@ -943,9 +943,11 @@ tile.
 | half the spine across it (95 um)              | longest column bus of the    |
 |                                               | placed top (run 14)          |
 +-----------------------------------------------+------------------------------+
-| Clock skew between the column register and    | Not measured yet, because    |
-| the tile's input register                     | the clock tree and routing   |
-|                                               | have not been run            |
+| Clock skew between the column register and    | 103.9 ps in flat timing at   |
+| the tile's input register                     | SS on run 91, derates        |
+|                                               | included (column register    |
+|                                               | late at 539.5 ps, tile input |
+|                                               | register early at 435.6 ps)  |
 +-----------------------------------------------+------------------------------+
 | Share of the cycle given to the top           | 357 ps                       |
 +-----------------------------------------------+------------------------------+
