@@ -5,6 +5,7 @@
 # together mix their clock latencies.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 set mode    [setting SIGNOFF_MODE]
 set corner  [setting FLAT_CORNER]

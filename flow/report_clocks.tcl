@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 set corner [setting CLOCKS_CORNER]
 set clock  clk
