@@ -140,6 +140,10 @@ CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CL
 # Final stage
 # -----------------------------------------------------------------------------
 # Cells on paths under this setup slack (ps, slow corner) after the repair on
-# extracted wires take their SLVT twins. The flow's slack reads about 6 ps
-# below sign-off's on the column links (runs 87 and its whole run).
-VT_SWAP_SLACK     := 5.0
+# extracted wires take their SLVT twins. Sign-off's extraction puts fewer,
+# longer resistors on the H-tree's long wires, so it sees the tile clock pins
+# about 12 ps later than the flow does. The flow's slack therefore reads about
+# 6 ps below sign-off's on the column links into the tiles, but 9.4 ps above
+# it on the result lanes out of them (run 91: +7.0 ps in the flow, -2.4 ps in
+# sign-off, into u_reduction.g_link[3].lane_q[55]).
+VT_SWAP_SLACK     := 15.0
