@@ -21,7 +21,7 @@ LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUF
                       NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
                       PIN_EDGE PIN_LAYER PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP \
                       PDN_SRAM_M5_PITCH PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
-                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK
+                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK VIEW_MODE
 $(foreach name,$(LEVEL_ONLY_SETTINGS),$(eval $(name) :=))
 
 include flow/settings/$(LEVEL).mk
@@ -52,7 +52,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 export HOLD_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
 export CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN
 export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
-export VIEW_STAGE SCAN_OUT_PORT VT_SWAP_SLACK
+export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK
 
 .PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         cts route final gds route-all signoff signoff-level signoff-only vt-share \
@@ -227,7 +227,7 @@ groute: $(LEVEL_DIR)/5_groute.odb
 # -----------------------------------------------------------------------------
 ifeq ($(LEVEL),chu_tile)
 $(LEVEL_DIR)/abstract.key: $(LEVEL_DIR)/$(VIEW_STAGE).odb FORCE
-	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP VIEW_STAGE)
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP VIEW_STAGE VIEW_MODE)
 
 $(TILE_VIEWS) &: $(LEVEL_DIR)/abstract.key
 	@mkdir -p $(VIEW_DIR)

@@ -143,3 +143,11 @@ CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CL
 # extracted wires take their SLVT twins. The flow's slack reads about 6 ps
 # below sign-off's on the column links (runs 87 and its whole run).
 VT_SWAP_SLACK     := 5.0
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# The top's SDC has no timing-view switch, so its views are written in the
+# flow mode, which leaves scan enable and scan mode free as the tile's view
+# does and times each reset as an input.
+VIEW_MODE         := flow
