@@ -271,6 +271,77 @@ record:
 	  --metrics $(LEVEL_DIR)/reports/$(STAGE).metrics runs/runs.csv
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Views for chip integration, written from each level's final files. These are
+# named by their absolute paths, which no flow rule matches, so a view is
+# rewritten when they are newer but the flow never runs from here. Only files
+# that are missing send both levels through the flow first.
+HANDOFF_DIR     = $(BUILD_ROOT)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift capture
+HANDOFF_FINAL   = $(foreach level,chu_tile chu,$(foreach kind,odb v spef gds,$(BUILD_ROOT)/$(level)/7_final.$(kind))) \
+                  $(TILE_VIEWS)
+HANDOFF_FROM    = $(abspath $(LEVEL_DIR))/7_final
+HANDOFF_BLOCKS  = $(if $(filter chu,$(LEVEL)),$(abspath $(TILE_VIEWS)))
+
+HANDOFF_LEF     = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
+HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_GDS     = $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
+HANDOFF_NETLIST = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
+HANDOFF_PG      = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
+HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_$(mode).sdc)
+
+# A session that loads the routed top first waits for this much free memory,
+# since long sign-off runs can hold most of the machine.
+MEMORY_FLOOR_GB ?= 16
+wait_memory = while [ $$(awk '/MemAvailable/{print int($$2/1048576)}' /proc/meminfo) -lt $(MEMORY_FLOOR_GB) ]; do sleep 30; done
+
+.PHONY: handoff handoff-level
+
+handoff:
+	$(if $(filter-out $(wildcard $(HANDOFF_FINAL)),$(HANDOFF_FINAL)),$(MAKE) route-all)
+	$(MAKE) LEVEL=chu_tile handoff-level
+	$(MAKE) LEVEL=chu TILE_REBUILD=0 handoff-level
+
+handoff-level: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+# LEF and timing views by the tile's view script, one session a corner. The
+# top's view loads the tile views and the SRAM view of the same corner.
+$(HANDOFF_LEF) $(HANDOFF_LIBS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HANDOFF_BLOCKS) $(SDC_FILE) \
+                                  flow/common.tcl flow/abstract.tcl
+	@mkdir -p $(LOG_DIR)
+	for corner in $(HANDOFF_CORNERS); do $(wait_memory); \
+	  VIEW_CORNER=$$corner VIEW_STAGE=7_final VIEW_LEF_DIR=$(HANDOFF_DIR)/lef VIEW_LIB_DIR=$(HANDOFF_DIR)/lib \
+	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff_view_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+
+# Netlist with supply pins, and the constraints of each mode
+$(HANDOFF_PG) $(HANDOFF_SDCS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HANDOFF_BLOCKS) $(SDC_FILE) \
+                                 flow/common.tcl flow/handoff.tcl
+	@mkdir -p $(LOG_DIR)
+	$(wait_memory); HANDOFF_NETLIST_DIR=$(HANDOFF_DIR)/netlist HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" \
+	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff.log flow/handoff.tcl > /dev/null
+
+# The final netlist and GDS go over as the flow wrote them. The top's GDS is
+# already merged with the tile's layout and the SRAMs' LEF views (GDS_INPUTS).
+$(HANDOFF_NETLIST): $(HANDOFF_FROM).v
+	@mkdir -p $(@D)
+	cp $< $@.part && mv -f $@.part $@
+
+$(HANDOFF_GDS): $(HANDOFF_FROM).gds
+	@mkdir -p $(@D)
+	cp $< $@.part && mv -f $@.part $@
+
+# ASAP7's extraction rules hold one RC model (rcx_patterns.rules, DensityModel
+# 0) for every corner, so the final stage extracts once and each corner's SPEF
+# is that extraction.
+$(HANDOFF_SPEFS): $(HANDOFF_FROM).spef
+	@mkdir -p $(@D)
+	cp $< $@.part && mv -f $@.part $@
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
