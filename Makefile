@@ -324,15 +324,19 @@ $(HANDOFF_PG) $(HANDOFF_SDCS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HAND
 	$(wait_memory); HANDOFF_NETLIST_DIR=$(HANDOFF_DIR)/netlist HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" \
 	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff.log flow/handoff.tcl > /dev/null
 
-# The final netlist and GDS go over as the flow wrote them. The top's GDS is
-# already merged with the tile's layout and the SRAMs' LEF views (GDS_INPUTS).
+# The final netlist goes over as the flow wrote it.
 $(HANDOFF_NETLIST): $(HANDOFF_FROM).v
 	@mkdir -p $(@D)
 	cp $< $@.part && mv -f $@.part $@
 
-$(HANDOFF_GDS): $(HANDOFF_FROM).gds
-	@mkdir -p $(@D)
-	cp $< $@.part && mv -f $@.part $@
+# The top's final GDS is already merged with the tile's layout (GDS_INPUTS),
+# but its SRAM cells are empty, since the kit has no SRAM layout. The hand-off
+# copy takes their LEF views there.
+$(HANDOFF_GDS): $(HANDOFF_FROM).gds flow/gds_views.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(GDS_CMD) -rd gds_file=$< -rd out=$@.part -rd tech=$(LAYER_MAP_TECH) -rd lefs="$(MACRO_LEFS)" -rd top=$(DESIGN_TOP) \
+	  -r flow/gds_views.py > $(LOG_DIR)/handoff_gds.log 2>&1 || (tail -5 $(LOG_DIR)/handoff_gds.log; false)
+	mv -f $@.part $@
 
 # ASAP7's extraction rules hold one RC model (rcx_patterns.rules, DensityModel
 # 0) for every corner, so the final stage extracts once and each corner's SPEF
