@@ -298,7 +298,7 @@ HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN_TO
 MEMORY_FLOOR_GB ?= 16
 wait_memory = while [ $$(awk '/MemAvailable/{print int($$2/1048576)}' /proc/meminfo) -lt $(MEMORY_FLOOR_GB) ]; do sleep 30; done
 
-.PHONY: handoff handoff-level
+.PHONY: handoff handoff-level handoff-check handoff-check-bad
 
 handoff:
 	$(if $(filter-out $(wildcard $(HANDOFF_FINAL)),$(HANDOFF_FINAL)),$(MAKE) route-all)
@@ -344,6 +344,35 @@ $(HANDOFF_GDS): $(HANDOFF_FROM).gds flow/gds_views.py
 $(HANDOFF_SPEFS): $(HANDOFF_FROM).spef
 	@mkdir -p $(@D)
 	cp $< $@.part && mv -f $@.part $@
+
+# Every view read back: LEF and Liberty into the timer, the GDS into KLayout,
+# the netlists with the LEF, then the SPEF and SDC on the netlist.
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --timer "$(PNR_CMD) -threads $(THREADS)" \
+                --macro-lef $(SRAM_LEF_FILE) --macro-lib $(SRAM_LIB_FILE)
+
+handoff-check:
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(BUILD_ROOT)/handoff_check --memory-floor $(MEMORY_FLOOR_GB) \
+	  --level chu_tile --level chu:chu_tile
+
+# The check must fail the bad set (exit 1) on each of its faulty views, which
+# are missing, empty, unreadable, without supply pins or latency, or name what
+# the netlist lacks, and must pass its three sound ones.
+HANDOFF_BAD_FAILS  = lef/chu_tile.lef gds/chu_tile.gds netlist/chu_tile.pg.v lib/chu_tile_SS.lib lib/chu_tile_TT.lib \
+                     lib/chu_tile_FF.lib spef/chu_tile_TT.spef spef/chu_tile_FF.spef sdc/chu_tile_shift.sdc \
+                     sdc/chu_tile_capture.sdc lib/chu_tile_SS.lib.part
+HANDOFF_BAD_PASSES = netlist/chu_tile.v spef/chu_tile_SS.spef sdc/chu_tile_func.sdc
+HANDOFF_BAD_LOG    = $(BUILD_ROOT)/handoff_check_bad/check.log
+
+handoff-check-bad:
+	@mkdir -p $(dir $(HANDOFF_BAD_LOG))
+	@status=0; $(HANDOFF_CHECK) --views tests/cases/handoff_bad --work $(dir $(HANDOFF_BAD_LOG)) --level chu_tile \
+	  > $(HANDOFF_BAD_LOG) || status=$$?; cat $(HANDOFF_BAD_LOG); \
+	if [ $$status -ne 1 ]; then echo "handoff-check-bad: the check gave $$status on the bad set, 1 expected"; exit 1; fi; \
+	for view in $(HANDOFF_BAD_FAILS); do grep -q "^FAIL  $$view " $(HANDOFF_BAD_LOG) || \
+	  { echo "handoff-check-bad: $$view did not fail"; exit 1; }; done; \
+	for view in $(HANDOFF_BAD_PASSES); do grep -q "^PASS  $$view " $(HANDOFF_BAD_LOG) || \
+	  { echo "handoff-check-bad: $$view did not pass"; exit 1; }; done; \
+	echo "handoff-check-bad: the check failed the bad set, as it must"
 
 # -----------------------------------------------------------------------------
 # Checks
