@@ -42,6 +42,7 @@ FLOW_LANES = [
      ("flat bad input",       ["flat-bad"],                      False),
      ("bumps bad input",      ["bumps-bad"],                     False),
      ("links bad input",      ["report-links-bad"],              False),
+     ("hand-off bad input",   ["handoff-check-bad"],             False),
      ("four-state",           ["four-state"],                    False),
      ("four-state bad input", ["four-state-bad"],                False)],
     [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),
