@@ -319,7 +319,7 @@ $(HANDOFF_LEF) $(HANDOFF_LIBS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HAN
 
 # Netlist with supply pins, and the constraints of each mode
 $(HANDOFF_PG) $(HANDOFF_SDCS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HANDOFF_BLOCKS) $(SDC_FILE) \
-                                 flow/common.tcl flow/handoff.tcl
+                                 flow/common.tcl flow/route_common.tcl flow/flow_constraints.tcl flow/handoff.tcl
 	@mkdir -p $(LOG_DIR)
 	$(wait_memory); HANDOFF_NETLIST_DIR=$(HANDOFF_DIR)/netlist HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" \
 	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff.log flow/handoff.tcl > /dev/null

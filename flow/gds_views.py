@@ -38,16 +38,12 @@ for path in lefs.split():
         cell.copy_tree(view)
         filled.append(view.name)
 
+# Every cell below the top holds a layout or a view now.
 empty = sorted(cell.name for cell in used if cell.bbox().empty())
 if empty:
-    print(f"gds_views: {len(empty)} cells are still empty: {', '.join(empty[:10])}", flush=True)
-    sys.exit(1)
+    sys.exit(f"gds_views: {len(empty)} cells are still empty: {', '.join(empty[:10])}")
 
-# -----------------------------------------------------------------------------
-# Stream out
-# -----------------------------------------------------------------------------
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
-save.select_cell(top_cell.cell_index())
-layout.write(out, save)
+top_cell.write(out, save)
 print(f"gds_views: {top} written to {out}, LEF views in {', '.join(sorted(filled)) or 'no cell'}")

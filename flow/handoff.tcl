@@ -2,7 +2,7 @@
 # handoff.tcl : supply netlist and mode constraints of a final level
 # -----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
 
 set top         [setting DESIGN_TOP]
 set netlist_dir [setting HANDOFF_NETLIST_DIR]
@@ -12,15 +12,9 @@ file mkdir $netlist_dir $sdc_dir
 # -----------------------------------------------------------------------------
 # Final database at the slow and fast corners
 # -----------------------------------------------------------------------------
-define_corners slow fast
-read_lef [setting TECH_LEF]
-foreach lef [setting SC_LEFS] { read_lef $lef }
-foreach lef [setting MACRO_LEFS none] { if {$lef ne "none"} { read_lef $lef } }
-foreach lib [setting SLOW_LIB_FILES] { read_liberty -corner slow $lib }
-foreach lib [setting SLOW_MACRO_LIB_FILES none] { if {$lib ne "none"} { read_liberty -corner slow $lib } }
-foreach lib [setting FAST_LIB_FILES] { read_liberty -corner fast $lib }
-foreach lib [setting FAST_MACRO_LIB_FILES none] { if {$lib ne "none"} { read_liberty -corner fast $lib } }
-read_db $level_dir/7_final.odb
+# The stage opens as the flow opens it; the flow mode's constraints are
+# dropped when the first mode below is made.
+open_stage_corners 7_final 1
 read_spef $level_dir/7_final.spef
 
 # -----------------------------------------------------------------------------
