@@ -274,16 +274,17 @@ record:
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Views for chip integration, written from each level's final files. These are
-# named by their absolute paths, which no flow rule matches, so a view is
-# rewritten when they are newer but the flow never runs from here. Only files
-# that are missing send both levels through the flow first.
+# named through the level's parent folder (build/chu/../chu/7_final.odb), a
+# spelling that no flow rule matches, so a view is rewritten when they are
+# newer but the flow never runs from here. Only files that are missing send
+# both levels through the flow first.
 HANDOFF_DIR     = $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES   = func shift capture
 HANDOFF_FINAL   = $(foreach level,chu_tile chu,$(foreach kind,odb v spef gds,$(BUILD_ROOT)/$(level)/7_final.$(kind))) \
                   $(TILE_VIEWS)
-HANDOFF_FROM    = $(abspath $(LEVEL_DIR))/7_final
-HANDOFF_BLOCKS  = $(if $(filter chu,$(LEVEL)),$(abspath $(TILE_VIEWS)))
+HANDOFF_FROM    = $(LEVEL_DIR)/../$(LEVEL)/7_final
+HANDOFF_BLOCKS  = $(if $(filter chu,$(LEVEL)),$(patsubst $(TILE_DIR)/%,$(TILE_DIR)/../chu_tile/%,$(TILE_VIEWS)))
 
 HANDOFF_LEF     = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
