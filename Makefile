@@ -21,7 +21,7 @@ LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUF
                       NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
                       PIN_EDGE PIN_LAYER PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP \
                       PDN_SRAM_M5_PITCH PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
-                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK
+                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK VIEW_MODE
 $(foreach name,$(LEVEL_ONLY_SETTINGS),$(eval $(name) :=))
 
 include flow/settings/$(LEVEL).mk
@@ -52,7 +52,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 export HOLD_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
 export CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN
 export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
-export VIEW_STAGE SCAN_OUT_PORT VT_SWAP_SLACK
+export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK
 
 .PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         cts route final gds route-all signoff signoff-level signoff-only vt-share \
@@ -227,7 +227,7 @@ groute: $(LEVEL_DIR)/5_groute.odb
 # -----------------------------------------------------------------------------
 ifeq ($(LEVEL),chu_tile)
 $(LEVEL_DIR)/abstract.key: $(LEVEL_DIR)/$(VIEW_STAGE).odb FORCE
-	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP VIEW_STAGE)
+	$(call write_key,$< $(SDC_FILE) flow/common.tcl flow/abstract.tcl,DESIGN_TOP VIEW_STAGE VIEW_MODE)
 
 $(TILE_VIEWS) &: $(LEVEL_DIR)/abstract.key
 	@mkdir -p $(VIEW_DIR)
@@ -269,6 +269,111 @@ STAGE ?= place
 record:
 	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage $(STAGE) --rtl $(RTL_DIR) --note "$(NOTE)" \
 	  --metrics $(LEVEL_DIR)/reports/$(STAGE).metrics runs/runs.csv
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Views for chip integration, written from each level's final files. These are
+# named through the level's parent folder (build/chu/../chu/7_final.odb), a
+# spelling that no flow rule matches, so a view is rewritten when they are
+# newer but the flow never runs from here. Only files that are missing send
+# both levels through the flow first.
+HANDOFF_DIR     = $(BUILD_ROOT)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift capture
+HANDOFF_FINAL   = $(foreach level,chu_tile chu,$(foreach kind,odb v spef gds,$(BUILD_ROOT)/$(level)/7_final.$(kind))) \
+                  $(TILE_VIEWS)
+HANDOFF_FROM    = $(LEVEL_DIR)/../$(LEVEL)/7_final
+HANDOFF_BLOCKS  = $(if $(filter chu,$(LEVEL)),$(patsubst $(TILE_DIR)/%,$(TILE_DIR)/../chu_tile/%,$(TILE_VIEWS)))
+
+HANDOFF_LEF     = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
+HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_GDS     = $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
+HANDOFF_NETLIST = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
+HANDOFF_PG      = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
+HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_$(mode).sdc)
+
+# A session that loads the routed top first waits for this much free memory,
+# since long sign-off runs can hold most of the machine.
+MEMORY_FLOOR_GB ?= 16
+wait_memory = while [ $$(awk '/MemAvailable/{print int($$2/1048576)}' /proc/meminfo) -lt $(MEMORY_FLOOR_GB) ]; do sleep 30; done
+
+.PHONY: handoff handoff-level handoff-check handoff-check-bad
+
+handoff:
+	$(if $(filter-out $(wildcard $(HANDOFF_FINAL)),$(HANDOFF_FINAL)),$(MAKE) route-all)
+	$(MAKE) LEVEL=chu_tile handoff-level
+	$(MAKE) LEVEL=chu TILE_REBUILD=0 handoff-level
+
+handoff-level: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+# LEF and timing views by the tile's view script, one session a corner. The
+# top's view loads the tile views and the SRAM view of the same corner.
+$(HANDOFF_LEF) $(HANDOFF_LIBS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HANDOFF_BLOCKS) $(SDC_FILE) \
+                                  flow/common.tcl flow/abstract.tcl
+	@mkdir -p $(LOG_DIR)
+	for corner in $(HANDOFF_CORNERS); do $(wait_memory); \
+	  VIEW_CORNER=$$corner VIEW_STAGE=7_final VIEW_LEF_DIR=$(HANDOFF_DIR)/lef VIEW_LIB_DIR=$(HANDOFF_DIR)/lib \
+	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff_view_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+
+# Netlist with supply pins, and the constraints of each mode
+$(HANDOFF_PG) $(HANDOFF_SDCS) &: $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef $(HANDOFF_BLOCKS) $(SDC_FILE) \
+                                 flow/common.tcl flow/route_common.tcl flow/flow_constraints.tcl flow/handoff.tcl
+	@mkdir -p $(LOG_DIR)
+	$(wait_memory); HANDOFF_NETLIST_DIR=$(HANDOFF_DIR)/netlist HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" \
+	  $(PNR_CMD) -threads $(THREADS) -log $(LOG_DIR)/handoff.log flow/handoff.tcl > /dev/null
+
+# The final netlist goes over as the flow wrote it.
+$(HANDOFF_NETLIST): $(HANDOFF_FROM).v
+	@mkdir -p $(@D)
+	cp $< $@.part && mv -f $@.part $@
+
+# The top's final GDS is already merged with the tile's layout (GDS_INPUTS),
+# but its SRAM cells are empty, since the kit has no SRAM layout. The hand-off
+# copy takes their LEF views there.
+$(HANDOFF_GDS): $(HANDOFF_FROM).gds flow/gds_views.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(GDS_CMD) -rd gds_file=$< -rd out=$@.part -rd tech=$(LAYER_MAP_TECH) -rd lefs="$(MACRO_LEFS)" -rd top=$(DESIGN_TOP) \
+	  -r flow/gds_views.py > $(LOG_DIR)/handoff_gds.log 2>&1 || (tail -5 $(LOG_DIR)/handoff_gds.log; false)
+	mv -f $@.part $@
+
+# ASAP7's extraction rules hold one RC model (rcx_patterns.rules, DensityModel
+# 0) for every corner, so the final stage extracts once and each corner's SPEF
+# is that extraction.
+$(HANDOFF_SPEFS): $(HANDOFF_FROM).spef
+	@mkdir -p $(@D)
+	cp $< $@.part && mv -f $@.part $@
+
+# Every view read back: LEF and Liberty into the timer, the GDS into KLayout,
+# the netlists with the LEF, then the SPEF and SDC on the netlist.
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --timer "$(PNR_CMD) -threads $(THREADS)" \
+                --macro-lef $(SRAM_LEF_FILE) --macro-lib $(SRAM_LIB_FILE)
+
+handoff-check:
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(BUILD_ROOT)/handoff_check --memory-floor $(MEMORY_FLOOR_GB) \
+	  --level chu_tile --level chu:chu_tile
+
+# The check must fail the bad set (exit 1) on each of its faulty views, which
+# are missing, empty, unreadable, without supply pins or latency, or name what
+# the netlist lacks, and must pass its three sound ones.
+HANDOFF_BAD_FAILS  = lef/chu_tile.lef gds/chu_tile.gds netlist/chu_tile.pg.v lib/chu_tile_SS.lib lib/chu_tile_TT.lib \
+                     lib/chu_tile_FF.lib spef/chu_tile_TT.spef spef/chu_tile_FF.spef sdc/chu_tile_shift.sdc \
+                     sdc/chu_tile_capture.sdc lib/chu_tile_SS.lib.part
+HANDOFF_BAD_PASSES = netlist/chu_tile.v spef/chu_tile_SS.spef sdc/chu_tile_func.sdc
+HANDOFF_BAD_LOG    = $(BUILD_ROOT)/handoff_check_bad/check.log
+
+handoff-check-bad:
+	@mkdir -p $(dir $(HANDOFF_BAD_LOG))
+	@status=0; $(HANDOFF_CHECK) --views tests/cases/handoff_bad --work $(dir $(HANDOFF_BAD_LOG)) --level chu_tile \
+	  > $(HANDOFF_BAD_LOG) || status=$$?; cat $(HANDOFF_BAD_LOG); \
+	if [ $$status -ne 1 ]; then echo "handoff-check-bad: the check gave $$status on the bad set, 1 expected"; exit 1; fi; \
+	for view in $(HANDOFF_BAD_FAILS); do grep -q "^FAIL  $$view " $(HANDOFF_BAD_LOG) || \
+	  { echo "handoff-check-bad: $$view did not fail"; exit 1; }; done; \
+	for view in $(HANDOFF_BAD_PASSES); do grep -q "^PASS  $$view " $(HANDOFF_BAD_LOG) || \
+	  { echo "handoff-check-bad: $$view did not pass"; exit 1; }; done; \
+	echo "handoff-check-bad: the check failed the bad set, as it must"
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -43,6 +43,7 @@ FLOW_LANES = [
      ("bumps bad input",      ["bumps-bad"],                     False),
      ("links bad input",      ["report-links-bad"],              False),
      ("insertion bad input",  ["report-insertion-bad"],          False),
+     ("hand-off bad input",   ["handoff-check-bad"],             False),
      ("four-state",           ["four-state"],                    False),
      ("four-state bad input", ["four-state-bad"],                False)],
     [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),

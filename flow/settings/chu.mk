@@ -147,3 +147,11 @@ CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CL
 # it on the result lanes out of them (run 91: +7.0 ps in the flow, -2.4 ps in
 # sign-off, into u_reduction.g_link[3].lane_q[55]).
 VT_SWAP_SLACK     := 15.0
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# The top's SDC has no timing-view switch, so its views are written in the
+# flow mode, which leaves scan enable and scan mode free as the tile's view
+# does and times each reset as an input.
+VIEW_MODE         := flow
