@@ -10,33 +10,41 @@
 # fast corner takes its own master back, since a faster scan flop can break the
 # shift path that its output feeds directly.
 
+proc cells_on_paths {delay slack corner} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $slack -corner $corner] {
+        foreach point [get_property $path points] {
+            set cell [[get_property $point pin] instance]
+            if {$cell ne ""} { lappend cells [get_full_name $cell] }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 set vt_swap_slack [setting VT_SWAP_SLACK none]
 if {$vt_swap_slack ne "none"} {
-    set block   [ord::get_db_block]
+    set block    [ord::get_db_block]
     set swapped  {}
     set original [dict create]
+
+    # Setup misses
     for {set round 0} {$round < 4} {incr round} {
-        set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                       -slack_max $vt_swap_slack -corner slow]
         set done 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set cell [[get_property $point pin] instance]
-                if {$cell eq ""} continue
-                set inst [$block findInst [get_full_name $cell]]
-                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-                set name [[$inst getMaster] getName]
-                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name - stem]} continue
-                set twin [[ord::get_db] findMaster ${stem}SL]
-                if {$twin eq "NULL"} continue
-                if {[$inst swapMaster $twin]} {
-                    incr done
-                    lappend swapped "[$inst getName] $name"
-                    dict set original [get_full_name $cell] $name
-                }
+        foreach name [cells_on_paths max $vt_swap_slack slow] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master - stem]} continue
+            set twin [[ord::get_db] findMaster ${stem}SL]
+            if {$twin eq "NULL"} continue
+            if {[$inst swapMaster $twin]} {
+                incr done
+                lappend swapped "[$inst getName] $master"
+                dict set original $name $master
             }
         }
-        puts "vt_swap: round $round, [llength $paths] paths under $vt_swap_slack ps, $done cells to SLVT"
+        puts "vt_swap: round $round, $done cells to SLVT on paths under $vt_swap_slack ps"
         if {$done == 0} break
         extract_parasitics -ext_model_file [setting RCX_RULES]
     }
@@ -45,24 +53,17 @@ if {$vt_swap_slack ne "none"} {
     set hold_margin [setting ECO_HOLD_MARGIN]
     set restored {}
     for {set round 0} {$round < 4} {incr round} {
-        set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                       -slack_max $hold_margin -corner fast]
         set done 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set cell [[get_property $point pin] instance]
-                if {$cell eq ""} continue
-                set name [get_full_name $cell]
-                if {![dict exists $original $name]} continue
-                set inst [$block findInst $name]
-                if {[$inst swapMaster [[ord::get_db] findMaster [dict get $original $name]]]} {
-                    incr done
-                    lappend restored "$name [dict get $original $name]"
-                    dict unset original $name
-                }
+        foreach name [cells_on_paths min $hold_margin fast] {
+            if {![dict exists $original $name]} continue
+            set master [dict get $original $name]
+            if {[[$block findInst $name] swapMaster [[ord::get_db] findMaster $master]]} {
+                incr done
+                lappend restored "$name $master"
+                dict unset original $name
             }
         }
-        puts "vt_swap: hold round $round, [llength $paths] paths under $hold_margin ps, $done cells restored"
+        puts "vt_swap: hold round $round, $done cells restored on paths under $hold_margin ps"
         if {$done == 0} break
     }
 
