@@ -45,7 +45,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=cases", "+test=core_reset", "+test=ring_reset",
-                 "+test=ring_writes", "+test=one_tile", "+test=short_lists", "+test=mappings", "+test=interleave"]
+                 "+test=ring_writes", "+test=one_tile", "+test=short_lists", "+test=mappings", "+test=interleave",
+                 "+test=horner"]
   },
   "spec": "doc/specification.rst",
   "model": "model/chu_model.py",

@@ -1038,6 +1038,126 @@ def run_cases(b):
     b.read_counters()
 
 
+# Horner floors
+# Every Horner step floors its product at 2^14. A product that lands on a
+# multiple of 2^14, or just beside one, decides the floor on its low bits, so
+# a multiply that errs there by a few units gives a step one off. The pairs
+# below have such a product in some pass, and their record changes when that
+# step alone is one off.
+FLOOR_MARGIN = 16
+
+
+def horner_products(c, t):
+    """Product of each Horner step at t, with the coefficient that follows it."""
+    products = []
+    acc = c[5]
+    for k in (4, 3, 2, 1, 0):
+        products.append((k, acc * t))
+        acc = ((acc * t) >> 14) + c[k]
+    return products
+
+
+def secant_nudged(c, at_pass, at_step, delta):
+    """The six passes with one Horner step of one pass moved by delta."""
+    t_prev, f_prev, t_cur = 0, c[0], m.ONE
+    for n in range(m.SECANT_PASSES):
+        acc = c[5]
+        for k in (4, 3, 2, 1, 0):
+            acc = ((acc * t_cur) >> 14) + c[k] + (delta if (n, k) == (at_pass, at_step) else 0)
+        t_next = m.secant_update(t_prev, f_prev, t_cur, acc)
+        t_prev, f_prev, t_cur = t_cur, acc, t_next
+    return t_cur
+
+
+def floor_boundaries(bezier, index, ray):
+    """Steps on a floor boundary whose record moves when the step is one off: (step, side, t)."""
+    trace = {}
+    token = m.tile_pair(bezier, index, 0, ray, 0, trace)[0]
+    if trace["culled"] or not token["hit"]:
+        return []
+    found = []
+    ws = [point[2] for point in trace["points"]]
+    radii = [point[3] for point in bezier]
+    for n, (t, _, _) in enumerate(trace["passes"]):
+        if not 0 < t < m.ONE:
+            continue
+        for k, product in horner_products(trace["c"], t):
+            rest = product % (1 << 14)
+            if rest < FLOOR_MARGIN:
+                side = -1
+            elif rest >= (1 << 14) - FLOOR_MARGIN:
+                side = 1
+            else:
+                continue
+            final = secant_nudged(trace["c"], n, k, side)
+            other = m.hit_token(final, trace["nus"], trace["nvs"], trace["shift"], ws, radii, 0, ray["tmax"], index, 0)
+            if other != token:
+                found.append((k, side, t))
+    return found
+
+
+def run_horner(b):
+    field = hair_field(b.rng)
+    strands = range(32)
+    b.note("horner fill")
+    fill_field(b, field, strands)
+    rng = b.rng
+
+    # Straight segments have f linear, so the steps ahead of c1 multiply zero
+    # and sit on a floor in every pass. One pair is kept for each value of
+    # t mod 16 at the step of c4.
+    chosen = []
+    base = 1100
+    residues = set()
+    while len(residues) < 16:
+        step = (rng.randint(1000, 3000), rng.randint(-800, 800), rng.randint(-300, 300))
+        origin = (rng.randint(-20000, 20000), rng.randint(-20000, 20000), -100000)
+        points = straight_strand(origin, step, 4, rng.randint(300, 700))
+        fraction = rng.random()
+        fields = dict(ox=int(points[1][0] + fraction * step[0]),
+                      oy=int(points[1][1] + fraction * step[1]) + rng.randint(-150, 150), oz=-110000)
+        ray = m.derive_ray(dict(tag=0, sx=0, sy=0, sz=65536, perm=2, tmax=262143, **fields))
+        fresh = [t % 16 for k, side, t in floor_boundaries(m.convert_segment(points), 0, ray)
+                 if k == 4 and t % 16 not in residues]
+        if fresh:
+            index = base + len(residues)
+            b.fill_strand(points, index, start=rng.randint(0, 4))
+            residues.add(fresh[0])
+            chosen.append((fields, index))
+
+    # Curved segments of the field, four pairs for each step and side
+    wanted = {(k, side): 4 for k in range(5) for side in (-1, 1)}
+    while any(wanted.values()):
+        hdr = field_header(b)
+        b.next_tag -= 1
+        fields = {key: value for key, value in hdr.items() if key != "tag"}
+        ray = m.derive_ray(hdr)
+        for k in strands:
+            index = crossing(field, k, hdr)
+            if index is None:
+                continue
+            open_kinds = [(step, side) for step, side, _ in floor_boundaries(b.model.segment(index), index, ray)
+                          if wanted[(step, side)]]
+            if open_kinds:
+                wanted[open_kinds[0]] -= 1
+                chosen.append((fields, index))
+                break
+
+    # Each pair goes through every tile alone, twice in a row, so that the
+    # dispatch gives it to both secant units in turn. The two copies travel
+    # in rays of their own, since a ray's record would hide a copy that comes
+    # out farther than the other.
+    for tile in range(8):
+        b.note(f"horner tile {tile}")
+        b.reg_write("TILE_ENABLE", 1 << tile)
+        for n, (fields, index) in enumerate(chosen):
+            for copy in range(2):
+                b.send_ray(b.header(**fields), [index])
+            if n % 10 == 9:
+                b.drain()
+        b.drain()
+
+
 def run_core_reset(b):
     field = hair_field(b.rng)
     strands = range(32)
@@ -1348,6 +1468,7 @@ RUNS = {
     "short_lists": (run_short_lists, 18),
     "mappings": (run_mappings, 19),
     "interleave": (run_interleave, 20),
+    "horner": (run_horner, 21),
 }
 
 
