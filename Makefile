@@ -708,9 +708,11 @@ vt-share: $(LEVEL_DIR)/7_final.odb
 # Both levels from their sources to GDS, the top's feed points, the whole
 # sign-off of the tile and then of the top, and the project's own checks.
 # Every step runs; the target fails if any of them failed.
+# The top's whole run takes three jobs, since its larger checks each hold
+# over ten gigabytes.
 SIGNOFF_STEPS = "LEVEL=chu bumps" \
                 "LEVEL=chu_tile THREADS=4 signoff-level" \
-                "LEVEL=chu TILE_REBUILD=0 THREADS=4 signoff-level" \
+                "LEVEL=chu TILE_REBUILD=0 THREADS=3 signoff-level" \
                 "LEVEL=chu_tile scan-flush" "LEVEL=chu TILE_REBUILD=0 scan-flush" \
                 "four-state" "TILE_REBUILD=0 THREADS=4 flat-timing" \
                 "LEVEL=chu_tile check-utilization" \

@@ -42,3 +42,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 89,chu,final,-12.8,-69.8,8.8,654,0,23393.6,166306,0.1252,27e0c74,"trial, in a scratch worktree: CLOCK_TILE_LATE_DERATE = 0.95 to aim the top's registers earlier; the tap already had no delay stage (registers at 501.7 ps, at or past the target), so the layout is run 87's"
 90,chu,final,-17.0,-174.0,7.8,692,0,23696.4,166065,0.1269,27e0c74,"trial, not taken, in a scratch worktree: BUFx12 in place of BUFx24 at the H-tree quadrants to clock the tiles later; tile pins at 317.7 ps, setup -17.0 ps, TNS -174.0 ps"
 91,chu,final,4.4,0.0,8.8,654,0,23393.6,166306,0.1252,1d1f1e8,"run 87 with the SLVT swap of the final stage (made in a scratch worktree at THREADS=4): 67 cells on the column 3 links and the tile 7 lane; insertion 294.3 to 551.7 ps"
+92,chu,final,4.5,0.0,2.5,654,0,23393.6,166306,0.1252,90d6860,"made before 90d6860 added the hold restore: run 91 with VT_SWAP_SLACK = 15 ps, the gap between the flow's and sign-off's extraction on the result lanes (sign-off read -2.4 ps on run 91, into u_reduction.g_link[3].lane_q[55], where the flow read +7.0 ps): 1,085 cells to SLVT; a swapped scan flop drove a shift path down to +2.5 ps of hold, so hold is now kept"
+93,chu,final,4.5,0.0,4.3,654,0,23393.6,166306,0.1252,90d6860,"run 92 with swapped cells on hold paths under the 4 ps hold margin at FF given their masters back (2 cells); sign-off's slack check (--only slack,electrical): setup +14.2 ps, hold +4.2 ps, electrical 19 of 19"
