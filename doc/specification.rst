@@ -831,9 +831,15 @@ latency from their Liberty.
 
 The figures below are measured on the routed top of run 91 (commit 1d1f1e8
 for the top's flow, with the tile files of be9ed2d, the tile of run 60), with
-the routed netlists and extracted wires of both levels. Run 91 keeps the
-clock tree of run 87, and ``make flat-timing`` and ``make report-clocks`` read
-the same clock figures on both. The table below gives the figures over both
+the routed netlists and extracted wires of both levels. Runs 91 and 93 keep
+the clock tree of run 87, and ``make flat-timing``, ``make report-clocks``
+and ``make report-insertion`` read the same clock figures on all three but
+one. The final stage of run 93 gave the fill port's clock gate
+(``u_feeder.u_port_gate.u_icg``) its SLVT twin, since it ends a path under
+15 ps, and the 537 fill port registers behind it are clocked up to 17 ps
+earlier than in run 91. The port registers then lie within 38.4 ps of their
+mean at SS (``make report-clocks``), above the 30 ps of design review R16.
+Clock gates are to be kept out of the swap. The table below gives the figures over both
 levels at SS.
 
 +-----------------------------------------------------------+----------------+
@@ -856,7 +862,7 @@ levels at SS.
 ``make report-insertion`` measures the insertion to each tile in ``func``, flat
 across the hierarchy, with the tile's netlist and parasitics read into every
 copy and each corner in a session of its own. The table below gives its
-figures for run 91. Each figure is a late arrival in ps from the ``clk`` port, with
+figures for run 93. Each figure is a late arrival in ps from the ``clk`` port, with
 the 5% derate, and the margin is what the latest flop of the group leaves of
 the 650 ps limit. The port rows are the top's own registers on the fill, ray,
 hit and scan port paths, and the SRAM clock pins carry no margin, since the
@@ -886,7 +892,7 @@ limit applies to flops.
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
+| Fill port     |         | 491.9    | 512.8   | 137.2  |         | 339.4    | 353.9   | 296.1  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
@@ -1002,8 +1008,8 @@ link class through the crossbar, the tiles and the reduction. It splits the
 path's delay into the launch (clock to output of its first cell), cell delay
 and wire delay, and adds the routed length of the path's nets by layer from
 the final DEF, every branch of each net included. The excerpt below is its
-report on run 91 (commit 1d1f1e8 for the top's flow, with the tile files of
-be9ed2d), with the start and end columns moved to the table after it. Times
+report on run 93 (commit bc4238a, with the tile of run 60), with the start
+and end columns moved to the table after it. Times
 are in ps and lengths in um. The wires are those of one extraction at both
 corners, and M8 carries no signal.
 
@@ -1012,20 +1018,20 @@ corners, and M8 carries no signal.
     corner  class            slack_ps  launch_ps  cell_ps  wire_ps  wire_%      M2      M3      M4      M5      M6      M7
     SS      bank_read            68.8      239.8      0.0    295.8    55.2     0.6    15.7   184.9    23.3    59.8     1.9
     SS      crossbar_select      39.0       89.7    459.0     26.9     4.7    18.7    33.4    21.3    52.3    43.3    65.9
-    SS      column_register       7.9      114.6    500.9      9.9     1.6    13.5    16.7    34.0     0.8    20.5     0.3
-    SS      column_to_tile        4.9       89.4    185.5     73.0    21.0     0.3     0.4     5.3     7.4   296.2   236.9
+    SS      column_register      22.8      148.7    473.7      9.9     1.6    15.0    21.0    26.6     2.2    18.0     0.0
+    SS      column_to_tile       17.6       81.8    187.5     59.1    18.0     0.4     0.4   165.6    32.9   127.9   144.6
     SS      ray_broadcast        43.3      101.3    184.5     39.2    12.1     0.1     1.5    30.9     3.2   167.3   159.7
-    SS      tile_result           5.8      307.0    507.0      1.0     0.1     4.4     3.8     6.5     7.8     0.0     0.0
+    SS      tile_result          18.8      328.8    472.6      1.2     0.1     1.3     2.6    12.0     9.2     0.0     0.0
     SS      table_write          86.8      135.8    362.1     53.2     9.7    46.1    59.5    63.2    67.2    31.2    24.6
-    SS      hit_port            130.1       54.2    101.0     11.4     6.8     1.7    29.0     6.6     1.8    38.2    14.0
+    SS      hit_port            103.3       54.2    101.0     11.4     6.8     1.7    29.0     6.6     1.8    38.2    14.0
     FF      bank_read            81.2      239.8      0.0    296.6    55.3     0.6    15.7   184.9    23.3    59.8     1.9
-    FF      crossbar_select     324.8       39.0    191.9     73.7    24.2    29.8    92.0    37.5    64.1     7.9    19.4
-    FF      column_register     309.5       55.2    244.6     18.4     5.8    10.0    16.9    35.0     2.5    69.2     1.2
+    FF      crossbar_select     324.7       39.0    191.9     73.7    24.2    29.8    92.0    37.5    64.1     7.9    19.4
+    FF      column_register     314.4       45.9    243.0     20.7     6.7     9.0    11.3    63.8     3.0    23.6     0.0
     FF      column_to_tile      280.8       27.1    102.2     85.1    39.7     0.5     2.7    10.0    42.6   287.3   180.5
     FF      ray_broadcast       338.6       43.5     84.2     33.6    20.8     0.7     0.3     8.8     0.8   192.3   178.2
-    FF      tile_result         351.7      189.3    227.2      1.1     0.3     4.4     3.8     6.5     7.8     0.0     0.0
+    FF      tile_result         354.8      195.0    215.2      5.5     1.3    18.1     1.4    32.3    11.9     0.0     0.0
     FF      table_write         300.8       44.6    142.3    143.6    43.4   218.5    32.8    67.8     5.5    17.3     0.3
-    FF      hit_port            203.6       30.4     49.0     11.0    12.2     1.7    29.0     6.6     1.8    38.2    14.0
+    FF      hit_port            220.5       30.4     49.0     11.0    12.2     1.7    29.0     6.6     1.8    38.2    14.0
 
 The paths at SS run between the registers and pins in the table below.
 
@@ -1037,44 +1043,44 @@ The paths at SS run between the registers and pins in the table below.
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 | ``crossbar_select`` | ``u_crossbar.delay_bank[25]``                    | ``u_crossbar.g_select[0].points_q[72]``          |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``column_register`` | ``u_crossbar.g_select[3].points_q[238]``         | ``u_crossbar.g_column_out[3].points_out[182]``   |
+| ``column_register`` | ``u_crossbar.g_select[3].points_q[18]``          | ``u_crossbar.g_column_out[3].points_out[82]``    |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``column_to_tile``  | ``u_crossbar.g_column_out[3].points_out[114]``   | ``u_tile3`` pin ``seg_points[114]``              |
+| ``column_to_tile``  | ``u_crossbar.g_column_out[3].points_out[95]``    | ``u_tile3`` pin ``seg_points[95]``               |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 | ``ray_broadcast``   | ``u_crossbar.g_column_out[3].ray_out[20]``       | ``u_tile7`` pin ``seg_ray[20]``                  |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``tile_result``     | ``u_tile7`` pin ``res_data[24]``                 | ``u_reduction.g_link[7].lane_q[24]``             |
+| ``tile_result``     | ``u_tile7`` pin ``res_data[31]``                 | ``u_reduction.g_link[7].lane_q[31]``             |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 | ``table_write``     | ``u_reduction.write_slot[0]``                    | ``u_reduction.g_slot[16].entry_q[93]``           |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 | ``hit_port``        | ``u_hit_output.head_valid``                      | port ``hit_valid``                               |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 
-Three paths set the margin at SS, all within 8 ps. The column bus from
-``u_crossbar.g_column_out[3]`` into ``u_tile3`` (+4.9 ps) is the longest
-link, with 533 um of M6 and M7 on its nets and twelve repeaters, but its wire
-is only 21% of the path. What limits it is the column register's clock, which
-reaches it at 539.5 ps, 222 ps after its column's clock gate and among the
-latest of the top's registers (section 9.1), while the tile's view asks
-57.2 ps of setup at its pin. A shallower tree below the column gates, which
-would clock these registers earlier, is the next step. The ray broadcast
-(+43.3 ps) starts on the same registers and would gain as much.
+Three paths set the margin at SS, all within 23 ps, after the final stage
+has given SLVT twins to the cells on every path under 15 ps
+(``VT_SWAP_SLACK``, section 14). The column bus from
+``u_crossbar.g_column_out[3]`` into ``u_tile3`` (+17.6 ps) is the longest
+link, with 273 um of M6 and M7 on its nets, but its wire is only 18% of the
+path. What limits it is the column register's clock, which reaches it at
+539.5 ps, 222 ps after its column's clock gate and among the latest of the
+top's registers (section 9.1), while the tile's view asks 57.2 ps of setup at
+its pin. A shallower tree below the column gates, which would clock these
+registers earlier, is the next step. The ray broadcast (+43.3 ps) starts on
+the same registers and would gain as much.
 
-The result lane of ``u_tile7`` into ``u_reduction.g_link[7]`` (+5.8 ps) has
-almost no wire. It starts with the 307.0 ps that the tile's view gives from
-its clock pin to ``res_data`` and then passes six delay cells of hold repair,
-507 ps at SS. With the tile's view, its hold slack at FF is +170.3 ps in
-every mode, about what those cells delay it there (169.6 ps), so nearly all
-of that delay serves no check.
-Removing the surplus delay cells on the result lanes is the next step there,
-and the other lanes have not been examined for the same surplus.
+The result lane of ``u_tile7`` into ``u_reduction.g_link[7]`` (+18.8 ps) has
+almost no wire. It starts with the 328.8 ps that the tile's view gives from
+its clock pin to ``res_data`` and then passes the delay cells of hold repair,
+most of its 472.6 ps of cells. On run 91 the same lane's hold slack at FF was
++170.3 ps in every mode, about what those cells delay it there (169.6 ps), so
+nearly all of that delay serves no check. Removing the surplus delay cells on
+the result lanes is the next step there, and the other lanes have not been
+examined for the same surplus.
 
 The select and column multiplexers of the crossbar (``column_register``
-+7.9 ps, ``crossbar_select`` +39.0 ps) are logic, 459 to 501 ps of cells with
-under 5% wire. The final stage gives SLVT twins only to cells on paths under
-5 ps (``VT_SWAP_SLACK``), and the top's SLVT share of 19.6% leaves room under
-its 25% to raise that threshold over them. The table write (+86.8 ps) and the
-hit port (+130.1 ps, against its 355 ps output budget) have room.
++22.8 ps, ``crossbar_select`` +39.0 ps) are logic, 459 to 474 ps of cells
+with under 5% wire. The table write (+86.8 ps) and the hit port (+103.3 ps,
+against its 355 ps output budget) have room.
 
 The bank read is the only path whose wire is most of its delay (55%). The
 SRAM's read pin drives its register over one net of 286 um, mostly M4,
@@ -1083,7 +1089,7 @@ its typical-only view with the 10% derate, which stands at FF as well, so the
 path is the worst of the classes at FF (+81.2 ps) and both figures are
 estimates. A repeater on the longest read nets would be tried first if a
 characterized slow view of the SRAM takes the slack. Every other class has at
-least 203 ps of setup slack at FF.
+least 220 ps of setup slack at FF.
 
 10. Power
 =========

@@ -112,4 +112,53 @@ at SS takes its SLVT twin, which has the same footprint, so no wire moves.
 On run 87's layout it swapped 67 cells in two rounds, and the flow then read
 +4.4 ps of setup (TNS 0) and +8.8 ps of hold, flat timing +5.0 ps of setup at
 SS and +8.2 ps of hold at FF, and the SLVT share rose from 19.5% to 19.6%.
-Sign-off's slack check on run 91 had not ended when this was written.
+Sign-off's slack check on run 91 is in section 7.
+
+7. Extraction gap and the SLVT threshold
+========================================
+
+Sign-off's slack check on run 91 (``--only slack,electrical``, commit
+1d1f1e8's layout rebuilt from an empty build folder with the same figures)
+failed one endpoint by 2.4 ps:
+
+::
+
+    fail setup/func/SS: -0.002354 ns (at least 0), u_tile3/res_data[55] to
+      u_reduction.g_link[3].lane_q[55]$_DFF_P_/D; 1 of 56314 endpoints miss
+
+The flow read +7.0 ps on that path. Timing the same database with the
+flow's SPEF and with sign-off's (``parasitics/SS.spef``) in one session puts
+the whole gap in the wires. Sign-off's extraction sees the H-tree branch
+from ``clock_htree_centre`` to ``clock_htree_half_e`` 9.9 ps slower (56.7
+against 46.8 ps of wire) and ``u_tile3/clk`` at 307.4 ps against 295.5. Both
+extractions give that net the same total resistance (about 6.0 kohm), since
+the router drew the H-tree at the default width, but sign-off's lumps it into
+13 resistors where the flow's uses 125. Setting the cut resistances of the
+kit's RC file on the technology layers changed the flow's result by 0.1 ps,
+and extracting with no resistance limit moved the tile pin only to 299.8 ps,
+so no setting of the flow's extraction matches sign-off's. The later tile
+clock helps the column links into the tiles and costs the result lanes out of
+them.
+
+Run 92 raised ``VT_SWAP_SLACK`` from 5 to 15 ps, above the 9.4 ps gap: 1,085
+cells took their SLVT twins in two rounds. One of them was a scan flop of
+``u_issue.column_index`` whose output feeds the next flop's scan input
+directly, and hold fell to +2.5 ps. Run 93 gives each swapped cell on a hold
+path under the routed repair's 4 ps hold margin at FF its master back
+(2 cells). The table below gives the flow's final figures and sign-off's slack
+check.
+
+====  =======  ==================  ==================  ===========================
+Run   Commit   Flow setup / hold   Sign-off setup /    Change
+               (ps)                hold (ps)
+====  =======  ==================  ==================  ===========================
+91    1d1f1e8  +4.4 / +8.8         -2.4 / +8.5         SLVT twins under 5 ps
+92    90d6860  +4.5 / +2.5         not run             SLVT twins under 15 ps
+93    90d6860  +4.5 / +4.3         +14.2 / +4.2        hold paths keep their cells
+====  =======  ==================  ==================  ===========================
+
+The flow's worst setup path after run 93 is the ray input port into
+``u_ray_input.beat_data[44]`` (+4.5 ps), which has no cell left to swap.
+Sign-off's check on run 93 passed electrical (19 of 19) and every slack item,
+and failed only on the pending row, which nothing failed under any more: the
+row was removed in bc4238a. The top's SLVT share after run 93 is in section 8.
