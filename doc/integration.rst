@@ -22,15 +22,16 @@ banks of two, and the top's own logic. The channels between tiles are
 The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
 rules are given in the interface specification, and the floorplan and
 clocking in the design specification. The tile signs off on its own (SIGNOFF
-PASS in its whole sign-off run). The top is not signed off yet: its last whole
-run, on run 87, held setup open at -6.1 ps, and run 91, whose layout these
-notes describe, has not been judged by sign-off (section 9).
+PASS in its whole sign-off run on commit bc4238a). The top is not signed off
+yet: its whole run on the same commit passed 21 checks, slack and IR drop
+among them, before it was stopped with DRC, routing and the constraint checks
+not yet judged (section 9).
 
 2. Pins and layers
 ==================
 
 The top's signal pins lie on three edges, as the table below gives them for
-the final layout of run 91. Positions are measured from the die's lower left
+the final layout of run 93. Positions are measured from the die's lower left
 corner.
 
 +--------+----------------------------+-------+-------+------------------------------------------+
@@ -91,9 +92,9 @@ specification, section 9.1). The top's designed trunk and H-tree drive the
 eight tile pins, and the top's own registers are aimed at the tiles' flops.
 
 The table below gives the insertion that ``make report-insertion`` measures on
-the build of run 91 (commit 1d1f1e8 for the top's flow, with the tile files of
-be9ed2d, the tile of run 60), in ``func`` and flat over both levels, with each
-tile's netlist and extracted parasitics read into every copy. Each figure is a
+the build of run 93 (commit bc4238a, with the tile of run 60), in ``func`` and
+flat over both levels, with each tile's netlist and extracted parasitics read
+into every copy. Each figure is a
 late arrival in ps from the ``clk`` pin with the 5% derate, and the margin is
 what the latest flop of the group leaves of the 650 ps limit. The port rows
 are the top's own registers on the port paths.
@@ -122,7 +123,7 @@ are the top's own registers on the port paths.
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
+| Fill port     |         | 491.9    | 512.8   | 137.2  |         | 339.4    | 353.9   | 296.1  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
@@ -143,7 +144,10 @@ The tiles' own share, from their clock pin to their flops, is 188.4 to
 98.3 ps at SS, at one of the top's own registers, and 134.7 ps over the tiles'
 flops. The skew of the late arrivals over both levels is 69.4 ps at SS
 (``make flat-timing``). The ring clock has a small tree of its own, which
-these reports do not measure.
+these reports do not measure. The fill port registers arrive up to 17 ps
+earlier than the other port registers, because the final stage gave their
+clock gate its SLVT twin, and the port registers lie within 38.4 ps of their
+mean at SS (``make report-clocks``).
 
 4. Port budgets
 ===============
@@ -250,7 +254,7 @@ other register, set the internal resets directly.
 
 Both levels have full scan with muxed scan flops, and ``scan_en`` is common to
 every chain. Each chain has its own pin pair, numbered as in the table below,
-which gives the lengths of the final netlists of run 60 (tile) and run 91
+which gives the lengths of the final netlists of run 60 (tile) and run 93
 (top). A tile chain seen from the top's pins is two flops longer than in the
 tile, because it passes one plain register at the top on its way in and one
 on its way out, so that the wire between the south edge and a north tile gets
@@ -324,7 +328,7 @@ apart with the supplies swapped from row to row. Nine rows cover the die,
 five of them over the spine (y = 141.11 to 341.11 um), where the SRAMs draw
 about 1 W/mm2, and each supply has 171 bumps. Each bump feeds the M9 straps of
 its own supply under it at points 4 um apart, 2,565 points for each supply.
-The committed file matches the final DEF of run 91. The drop figures in the
+The committed file matches the final DEF of run 93. The drop figures in the
 table above hold for this bump plan, so the package must place bumps of this
 size and pitch over the block.
 
@@ -345,48 +349,44 @@ inputs their hold at FF (design review R15).
 9. Sources of the figures
 =========================
 
-The layout that these notes describe is run 91 of ``runs/runs.csv``, the top
-built by the flow of commit 1d1f1e8 on the tile of run 60 (tile files of
-commit be9ed2d). The table below names the run and the make target or
+The layout that these notes describe is run 93 of ``runs/runs.csv``, the top
+built by the flow of commit bc4238a on the tile of run 60, which that commit
+rebuilds unchanged. The table below names the run and the make target or
 sign-off run behind each figure. The budgets and limits come from
 ``constraints/`` and ``signoff/``, not from a run.
 
 +--------------------------------------+----------------------+------------------------------------+
 | Figures                              | Run                  | Made by                            |
 +======================================+======================+====================================+
-| Outline, pins, supply straps, chain  | Runs 91 (top) and 60 | Final DEF and scan chain lists of  |
+| Outline, pins, supply straps, chain  | Runs 93 (top) and 60 | Final DEF and scan chain lists of  |
 | lengths                              | (tile)               | the flow, the tile's LEF view      |
 +--------------------------------------+----------------------+------------------------------------+
-| Insertion to each tile and the       | Run 91               | ``make report-insertion``          |
+| Insertion to each tile and the       | Run 93               | ``make report-insertion``          |
 | tiles' share (section 3)             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Flat skew 69.4 ps, flat setup +5.0   | Run 91               | ``make flat-timing``               |
-| ps at SS and hold +8.2 ps at FF      |                      |                                    |
+| Flat skew 69.4 ps, flat setup +8.3   | Run 93               | ``make flat-timing``               |
+| ps at SS and hold +4.3 ps at FF      |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| SRAM clock leads and port register   | Run 91, the same as  | ``make report-clocks``             |
-| arrivals                             | run 87               |                                    |
+| SRAM clock leads and port register   | Run 93               | ``make report-clocks``             |
+| arrivals                             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Link paths (design specification,    | Run 91               | ``make report-links``              |
+| Link paths (design specification,    | Run 93               | ``make report-links``              |
 | section 9.3)                         |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +4.4 ps and hold +8.8 ps   | Run 91               | The flow's final stage             |
-| at the final stage                   |                      |                                    |
+| Top setup +14.2 ps and hold +4.2 ps  | Run 93               | Sign-off's slack check             |
+| over every mode and corner           |                      | (``runs/chu_integration.rst``)     |
 +--------------------------------------+----------------------+------------------------------------+
-| Bump plan                            | Run 91               | ``make bumps``, whose output for   |
-|                                      |                      | run 91's DEF equals the committed  |
+| Bump plan                            | Run 93               | ``make bumps``, whose output for   |
+|                                      |                      | run 93's DEF equals the committed  |
 |                                      |                      | file                               |
 +--------------------------------------+----------------------+------------------------------------+
-| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run,         |
-| 0.51%, tile SIGNOFF PASS             |                      | ``runs/signoff.csv``               |
+| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run on       |
+| 0.51%, tile SIGNOFF PASS             |                      | bc4238a, ``runs/signoff.csv``      |
 +--------------------------------------+----------------------+------------------------------------+
-| Top drop 1.47% and 1.64%, top setup  | Run 87 (commit       | Top's whole sign-off run           |
-| -6.1 ps                              | 27e0c74)             | (``runs/chu_integration.rst``)     |
+| Top setup +14.2 ps and hold +4.2 ps, | Run 93               | Top's whole sign-off run on        |
+| drop 1.47% and 1.65%, 21 checks      |                      | bc4238a, stopped before DRC ended  |
+| passed                               |                      | (``runs/chu_integration.rst``)     |
 +--------------------------------------+----------------------+------------------------------------+
-
-Run 91 differs from run 87 only in the SLVT twins that the final stage gave
-67 cells on the closing paths, with no wire moved, so its clock figures are
-those of run 87. Sign-off has not yet judged run 91, and the scan shift was
-not repeated on its netlist for these notes.
 
 10. Hand-off views
 ==================

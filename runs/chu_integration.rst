@@ -161,4 +161,48 @@ The flow's worst setup path after run 93 is the ray input port into
 ``u_ray_input.beat_data[44]`` (+4.5 ps), which has no cell left to swap.
 Sign-off's check on run 93 passed electrical (19 of 19) and every slack item,
 and failed only on the pending row, which nothing failed under any more: the
-row was removed in bc4238a. The top's SLVT share after run 93 is in section 8.
+row was removed in bc4238a. The top's SLVT share after run 93 is 20.2% (``make vt-share``).
+
+8. Whole runs on bc4238a
+========================
+
+The build of commit bc4238a was made from an empty build folder at cc2cd17
+and rerun by content keys at each later commit. The last flow change,
+782a913, reran the final stage of both levels and gave the same DEFs and
+tile views byte for byte. ``make signoff SIGNOFF_OPTIONS=--record``
+ran from 23:44 UTC.
+
+The tile's whole run gives SIGNOFF PASS with 27 checks (23:44 to 00:40 UTC):
+setup +18.8 ps, hold +8.1 ps, 88.37 mW, IR drop 0.51%, utilization 66.83%,
+mutants 29 of 30 and 17 of 20. Its recorded figures equal the earlier row
+(signoff/reports/chu_tile.txt).
+
+The top's whole run started at 00:40 UTC with three jobs. By 03:20 it had
+passed 21 checks and failed none:
+
+::
+
+    PASS  grid         7 of 7 items passed, 1479 s
+    PASS  power        4 of 4 items passed, 2797 s
+    PASS  gatesim      22 of 22 items passed, 3140 s
+    PASS  slack        54 of 54 items passed, 4420 s
+    PASS  ir           2 of 2 items passed, 4635 s
+    PASS  mutants      2 of 2 items passed, 7868 s
+    PASS  lvs          7 of 7 items passed, 8985 s
+
+IR drop is 1.47% on VDD and 1.65% on VSS, and mutants 29 of 30 and 15 of 20.
+DRC had finished 334 of its 951 windows, at about four windows a minute, so
+the run would have ended after the session. It was stopped, and routing,
+drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record
+were started in a run of their own with twelve jobs (about 13 windows a
+minute), which the landing stopped at about window 120, with no verdict.
+Those checks are not judged on run 93. The next whole run of the top takes
+more jobs from its start, since its memory stayed under 30 GB at three.
+
+The project's own checks on this build all ran and passed: flat timing
+(setup +8.3 ps at SS, hold +4.3 ps at FF, insertion 551.7 ps, skew 69.4 ps),
+scan shift (tile 4 of 4, top 41 of 41 chains), equivalence of both final
+netlists, the four-state reset check, final slack, router DRC and wiring,
+tile utilization, SLVT share (tile 11.0%, top 20.2%), ``make handoff-check``
+(26 of 26 views) and ``make report-insertion``. ``make report-clocks`` reads
+the port registers within 38.4 ps of their mean at SS, above R16's 30 ps.

@@ -13,90 +13,107 @@ ASAP7 at 1.40 GHz (714 ps).
 
 ## Status
 
-The design is not signed off yet at the top. The tile `chu_tile` gives
-SIGNOFF PASS in its whole run on the rebuilt tile (27 checks, recorded in
-runs/signoff.csv). The top `chu`'s whole sign-off run on run 87 (commit
-27e0c74, started 18:45 UTC) had passed every check it had judged by 20:50 UTC
-but slack, which it holds open at -6.1 ps on 7 of 56,314 endpoints, the
-column 3 links into tiles 3 and 7. Run 91 (commit 1d1f1e8) adds a last
-scripted step to the final stage that gives the cells on those paths their
-SLVT twins, and reads +4.4 ps in the flow's timing and +5.0 ps in flat timing;
-sign-off has not judged run 91 yet. Both levels are routed to GDS at full size
-on their frozen outlines at the 714 ps clock. The RTL is frozen at commit
-ac6d9c3 (specification, section 14.1), with the outlines of section 8.4.1:
-the tile 229.824 x 121.500 um (27,923.6 um2) and the top 964.440 x 482.220 um
-(465,072.3 um2), which the locked limits now pin. Every known miss stands in
-[signoff/pending](signoff/pending) with its figure.
+The tile `chu_tile` is signed off: its whole sign-off run on commit bc4238a
+gives SIGNOFF PASS (27 checks, recorded in runs/signoff.csv). The top `chu`
+is not signed off yet. Its whole run on the same commit (run 93, started
+00:40 UTC) passed 21 checks, among them slack (setup +14.2 ps and hold
++4.2 ps in sign-off's own check of run 93), IR drop, power, gatesim,
+mutants and lvs, and had judged no check as failing when it was stopped at
+03:20 UTC: its DRC over 951 windows stood at window 334 after two hours at
+three jobs, and would have ended after the session. The checks left were
+started again in a run of their own at twelve jobs, which the landing stopped
+before it ended. DRC, routing, the constraint checks (clocks, sdc,
+constrained, exceptions), levels, goals and the record were therefore not
+judged on this layout, and runs/signoff.csv holds no row for the top. The
+excerpt is signoff/reports/chu.txt.
 
-The figures below come from the tile of run 60 (commit 43625e1, rebuilt
-unchanged at be9ed2d) and the top of runs 87 and 91.
+Both levels are routed to GDS at full size on their frozen outlines at the
+714 ps clock. The RTL is frozen at commit ac6d9c3 (specification, section
+14.1), with the outlines of section 8.4.1: the tile 229.824 x 121.500 um
+(27,923.6 um2) and the top 964.440 x 482.220 um (465,072.3 um2), which the
+locked limits pin. [signoff/pending](signoff/pending) holds no open row.
+
+The figures below come from one build of commit bc4238a: the tile of run 60
+and the top of run 93 in runs/runs.csv, built from an empty build folder on
+this machine, with the stages whose inputs changed rerun by their content
+keys up to that commit.
 
 What is closed:
 
-- The tile's whole sign-off run: SIGNOFF PASS, setup +18.8 ps, hold +8.1 ps,
-  88.37 mW, IR drop 0.51%, utilization 66.83% against 68% (the scan chains
-  are restitched by clock leaf after the tree, runs/chu_tile_closure.rst).
-- The top's static IR drop: 1.47% on VDD and 1.64% on VSS against 2% in the
-  whole run on run 87, with every tile at its own 88.37 mW, since the top grid
-  carries groups of M7 straps over each tile's strap middles
-  (runs/chu_power_grid.rst).
+- The tile's whole sign-off run on bc4238a: SIGNOFF PASS with 27 checks,
+  recorded in runs/signoff.csv. Setup +18.8 ps, hold +8.1 ps, 88.37 mW,
+  IR drop 0.51%, utilization 66.83% against 68% (the scan chains are
+  restitched by clock leaf after the tree, runs/chu_tile_closure.rst).
+- The top's timing: sign-off's slack check on run 93 reads +14.2 ps of setup
+  and +4.2 ps of hold over every mode and corner. The final stage gives SLVT
+  twins to the cells on paths under 15 ps, the gap measured between the
+  flow's extraction and sign-off's (runs/chu_integration.rst, section 7).
+- Flat timing over both levels (`make flat-timing`, run 93): setup +8.3 ps at
+  SS and hold +4.3 ps at FF in every mode, clock insertion 551.7 ps against
+  650 and skew 69.4 ps against 120. The tile pins arrive at 299.0 to 300.5 ps
+  at SS against the top's 330 ps share, and the latest tile flop at 515.3 ps
+  (`make report-insertion`).
 - The top's clock: a designed trunk and H-tree to the eight tile clock pins,
   with the tree builder below one tap for the top's own registers
-  (runs/chu_clock_tree.rst). Flat timing (`make flat-timing`) reads 551.7 ps
-  of insertion against 650 and 69.4 ps of skew against 120. The tile pins
-  arrive at 299.0 to 300.5 ps at SS against the top's 330 ps share, and each
-  tile adds at most 227.2 ps against its 270 ps.
-- Flat setup and hold on run 91: +5.0 ps at SS and +8.2 ps at FF, every mode.
-- The column links run on M6 and M7, without a change to the RTL
-  (runs/chu_column_links.rst). The top's nets are held to a transition limit
-  of 320 ps, which the SRAM inputs share (worst 209 ps).
-- The SRAM clock pins lead their read registers by -1.1 to +52.8 ps at SS
-  (design review R15 asks about 40 ps), and the port registers lie within
-  27.8 ps of their mean (R16, 30 ps), by `make report-clocks` on run 87.
-- SLVT is 11.0% of the tile's cells and 19.6% of the top's. Scan shift passes
+  (runs/chu_clock_tree.rst).
+- The top's static IR drop: 1.47% on VDD and 1.65% on VSS against 2% in the whole run on
+  bc4238a, with every tile at its own 88.37 mW (runs/chu_power_grid.rst).
+- SLVT is 11.0% of the tile's cells and 20.2% of the top's. Scan shift passes
   through all 4 chains of the tile and all 41 of the top, the equivalence
   proofs and the four-state reset check pass, and router DRC is zero at both
   levels.
+- The hand-off views of both levels (`make handoff`), which
+  `make handoff-check` reads back: 26 of 26 views on run 93.
 
 What is open:
 
-- The top's sign-off verdict on run 91 and its record: runs/signoff.csv holds
-  no row for the top until a whole run ends with `--record`
-  (runs/chu_integration.rst).
-- The tile's record row and the top's come from different commits
-  (be9ed2d and 27e0c74), since the whole runs could not share one in this
-  pass.
+- The top's sign-off verdict: its whole run must be repeated with more jobs,
+  so that its DRC ends in the session, and then recorded
+  (runs/chu_integration.rst, section 8). signoff/pending lists nothing, so any
+  check that fails there will fail the run.
+- Design review R16: the port registers lie within 38.4 ps of their mean at
+  SS against 30, because the final stage's SLVT swap also took the fill port's
+  clock gate. Keeping clock gates out of the swap is not yet run.
+- Design review R15 is partly met: the SRAM clock pins lead their read
+  registers by -1.1 to +52.7 ps at SS against about 40 ps.
+- The flow's extraction and sign-off's differ by up to about 10 ps on the
+  H-tree's long wires, which the 15 ps SLVT threshold covers rather than
+  removes.
 
 ## Targets and measured results
 
-Figures from the runs named in the last column; runs/runs.csv holds each
-run and runs/signoff.csv the recorded sign-off figures.
+Figures from the runs named in the last column, all on the build of commit
+bc4238a; runs/runs.csv holds each run and runs/signoff.csv the recorded
+sign-off figures.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run on the tile of run 60 (be9ed2d) |
-| Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | sign-off slack check, run 60 |
-| Top setup and hold at the final stage | not negative | +4.4 ps, +8.8 ps | run 91 (1d1f1e8) |
-| Router DRC violations | none | tile 0, top 0 | runs 60 and 87 |
-| Flat setup and hold over both levels | not negative | +5.0 ps, +8.2 ps | `make flat-timing`, run 91 |
-| Clock insertion, both levels, SS | at most 650 ps | 551.7 ps | `make flat-timing`, run 87 |
-| Clock skew, both levels, SS | at most 120 ps | 69.4 ps | `make flat-timing`, run 87 |
-| Insertion to each tile's clock pin, SS | at most 330 ps | 299.0 to 300.5 ps | `make flat-timing`, run 87 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile's whole run, bc4238a |
+| Top sign-off | SIGNOFF PASS | not judged: 21 checks passed, none failed, 10 not reached when stopped | top's whole run, bc4238a |
+| Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | tile's whole run |
+| Top setup and hold, every mode and corner | not negative | +14.2 ps, +4.2 ps | sign-off slack check, run 93 |
+| Router DRC violations | none | tile 0, top 0 | runs 60 and 93 |
+| Flat setup and hold over both levels | not negative | +8.3 ps, +4.3 ps | `make flat-timing`, run 93 |
+| Clock insertion, both levels, SS | at most 650 ps | 551.7 ps | `make flat-timing`, run 93 |
+| Clock skew, both levels, SS | at most 120 ps | 69.4 ps | `make flat-timing`, run 93 |
+| Insertion to each tile's clock pin, SS | at most 330 ps | 299.0 to 300.5 ps | `make report-insertion`, run 93 |
 | Insertion inside the tile, SS | at most 270 ps | 201.1 to 227.2 ps | run 60 |
-| Tile utilization | at most 68% | 66.83% | run 60 |
-| SLVT share | at most 25% | tile 11.0%, top 19.6% | runs 60 and 91 |
-| Top IR drop | at most 2% | 1.47% VDD, 1.64% VSS | top's whole run on run 87 |
-| Tile IR drop | at most 1% | 0.51% | tile's whole run, run 60 |
-| SRAM clock lead, SS | about 40 ps (R15) | -1.1 to +52.8 ps | `make report-clocks`, run 87 |
-| Port registers from their mean, SS | at most 30 ps (R16) | 27.8 ps | `make report-clocks`, run 87 |
+| Tile utilization | at most 68% | 66.83% | tile's whole run |
+| SLVT share | at most 25% | tile 11.0%, top 20.2% | `make vt-share`, runs 60 and 93 |
+| Top IR drop | at most 2% | 1.47% VDD, 1.65% VSS | top's whole run |
+| Tile IR drop | at most 1% | 0.51% | tile's whole run |
+| SRAM clock lead, SS | about 40 ps (R15) | -1.1 to +52.7 ps | `make report-clocks`, run 93 |
+| Port registers from their mean, SS | at most 30 ps (R16) | 38.4 ps, missed (27.8 ps in run 87) | `make report-clocks`, run 93 |
 | Refined pairs per cycle | at least 2.6 | 2.637 | bench, sustained run |
 | Uncontended latency | at most 160 cycles | 152 cycles | bench |
-| Tile coverage, lines and branches | at least 90% | 100% | tile sign-off |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile's whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | top's whole run |
+| Tile coverage, lines and branches | at least 90% | 100% | tile's whole run |
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
-| Top cells of its own | 34,000 planned | 166,306 routed | run 87 |
+| Top cells of its own | 34,000 planned | 166,306 routed | run 93 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush` |
-| Top sign-off | SIGNOFF PASS | run 87: slack open at -6.1 ps, every other check judged by 20:50 UTC passing; run 91 not judged | whole run started 18:45 UTC |
+| Hand-off views | every view reads back | 26 of 26 | `make handoff-check`, run 93 |
 
 ## Building and testing
 
@@ -122,9 +139,31 @@ top's bump feed points, runs the whole sign-off of the tile and then of the
 top, and the project's own checks. Other targets: `make route-all`,
 `make LEVEL=chu_tile final`, `make LEVEL=chu signoff-level`, `make flat-timing`,
 `make report-clocks`, `make report-links` (the worst path of each link class
-with its wire share and layers), `make LEVEL=chu scan-flush`, `make bumps`,
+with its wire share and layers), `make report-insertion` (the insertion to
+each tile's clock pin and flops), `make LEVEL=chu scan-flush`, `make bumps`,
 `make images`, `make units` (unit benches), and `python3 tests/gen_cases.py`
 to regenerate the bench cases from the model.
+
+## Hand-off views
+
+`make handoff` builds the views for chip integration into `build/handoff/`
+from each level's final files, and runs the flow only where those files are
+missing. None of them is committed.
+
+| Folder | Files | Content |
+|---|---|---|
+| `lef/` | `chu_tile.lef`, `chu.lef` | Abstracts with signal and supply pins and routing blockages |
+| `lib/` | `chu_tile_{SS,TT,FF}.lib`, `chu_{SS,TT,FF}.lib` | Port arcs, setup and hold at the ports, clock latency; one session a corner |
+| `gds/` | `chu_tile.gds`, `chu.gds` | The top merged with its tiles and the SRAMs' LEF views |
+| `netlist/` | `chu_tile.v`, `chu.v`, and `.pg.v` copies | Routed netlists without and with supply pins |
+| `spef/` | `chu_tile_{SS,TT,FF}.spef`, `chu_{SS,TT,FF}.spef` | The final extraction under each corner's name (ASAP7 has one RC set) |
+| `sdc/` | `chu_tile_{func,shift,capture}.sdc`, `chu_{func,shift,capture}.sdc` | Constraints of each mode as the timer writes them |
+
+`make handoff-check` reads every view back (LEF and Liberty into the timer,
+the GDS into KLayout with its top cell, the netlists with the LEF, the SPEF
+and SDC on the netlist) and fails on any that is missing, empty or
+unreadable; `make handoff-check-bad` shows it failing on tests/cases/handoff_bad.
+doc/integration.rst gives what the views do not.
 
 Required tools: the installed sign-off command `signoff` (the project's only
 sign-off: a level is signed off only when it prints SIGNOFF PASS), OpenROAD,
