@@ -1487,9 +1487,10 @@ The checks in the table below are planned and not built yet.
 The figures in the table below come from synthesis, layout, flat timing, the
 testbench and the sign-off runs. The recorded column holds earlier runs of
 ``runs/runs.csv`` and the first measurement of the tile in its first form. The
-present column holds the routed tile of run 60, the routed top of run 87,
-and ``make flat-timing``, ``make report-clocks`` and ``make report-links`` on
-both, with the sign-off runs that each row names. The SRAM model is an abstract view with a typical corner only, so
+present column holds the routed tile of run 60 and the routed top of run 93,
+both built at commit bc4238a, and ``make flat-timing``, ``make report-clocks``,
+``make report-insertion`` and ``make report-links`` on them, with the sign-off
+runs that each row names. The SRAM model is an abstract view with a typical corner only, so
 figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
@@ -1508,8 +1509,8 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | SLVT share, tile and top  | at most 25%    | not recorded                 | 11.0% of the routed tile (run  |
-|                           |                |                              | 60), 19.5% of the routed top   |
-|                           |                |                              | (run 87)                       |
+|                           |                |                              | 60), 20.2% of the routed top   |
+|                           |                |                              | (run 93)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1524,25 +1525,27 @@ figures that involve the SRAMs are estimates.
 | after placement           |                | (run 11)                     | over every mode and corner     |
 |                           |                |                              | (sign-off slack check, run 60) |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | -12.8 ps setup (TNS -69.8 ps), |
-| after placement           |                | (run 10), -210.9 ps placed   | +8.8 ps hold at the final      |
-|                           |                |                              | stage (run 87); -63.8 ps in    |
-|                           |                | (run 12)                     | the whole sign-off run on run  |
-|                           |                |                              | 24                             |
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | +14.2 ps setup, +4.2 ps hold   |
+| after placement           |                | (run 10), -210.9 ps placed   | over every mode and corner     |
+|                           |                |                              | (sign-off slack, run 93);      |
+|                           |                | (run 12)                     | +4.5 ps and +4.3 ps at the     |
+|                           |                |                              | final stage                    |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay to each   | at most 330 ps | not recorded                 | 299.0 to 300.5 ps at SS (flat  |
-| tile's clock pin          |                |                              | timing, run 87)                |
+| tile's clock pin          |                |                              | timing, run 93)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay and skew  | at most 650 ps | not recorded                 | 551.7 ps and 69.4 ps at SS     |
-| over both levels          | and 120 ps     |                              | (flat timing, run 87)          |
+| over both levels          | and 120 ps     |                              | (flat timing, run 93)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Worst routed top paths    | within 714 ps  | reduction port to table      | column 3 output registers into |
 | through the crossbar and  |                | write -161.5 ps after        | tile 3's segment inputs -12.8  |
 | the reduction, with their |                | placement (run 12), wire     | ps, 18.9% of it wire, mostly   |
 | wire share of delay       |                | share not recorded           | on M6 and M7; tile 7's result  |
 |                           |                |                              | into its link register -1.6 ps |
-|                           |                |                              | behind hold buffers (make      |
-|                           |                |                              | report-links, run 87)          |
+|                           |                |                              | behind hold buffers (run 87);  |
+|                           |                |                              | +17.6 ps (18.0% wire) and      |
+|                           |                |                              | +18.8 ps on run 93 (make       |
+|                           |                |                              | report-links, section 9.3)     |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -1.1 to    |
 | SRAM inputs at FF         | with the 40 ps |                              | +52.8 ps at SS (run 87); flat  |
@@ -1550,15 +1553,15 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              | buffer count not separated     |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Tile power on the         | 40 mW          | not recorded                 | 89.1 mW (tile sign-off, run    |
-| sustained workload        | (estimate)     |                              | 20)                            |
+| Tile power on the         | 40 mW          | 89.1 mW (tile sign-off, run  | 88.37 mW (tile sign-off on     |
+| sustained workload        | (estimate)     | 20)                          | bc4238a, run 60)               |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Static IR drop inside a   | 1% and 2%      | not recorded                 | 0.50% inside the tile (tile    |
-| tile and at the top       |                |                              | sign-off, run 20); 1.48% on    |
-|                           |                |                              | VDD and 1.66% on VSS at the    |
-|                           |                |                              | top (sign-off ir check, run    |
-|                           |                |                              | 42)                            |
+| Static IR drop inside a   | 1% and 2%      | 0.50% in the tile (run 20),  | 0.51% inside the tile; 1.47%   |
+| tile and at the top       |                | 1.48% and 1.66% at the top   | on VDD and 1.65% on VSS at the |
+|                           |                | (run 42)                     | top (whole sign-off runs on    |
+|                           |                |                              | bc4238a, runs 60 and 93)       |
+|                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
 | (workload)                |                |                              |                                |
