@@ -176,7 +176,7 @@ $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_route.key
 
 $(LEVEL_DIR)/7_final.key: $(LEVEL_DIR)/6_route.odb FORCE
 	$(call write_key,$< $(CORNER_INPUTS) flow/final.tcl flow/vt_swap.tcl flow/clock_taps.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) \
-	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK)
+	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK CLOCK_GATE_MASTERS)
 
 $(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/7_final.key
 	$(call run_pnr,final,7_final)
@@ -708,18 +708,21 @@ vt-share: $(LEVEL_DIR)/7_final.odb
 # Both levels from their sources to GDS, the top's feed points, the whole
 # sign-off of the tile and then of the top, and the project's own checks.
 # Every step runs; the target fails if any of them failed.
-# The top's whole run takes three jobs, since its larger checks each hold
-# over ten gigabytes.
+# The layout is built at eight threads, the count at which its databases were
+# seen to repeat byte for byte. The tile's whole run takes four jobs; the top's
+# takes twelve, since its design-rule check is most of its time.
+SIGNOFF_FLOW_THREADS ?= 8
 SIGNOFF_STEPS = "LEVEL=chu bumps" \
                 "LEVEL=chu_tile THREADS=4 signoff-level" \
-                "LEVEL=chu TILE_REBUILD=0 THREADS=3 signoff-level" \
+                "LEVEL=chu TILE_REBUILD=0 THREADS=12 signoff-level" \
                 "LEVEL=chu_tile scan-flush" "LEVEL=chu TILE_REBUILD=0 scan-flush" \
                 "four-state" "TILE_REBUILD=0 THREADS=4 flat-timing" \
                 "LEVEL=chu_tile check-utilization" \
                 "LEVEL=chu_tile vt-share" "LEVEL=chu TILE_REBUILD=0 vt-share" \
                 "LEVEL=chu_tile check-route" "LEVEL=chu TILE_REBUILD=0 check-route"
 
-signoff: route-all
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_FLOW_THREADS) route-all
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed\n  $$step"; \
 	done; \

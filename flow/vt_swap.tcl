@@ -9,6 +9,9 @@
 # A swapped cell on a hold path under the routed repair's hold margin at the
 # fast corner takes its own master back, since a faster scan flop can break the
 # shift path that its output feeds directly.
+# Clock gates (CLOCK_GATE_MASTERS) keep their masters even where a gating
+# check ends on them: an SLVT gate moves its registers' clock earlier, which
+# both spreads the tree's arrivals and takes hold margin from those registers.
 
 proc cells_on_paths {delay slack corner} {
     set cells {}
@@ -27,6 +30,7 @@ if {$vt_swap_slack ne "none"} {
     set block    [ord::get_db_block]
     set swapped  {}
     set original [dict create]
+    set gate_patterns [setting CLOCK_GATE_MASTERS]
 
     # Setup misses
     for {set round 0} {$round < 4} {incr round} {
@@ -35,6 +39,11 @@ if {$vt_swap_slack ne "none"} {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
             set master [[$inst getMaster] getName]
+            set is_gate 0
+            foreach pattern $gate_patterns {
+                if {[string match $pattern $master]} { set is_gate 1 }
+            }
+            if {$is_gate} continue
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master - stem]} continue
             set twin [[ord::get_db] findMaster ${stem}SL]
             if {$twin eq "NULL"} continue
