@@ -265,10 +265,13 @@ route-all:
 # Adds the figures of a stage's last run (STAGE, place by default) to the run
 # table; NOTE says what the run decided.
 STAGE ?= place
+# The rtl column names the commit that the run was built from.
+RECORD_RTL ?= $(shell git rev-parse --short HEAD)
 
 record:
-	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage $(STAGE) --rtl $(RTL_DIR) --note "$(NOTE)" \
-	  --metrics $(LEVEL_DIR)/reports/$(STAGE).metrics runs/runs.csv
+	$(PYTHON) scripts/record_run.py --level $(LEVEL) --stage $(STAGE) --rtl "$(RECORD_RTL)" --note "$(NOTE)" \
+	  --metrics $(LEVEL_DIR)/reports/$(STAGE).metrics \
+	  $(if $(filter final,$(STAGE)),--route-metrics $(LEVEL_DIR)/reports/route.metrics) runs/runs.csv
 
 # -----------------------------------------------------------------------------
 # Hand-off views

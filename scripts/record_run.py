@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--metrics", required=True)
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--note", default="")
+    parser.add_argument("--route-metrics", help="the route stage's metrics, for overflow at later stages")
     parser.add_argument("table")
     options = parser.parse_args()
 
@@ -42,7 +43,16 @@ def main():
         with open(options.table, newline="") as table:
             rows = list(csv.DictReader(table))
     row = {name: metrics.get(name, "") for name in COLUMNS}
-    row.update(run=str(len(rows) + 1), level=options.level, stage=options.stage,
+    if not row["drc"]:
+        row["drc"] = metrics.get("drc_count", "")
+    if not row["overflow"] and options.route_metrics:
+        if not os.path.exists(options.route_metrics):
+            sys.exit(f"record_run: {options.route_metrics} is missing")
+        row["overflow"] = read_metrics(options.route_metrics).get("overflow", "")
+    # Run numbers go on from the highest in the table: some runs were made in
+    # scratch folders and not recorded, so the table's length is not the count.
+    last = max((int(old["run"]) for old in rows if old["run"].isdigit()), default=0)
+    row.update(run=str(last + 1), level=options.level, stage=options.stage,
                rtl=options.rtl, note=options.note)
     rows.append(row)
 
