@@ -148,21 +148,24 @@ test or run that covers each.
 |      |          |                                  |                                  | met at every corner (+8.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met in run 87, missed in run 93. |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | The port registers lie within    |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | 27.8 ps of their mean at SS in   |
-|      |          | only by the 120 ps skew, with    |                                  | run 87 (make report-clocks),     |
-|      |          | the fill registers at the center |                                  | against 36.3 ps in run 24, since |
-|      |          | and the ray and hit registers    |                                  | the top's registers hang below   |
-|      |          | 300 um west.                     |                                  | one tap of the designed tree     |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met in runs 87 and 94. The port  |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | registers lie within 27.8 ps of  |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | their mean at SS, 21.9 ps at TT  |
+|      |          | only by the 120 ps skew, with    |                                  | and 18.8 ps at FF in run 94      |
+|      |          | the fill registers at the center |                                  | (make report-clocks), against    |
+|      |          | and the ray and hit registers    |                                  | 36.3 ps in run 24, since the     |
+|      |          | 300 um west.                     |                                  | top's registers hang below one   |
+|      |          |                                  |                                  | tap of the designed tree         |
 |      |          |                                  |                                  | (runs/chu_clock_tree.rst). In    |
 |      |          |                                  |                                  | run 93 the final stage's SLVT    |
 |      |          |                                  |                                  | swap also took the fill port's   |
 |      |          |                                  |                                  | clock gate, whose 537 registers  |
-|      |          |                                  |                                  | then arrive up to 17 ps earlier, |
-|      |          |                                  |                                  | and the spread is 38.4 ps at SS. |
-|      |          |                                  |                                  | Keeping clock gates out of the   |
-|      |          |                                  |                                  | swap is not yet run.             |
+|      |          |                                  |                                  | then arrived up to 17 ps earlier |
+|      |          |                                  |                                  | (38.4 ps at SS); from run 94 the |
+|      |          |                                  |                                  | swap leaves clock gates on their |
+|      |          |                                  |                                  | masters. Sign-off's clocks check |
+|      |          |                                  |                                  | at the top: see the release run  |
+|      |          |                                  |                                  | (README).                        |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |

@@ -31,7 +31,7 @@ not yet judged (section 9).
 ==================
 
 The top's signal pins lie on three edges, as the table below gives them for
-the final layout of run 93. Positions are measured from the die's lower left
+the final layout of run 94. Positions are measured from the die's lower left
 corner.
 
 +--------+----------------------------+-------+-------+------------------------------------------+
@@ -92,7 +92,7 @@ specification, section 9.1). The top's designed trunk and H-tree drive the
 eight tile pins, and the top's own registers are aimed at the tiles' flops.
 
 The table below gives the insertion that ``make report-insertion`` measures on
-the build of run 93 (commit bc4238a, with the tile of run 60), in ``func`` and
+the build of run 94 (commit 8439533, with the tile of run 60), in ``func`` and
 flat over both levels, with each tile's netlist and extracted parasitics read
 into every copy. Each figure is a
 late arrival in ps from the ``clk`` pin with the 5% derate, and the margin is
@@ -123,7 +123,7 @@ are the top's own registers on the port paths.
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 491.9    | 512.8   | 137.2  |         | 339.4    | 353.9   | 296.1  |
+| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
@@ -254,7 +254,7 @@ other register, set the internal resets directly.
 
 Both levels have full scan with muxed scan flops, and ``scan_en`` is common to
 every chain. Each chain has its own pin pair, numbered as in the table below,
-which gives the lengths of the final netlists of run 60 (tile) and run 93
+which gives the lengths of the final netlists of run 60 (tile) and run 94
 (top). A tile chain seen from the top's pins is two flops longer than in the
 tile, because it passes one plain register at the top on its way in and one
 on its way out, so that the wire between the south edge and a north tile gets
@@ -328,7 +328,7 @@ apart with the supplies swapped from row to row. Nine rows cover the die,
 five of them over the spine (y = 141.11 to 341.11 um), where the SRAMs draw
 about 1 W/mm2, and each supply has 171 bumps. Each bump feeds the M9 straps of
 its own supply under it at points 4 um apart, 2,565 points for each supply.
-The committed file matches the final DEF of run 93. The drop figures in the
+The committed file matches the final DEF of run 94. The drop figures in the
 table above hold for this bump plan, so the package must place bumps of this
 size and pitch over the block.
 

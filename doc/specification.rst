@@ -831,19 +831,20 @@ latency from their Liberty.
 
 The figures below are measured on the routed top of run 91 (commit 1d1f1e8
 for the top's flow, with the tile files of be9ed2d, the tile of run 60), with
-the routed netlists and extracted wires of both levels. Runs 91 and 93 keep
-the clock tree of run 87, and ``make flat-timing``, ``make report-clocks``
-and ``make report-insertion`` read the same clock figures on all three but
-one. The final stage of run 93 gave the fill port's clock gate
-(``u_feeder.u_port_gate.u_icg``) its SLVT twin, since it ends a path under
-15 ps, and the 537 fill port registers behind it are clocked up to 17 ps
-earlier than in run 91. The port registers then lie within 38.4 ps of their
-mean at SS (``make report-clocks``), above the 30 ps of design review R16.
-Clock gates are to be kept out of the swap. The table below gives the figures over both
-levels at SS.
+the routed netlists and extracted wires of both levels. Runs 91, 93 and 94
+keep the clock tree of run 87, and ``make flat-timing`` reads the same
+insertion and skew on all of them. The final stage of run 93 gave the fill
+port's clock gate (``u_feeder.u_port_gate.u_icg``) its SLVT twin, since a
+gating check under 15 ps ends on it, and the 537 fill port registers behind
+it were clocked up to 17 ps earlier: the port registers then lay within
+38.4 ps of their mean at SS (``make report-clocks``), above the 30 ps of
+design review R16. From run 94 the swap leaves clock gates on their masters
+(``CLOCK_GATE_MASTERS``), and run 94 reads the same clock figures as run 87:
+the port registers lie within 27.8 ps of their mean at SS, 21.9 ps at TT and
+18.8 ps at FF. The table below gives the figures over both levels at SS.
 
 +-----------------------------------------------------------+----------------+
-| Figure                                                    | Run 91, SS     |
+| Figure                                                    | Run 94, SS     |
 +===========================================================+================+
 | Latest register over both levels                          | 551.7 ps       |
 +-----------------------------------------------------------+----------------+
@@ -862,7 +863,7 @@ levels at SS.
 ``make report-insertion`` measures the insertion to each tile in ``func``, flat
 across the hierarchy, with the tile's netlist and parasitics read into every
 copy and each corner in a session of its own. The table below gives its
-figures for run 93. Each figure is a late arrival in ps from the ``clk`` port, with
+figures for run 94, which differ from run 93's only in the fill port row. Each figure is a late arrival in ps from the ``clk`` port, with
 the 5% derate, and the margin is what the latest flop of the group leaves of
 the 650 ps limit. The port rows are the top's own registers on the fill, ray,
 hit and scan port paths, and the SRAM clock pins carry no margin, since the
@@ -892,7 +893,7 @@ limit applies to flops.
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 491.9    | 512.8   | 137.2  |         | 339.4    | 353.9   | 296.1  |
+| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
@@ -1008,7 +1009,7 @@ link class through the crossbar, the tiles and the reduction. It splits the
 path's delay into the launch (clock to output of its first cell), cell delay
 and wire delay, and adds the routed length of the path's nets by layer from
 the final DEF, every branch of each net included. The excerpt below is its
-report on run 93 (commit bc4238a, with the tile of run 60), with the start
+report on run 94 (commit 8439533, with the tile of run 60), with the start
 and end columns moved to the table after it. Times
 are in ps and lengths in um. The wires are those of one extraction at both
 corners, and M8 carries no signal.
@@ -1023,7 +1024,7 @@ corners, and M8 carries no signal.
     SS      ray_broadcast        43.3      101.3    184.5     39.2    12.1     0.1     1.5    30.9     3.2   167.3   159.7
     SS      tile_result          18.8      328.8    472.6      1.2     0.1     1.3     2.6    12.0     9.2     0.0     0.0
     SS      table_write          86.8      135.8    362.1     53.2     9.7    46.1    59.5    63.2    67.2    31.2    24.6
-    SS      hit_port            103.3       54.2    101.0     11.4     6.8     1.7    29.0     6.6     1.8    38.2    14.0
+    SS      hit_port            130.0       54.2    101.0     11.4     6.8     1.7    29.0     6.6     1.8    38.2    14.0
     FF      bank_read            81.2      239.8      0.0    296.6    55.3     0.6    15.7   184.9    23.3    59.8     1.9
     FF      crossbar_select     324.7       39.0    191.9     73.7    24.2    29.8    92.0    37.5    64.1     7.9    19.4
     FF      column_register     314.4       45.9    243.0     20.7     6.7     9.0    11.3    63.8     3.0    23.6     0.0
@@ -1031,7 +1032,7 @@ corners, and M8 carries no signal.
     FF      ray_broadcast       338.6       43.5     84.2     33.6    20.8     0.7     0.3     8.8     0.8   192.3   178.2
     FF      tile_result         354.8      195.0    215.2      5.5     1.3    18.1     1.4    32.3    11.9     0.0     0.0
     FF      table_write         300.8       44.6    142.3    143.6    43.4   218.5    32.8    67.8     5.5    17.3     0.3
-    FF      hit_port            220.5       30.4     49.0     11.0    12.2     1.7    29.0     6.6     1.8    38.2    14.0
+    FF      hit_port            203.6       30.4     49.0     11.0    12.2     1.7    29.0     6.6     1.8    38.2    14.0
 
 The paths at SS run between the registers and pins in the table below.
 
@@ -1079,7 +1080,7 @@ examined for the same surplus.
 
 The select and column multiplexers of the crossbar (``column_register``
 +22.8 ps, ``crossbar_select`` +39.0 ps) are logic, 459 to 474 ps of cells
-with under 5% wire. The table write (+86.8 ps) and the hit port (+103.3 ps,
+with under 5% wire. The table write (+86.8 ps) and the hit port (+130.0 ps,
 against its 355 ps output budget) have room.
 
 The bank read is the only path whose wire is most of its delay (55%). The

@@ -155,6 +155,7 @@ Run   Commit   Flow setup / hold   Sign-off setup /    Change
 91    1d1f1e8  +4.4 / +8.8         -2.4 / +8.5         SLVT twins under 5 ps
 92    90d6860  +4.5 / +2.5         not run             SLVT twins under 15 ps
 93    90d6860  +4.5 / +4.3         +14.2 / +4.2        hold paths keep their cells
+94    8439533  +4.5 / +4.3         +9.3 / +4.2         clock gates keep their cells
 ====  =======  ==================  ==================  ===========================
 
 The flow's worst setup path after run 93 is the ray input port into
@@ -206,3 +207,33 @@ netlists, the four-state reset check, final slack, router DRC and wiring,
 tile utilization, SLVT share (tile 11.0%, top 20.2%), ``make handoff-check``
 (26 of 26 views) and ``make report-insertion``. ``make report-clocks`` reads
 the port registers within 38.4 ps of their mean at SS, above R16's 30 ps.
+
+9. Run 94: clock gates out of the swap
+======================================
+
+In run 93 the swap took the fill port's clock gate
+(``u_feeder.u_port_gate.u_icg``), since a gating check under 15 ps ends on
+it, and the 537 fill port registers behind it were clocked up to 17 ps
+earlier. From 8439533 the final stage leaves the masters of
+``CLOCK_GATE_MASTERS`` alone, and the stage's key takes that setting. Run 94
+(the final stage alone, from run 93's routed database) swapped 1,021 cells
+and gave 2 back; the flow reads +4.5 ps of setup and +4.3 ps of hold, as in
+run 93.
+
+``make report-clocks`` on run 94 gives the clock figures of run 87 again:
+port registers within 27.8 ps of their mean at SS, 21.9 ps at TT and
+18.8 ps at FF (R16's 30 ps), and SRAM leads of -1.1 to +52.8 ps at SS.
+``make report-insertion`` differs from run 93 only in the fill port row
+(511.3 to 518.1 ps at SS, 131.9 ps of margin), and ``make report-links``
+only in the hit port (+130.0 ps at SS). Sign-off's check
+(``--only slack,electrical``, 34 minutes at four jobs) passed both: setup
++9.3 ps, hold +4.2 ps, electrical 19 of 19. Its worst setup paths at SS in
+``func`` are now the fill port's inputs: ``fill_data[295]`` into
+``u_feeder.port_data[295]`` (+9.3 ps) and ``fill_valid`` into the port's
+clock gate (+10.6 ps). Why they read less than in run 93, where the same
+registers were clocked earlier, was not traced; the flow's own worst path
+stays the ray input port (+4.5 ps).
+
+The build folder emptied and ``make signoff`` run again from a clean
+checkout of 8439533 gave the same final DEFs, netlist and tile views, byte
+for byte, as this build (the flow took 12 minutes at eight threads).
