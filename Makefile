@@ -52,7 +52,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 export HOLD_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
 export CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN
 export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
-export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK
+export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK PORT_CLOCK_SPREAD
 
 .PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         cts route final gds route-all signoff signoff-level signoff-only vt-share \
@@ -175,8 +175,10 @@ $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_route.key
 	@cat $(LEVEL_DIR)/reports/route.metrics
 
 $(LEVEL_DIR)/7_final.key: $(LEVEL_DIR)/6_route.odb FORCE
-	$(call write_key,$< $(CORNER_INPUTS) flow/final.tcl flow/vt_swap.tcl flow/clock_taps.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) \
-	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK CLOCK_GATE_MASTERS)
+	$(call write_key,$< $(CORNER_INPUTS) flow/final.tcl flow/vt_swap.tcl flow/clock_taps.tcl flow/port_clock_lift.tcl \
+	  flow/clock_report.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) \
+	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK CLOCK_GATE_MASTERS \
+	  PORT_CLOCK_SPREAD)
 
 $(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/7_final.key
 	$(call run_pnr,final,7_final)
@@ -495,12 +497,13 @@ bumps-bad:
 	echo "bumps-bad: the script refused the DEF without M9 straps, as it must"
 
 # Text excerpt of the level's whole sign-off run. For a run still going, give
-# EXCERPT_OPTIONS="--unfinished --log CONSOLE_OUTPUT".
+# EXCERPT_OPTIONS="--unfinished --log CONSOLE_OUTPUT". The excerpt names the
+# checkout's HEAD as the run's commit: run it where the build was made.
 SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
 
 excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py --run $(SIGNOFF_RUN) --out signoff/reports/$(LEVEL).txt \
-	  --command "make excerpt LEVEL=$(LEVEL)" $(EXCERPT_OPTIONS)
+	  --command "make excerpt LEVEL=$(LEVEL)" --commit $(shell git rev-parse --short HEAD) $(EXCERPT_OPTIONS)
 
 # Scan shift through every chain of the level's netlist (NETLIST_STAGE 7_final
 # or 4_place). The top's chains 0 to 31 run through the tile's netlist.

@@ -14,8 +14,11 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-# The last violations are mended on the routed database, round by round, with
-# each round routed and extracted again.
+# Port registers on late clock leaves move one level up the tree first, so that
+# the repair sees their new arrivals. The last violations are then mended on
+# the routed database, round by round, with each round routed and extracted
+# again.
+source [file join [file dirname [info script]] port_clock_lift.tcl]
 tool_routed_repair
 source [file join [file dirname [info script]] vt_swap.tcl]
 

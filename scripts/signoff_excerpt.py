@@ -61,7 +61,7 @@ def main_figure(check):
     return ", ".join(shown)
 
 
-def read_report(path):
+def read_report(path, commit=None):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -92,7 +92,8 @@ def read_report(path):
             header.append((key.capitalize(), str(report[key])))
     header.append(("Report", "written %s" % stamp(os.path.getmtime(path))))
     if not any(key in report for key in ("commit", "git", "revision")):
-        header.append(("Commit", "not recorded in the report"))
+        header.append(("Commit", "%s (of the checkout that was built; the report names none)" % commit
+                       if commit else "not recorded in the report"))
     if report.get("not_run"):
         header.append(("Not run", ", ".join(report["not_run"])))
     return header, checks
@@ -180,6 +181,7 @@ def main():
     parser.add_argument("--unfinished", action="store_true")
     parser.add_argument("--log", help="console output of a run still going")
     parser.add_argument("--command", default="scripts/signoff_excerpt.py")
+    parser.add_argument("--commit", help="the commit that the run's build came from, where the report names none")
     args = parser.parse_args()
 
     try:
@@ -188,7 +190,7 @@ def main():
             source = args.run + (" and " + args.log if args.log else "")
         else:
             source = os.path.join(args.run, "report.json")
-            header, checks = read_report(source)
+            header, checks = read_report(source, args.commit)
     except Unreadable as error:
         print("signoff_excerpt: %s" % error)
         return 2

@@ -148,6 +148,14 @@ CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CL
 # sign-off, into u_reduction.g_link[3].lane_q[55]).
 VT_SWAP_SLACK     := 15.0
 
+# Port registers whose late clock arrival at SS exceeds the port registers'
+# mean by more than this (ps) have their clock leaf lifted one level of the
+# tree. Sign-off allows 5% of the period (35.7 ps) and read 37.3 ps on the
+# scan stage registers beside the north tiles in run 94. The flow's figures
+# carry the 5% late derate, about 25 ps over sign-off's here, and the bound
+# leaves room for the gap between the two extractions.
+PORT_CLOCK_SPREAD := 20.0
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
