@@ -187,6 +187,8 @@ def main():
     try:
         if args.unfinished:
             header, checks = read_unfinished(args.run, args.log)
+            if args.commit:
+                header.append(("Commit", "%s (of the checkout that was built)" % args.commit))
             source = args.run + (" and " + args.log if args.log else "")
         else:
             source = os.path.join(args.run, "report.json")
