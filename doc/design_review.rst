@@ -148,24 +148,31 @@ test or run that covers each.
 |      |          |                                  |                                  | met at every corner (+8.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met in runs 87 and 94. The port  |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | registers lie within 27.8 ps of  |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | their mean at SS, 21.9 ps at TT  |
-|      |          | only by the 120 ps skew, with    |                                  | and 18.8 ps at FF in run 94      |
-|      |          | the fill registers at the center |                                  | (make report-clocks), against    |
-|      |          | and the ray and hit registers    |                                  | 36.3 ps in run 24, since the     |
-|      |          | 300 um west.                     |                                  | top's registers hang below one   |
-|      |          |                                  |                                  | tap of the designed tree         |
-|      |          |                                  |                                  | (runs/chu_clock_tree.rst). In    |
-|      |          |                                  |                                  | run 93 the final stage's SLVT    |
-|      |          |                                  |                                  | swap also took the fill port's   |
-|      |          |                                  |                                  | clock gate, whose 537 registers  |
-|      |          |                                  |                                  | then arrived up to 17 ps earlier |
-|      |          |                                  |                                  | (38.4 ps at SS); from run 94 the |
-|      |          |                                  |                                  | swap leaves clock gates on their |
-|      |          |                                  |                                  | masters. Sign-off's clocks check |
-|      |          |                                  |                                  | at the top: see the release run  |
-|      |          |                                  |                                  | (README).                        |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Missed in sign-off on run 94,    |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | mended in run 95, not yet judged |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | there by a whole run. make       |
+|      |          | only by the 120 ps skew, with    |                                  | report-clocks, which takes       |
+|      |          | the fill registers at the center |                                  | arrivals midway between early    |
+|      |          | and the ray and hit registers    |                                  | and late, reads the port         |
+|      |          | 300 um west.                     |                                  | registers within 27.8 ps of      |
+|      |          |                                  |                                  | their mean at SS on run 94 (36.3 |
+|      |          |                                  |                                  | ps in run 24; 38.4 ps in run 93, |
+|      |          |                                  |                                  | whose SLVT swap took the fill    |
+|      |          |                                  |                                  | port's clock gate; from run 94   |
+|      |          |                                  |                                  | the swap leaves clock gates      |
+|      |          |                                  |                                  | alone). Sign-off's clocks check  |
+|      |          |                                  |                                  | in the release run on run 94     |
+|      |          |                                  |                                  | failed port skew at 37.3 ps      |
+|      |          |                                  |                                  | against its 35.7 ps (5% of the   |
+|      |          |                                  |                                  | period), on 19 scan stage        |
+|      |          |                                  |                                  | registers beside the north       |
+|      |          |                                  |                                  | tiles, which the tree builder    |
+|      |          |                                  |                                  | aims at the tiles' flops. Run 95 |
+|      |          |                                  |                                  | lifts the clock leaves of late   |
+|      |          |                                  |                                  | port registers one level of the  |
+|      |          |                                  |                                  | tree (runs/chu_integration.rst,  |
+|      |          |                                  |                                  | section 11): 26.2 ps in make     |
+|      |          |                                  |                                  | report-clocks.                   |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |

@@ -418,7 +418,21 @@ sign-off run behind each figure. The budgets and limits come from
 +-----------+----------------------------------------------+------------------------------------+
 
 The list holds no view of the SRAM of its own. Its LEF and Liberty are the
-kit's ``fakeram_256x128`` views, and ``gds/chu.gds`` holds its layout. The
-excerpts of the sign-off runs stand in
-``signoff/reports/``. Until the top signs off, the README states which targets
-are open, and ``signoff/pending`` lists each miss with its figure.
+kit's ``fakeram_256x128`` views. The kit ships no layout of that SRAM, so the
+flow's own top GDS holds empty SRAM cells, and ``gds/chu.gds`` draws each
+SRAM from its LEF view (pins and obstructions), which is enough to place and
+route against, not to manufacture. The excerpts of the sign-off runs stand in
+``signoff/reports/``.
+
+The views have these known limits, none of which the hand-off check judges:
+
+- ASAP7 has one set of RC rules, so the three SPEF files per level hold the
+  same extraction under each corner's name.
+- The Liberty views time ``scan_mode`` as a static input with no arcs; the
+  test modes are timed by their own SDC in ``shift`` and ``capture``.
+- The SDC files are written by the timer from the sessions' constraints, so
+  they carry none of the comments and reasons of ``constraints/``: read the
+  reasons there.
+- The top's LEF obstructs every layer, M1 to M9, with one rectangle over
+  the whole die, so a parent reaches the block only at its pins and routes
+  no wire across it.

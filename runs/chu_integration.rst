@@ -237,3 +237,83 @@ stays the ray input port (+4.5 ps).
 The build folder emptied and ``make signoff`` run again from a clean
 checkout of 8439533 gave the same final DEFs, netlist and tile views, byte
 for byte, as this build (the flow took 12 minutes at eight threads).
+
+10. The release run on 8439533
+==============================
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran on a clean checkout of
+8439533 with an empty build folder, from 04:57 UTC. The flow took 12 minutes
+at eight threads and gave the DEFs of run 60 (tile) and run 94 (top) byte for
+byte. A first attempt from 04:42 UTC, on the same checkout and an empty
+build folder, asked sign-off for ``--record --release`` together, which it
+refuses (a release run compares with the record, so the record is written
+in a run of its own); both whole runs stopped at once, and the project's own
+checks of that attempt all ran and passed on the same bytes: flat timing
+(setup +8.3 ps at SS, hold +4.3 ps at FF, insertion 551.7 ps, skew
+69.4 ps), scan shift (4 of 4 and 41 of 41 chains), the four-state reset
+check, tile utilization 66.83%, SLVT shares of 11.0% and 20.1%, and router
+DRC and wiring at both levels.
+
+The tile's whole run gave SIGNOFF PASS with 27 checks (ended 05:57 UTC),
+with the same figures as its recorded row.
+
+The top's whole run, at twelve jobs from 05:57 UTC, passed 27 checks and
+failed one item of ``clocks``:
+
+::
+
+    FAIL  clocks       23 of 24 items passed, 6289 s
+            fail port_skew/func/SS/clk: 0.037317 ns (at most 0.0357),
+            scan_out_stage[11]$_DFF_P_/CLK at 0.5168, mean 0.4795;
+            19 of 882 port registers over
+
+Sign-off holds the registers on port paths within 5% of the period of their
+mean clock arrival. The 19 registers over it are scan stage registers beside
+the north tiles (``scan_in_stage`` and ``scan_out_stage`` of tile chains 8 to
+15 and 24 to 31), at 515.2 to 516.8 ps against a mean of 479.5 ps: they are
+port registers, since they stand between the scan pins and the tiles, but the
+tree builder aims them, like every top register, at the tiles' flops. The
+project's own ``make report-clocks`` reads arrivals midway between early and
+late, and read 27.8 ps here against R16's 30 ps, so it did not show the miss;
+that gap between the two measures is a weakness of the own report. DRC took
+951 windows in 57 minutes at twelve jobs, and the run's routing check went on
+after the constraint checks, tile by tile at about a minute each.
+
+At about 08:40 UTC the system's out-of-memory killer ended the top's run
+while its routing check was at its second tile group, with 11 GB of swap in
+use: two more sign-off runs on run 95 had been started beside it (below).
+Routing, levels, goals, faults and record were therefore not judged, the run
+wrote no report, and nothing was recorded for the top. The release run's
+own checks had then passed the tile's scan shift; the top's scan shift
+simulation, with its threads on a machine loaded past its cores, had not
+ended after 19 minutes, and the release run was stopped there. The
+excerpt signoff/reports/chu.txt is made from the console output.
+
+11. Run 95: late port registers lifted one level of the tree
+============================================================
+
+From b5eac8e the final stage, before its repair, reads the late clock
+arrivals of the port registers at SS on extracted wires and gives each clock
+leaf that drives one later than the port registers' mean plus
+``PORT_CLOCK_SPREAD`` (20 ps) the input of its parent buffer, so that it skips
+one buffer; the nets whose loads change are routed again
+(``flow/port_clock_lift.tcl``, ``reports/final_port_clock_lift.rpt``). Run 95
+lifted 9 leaves with 31 late port registers. The flow then reads +8.9 ps of
+setup and +5.7 ps of hold, insertion 294.3 to 555.0 ps, and router DRC zero.
+
+The gain is smaller than one buffer: the six leaves lifted from
+``clknet_12_*`` onto ``clknet_11_6_0`` load its buffer, so the registers that
+stay below it come later, and the latest port register is now
+``scan_in_stage[28]`` on a leaf that was not lifted, 24.1 ps over the mean in
+the flow's late arrivals. ``make report-clocks`` reads the port registers
+within 26.2 ps of their mean at SS (27.8 in run 94).
+
+Sign-off's checks on run 95 (``--only clocks,slack,electrical``, eight jobs,
+from about 08:02 UTC) passed slack (54 of 54 items; setup +8.6 ps at SS in
+``func``, on ``u_reduction.g_port_register[3].entry_q[41]`` into
+``u_reduction.g_read[3].write_closer_q[2]``, and hold +5.4 ps at FF, read from
+its timing reports) and electrical (19 of 19). That run was stopped before
+its clocks check ended, to leave memory to the whole run of the top on
+b5eac8e, which judges clocks with the rest. ``make flat-timing`` on run 95:
+setup +10.2 ps at SS, hold +5.7 ps at FF, insertion 555.0 ps and skew
+72.7 ps at SS.
