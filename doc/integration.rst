@@ -22,10 +22,11 @@ banks of two, and the top's own logic. The channels between tiles are
 The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
 rules are given in the interface specification, and the floorplan and
 clocking in the design specification. The tile signs off on its own (SIGNOFF
-PASS in its whole sign-off run on commit bc4238a). The top is not signed off
-yet: its whole run on the same commit passed 21 checks, slack and IR drop
-among them, before it was stopped with DRC, routing and the constraint checks
-not yet judged (section 9).
+PASS in the release run on commit 8439533). The top is not signed off yet:
+in the same run it passed 27 checks, slack, DRC, LVS and IR drop among them,
+and failed one item of the clocks check (port register skew, 37.3 ps against
+35.7), which run 95 (commit b5eac8e) mends; the README gives the state of its
+sign-off (section 9).
 
 2. Pins and layers
 ==================
@@ -349,43 +350,49 @@ inputs their hold at FF (design review R15).
 9. Sources of the figures
 =========================
 
-The layout that these notes describe is run 93 of ``runs/runs.csv``, the top
-built by the flow of commit bc4238a on the tile of run 60, which that commit
-rebuilds unchanged. The table below names the run and the make target or
-sign-off run behind each figure. The budgets and limits come from
-``constraints/`` and ``signoff/``, not from a run.
+The layout that these notes describe is run 94 of ``runs/runs.csv``, the top
+built by the flow of commit 8439533 on the tile of run 60, which the release
+run rebuilt byte for byte from a clean checkout. Run 95 (commit b5eac8e)
+differs from it only in the final stage, where the clock leaves of 31 late
+port registers are lifted one level and the repair and SLVT swap run again;
+its figures are named where they differ. The table below names the run and
+the make target or sign-off run behind each figure. The budgets and limits
+come from ``constraints/`` and ``signoff/``, not from a run.
 
 +--------------------------------------+----------------------+------------------------------------+
 | Figures                              | Run                  | Made by                            |
 +======================================+======================+====================================+
-| Outline, pins, supply straps, chain  | Runs 93 (top) and 60 | Final DEF and scan chain lists of  |
+| Outline, pins, supply straps, chain  | Runs 94 (top) and 60 | Final DEF and scan chain lists of  |
 | lengths                              | (tile)               | the flow, the tile's LEF view      |
 +--------------------------------------+----------------------+------------------------------------+
-| Insertion to each tile and the       | Run 93               | ``make report-insertion``          |
+| Insertion to each tile and the       | Run 94               | ``make report-insertion``          |
 | tiles' share (section 3)             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Flat skew 69.4 ps, flat setup +8.3   | Run 93               | ``make flat-timing``               |
-| ps at SS and hold +4.3 ps at FF      |                      |                                    |
+| Flat skew 69.4 ps, flat setup +8.3   | Run 94 (run 95:      | ``make flat-timing``               |
+| ps at SS and hold +4.3 ps at FF      | 72.7 ps, +10.2 ps,   |                                    |
+|                                      | +5.7 ps)             |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| SRAM clock leads and port register   | Run 93               | ``make report-clocks``             |
+| SRAM clock leads and port register   | Runs 94 and 95       | ``make report-clocks``             |
 | arrivals                             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Link paths (design specification,    | Run 93               | ``make report-links``              |
+| Link paths (design specification,    | Run 94               | ``make report-links``              |
 | section 9.3)                         |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +14.2 ps and hold +4.2 ps  | Run 93               | Sign-off's slack check             |
-| over every mode and corner           |                      | (``runs/chu_integration.rst``)     |
-+--------------------------------------+----------------------+------------------------------------+
-| Bump plan                            | Run 93               | ``make bumps``, whose output for   |
-|                                      |                      | run 93's DEF equals the committed  |
+| Bump plan                            | Run 94               | ``make bumps``, whose output for   |
+|                                      |                      | run 94's DEF equals the committed  |
 |                                      |                      | file                               |
 +--------------------------------------+----------------------+------------------------------------+
-| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run on       |
-| 0.51%, tile SIGNOFF PASS             |                      | bc4238a, ``runs/signoff.csv``      |
+| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run in the   |
+| 0.51%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +14.2 ps and hold +4.2 ps, | Run 93               | Top's whole sign-off run on        |
-| drop 1.47% and 1.65%, 21 checks      |                      | bc4238a, stopped before DRC ended  |
-| passed                               |                      | (``runs/chu_integration.rst``)     |
+| Top setup +9.3 ps and hold +4.2 ps,  | Run 94               | Top's whole sign-off run in the    |
+| drop 1.47% and 1.65%, 27 checks      |                      | release run, ended by the system   |
+| passed, port skew 37.3 ps failed     |                      | in its routing check               |
+|                                      |                      | (``runs/chu_integration.rst``)     |
++--------------------------------------+----------------------+------------------------------------+
+| Top setup +8.6 ps and hold +5.4 ps   | Run 95               | Sign-off's slack check             |
+|                                      |                      | (``runs/chu_integration.rst``,     |
+|                                      |                      | section 11)                        |
 +--------------------------------------+----------------------+------------------------------------+
 
 10. Hand-off views

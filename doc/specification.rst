@@ -1491,7 +1491,8 @@ testbench and the sign-off runs. The recorded column holds earlier runs of
 present column holds the routed tile of run 60 and the routed top of run 93,
 both built at commit bc4238a, and ``make flat-timing``, ``make report-clocks``,
 ``make report-insertion`` and ``make report-links`` on them, with the sign-off
-runs that each row names. The SRAM model is an abstract view with a typical corner only, so
+runs that each row names, and later runs where a row names them: run 94
+(commit 8439533, the release run's build) and run 95 (commit b5eac8e). The SRAM model is an abstract view with a typical corner only, so
 figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
@@ -1511,7 +1512,8 @@ figures that involve the SRAMs are estimates.
 +---------------------------+----------------+------------------------------+--------------------------------+
 | SLVT share, tile and top  | at most 25%    | not recorded                 | 11.0% of the routed tile (run  |
 |                           |                |                              | 60), 20.2% of the routed top   |
-|                           |                |                              | (run 93)                       |
+|                           |                |                              | (run 93), 20.1% (run 94) and   |
+|                           |                |                              | 20.0% (run 95)                 |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1529,14 +1531,16 @@ figures that involve the SRAMs are estimates.
 | Top setup slack at SS     | not negative   | -180.9 ps at global route    | +14.2 ps setup, +4.2 ps hold   |
 | after placement           |                | (run 10), -210.9 ps placed   | over every mode and corner     |
 |                           |                |                              | (sign-off slack, run 93);      |
-|                           |                | (run 12)                     | +4.5 ps and +4.3 ps at the     |
-|                           |                |                              | final stage                    |
+|                           |                | (run 12)                     | +9.3 ps and +4.2 ps on run 94  |
+|                           |                |                              | (release run); +8.6 ps and     |
+|                           |                |                              | +5.4 ps on run 95              |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay to each   | at most 330 ps | not recorded                 | 299.0 to 300.5 ps at SS (flat  |
 | tile's clock pin          |                |                              | timing, run 93)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay and skew  | at most 650 ps | not recorded                 | 551.7 ps and 69.4 ps at SS     |
-| over both levels          | and 120 ps     |                              | (flat timing, run 93)          |
+| over both levels          | and 120 ps     |                              | (flat timing, run 93); 555.0   |
+|                           |                |                              | ps and 72.7 ps on run 95       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Worst routed top paths    | within 714 ps  | reduction port to table      | column 3 output registers into |
 | through the crossbar and  |                | write -161.5 ps after        | tile 3's segment inputs -12.8  |
@@ -1561,7 +1565,8 @@ figures that involve the SRAMs are estimates.
 | Static IR drop inside a   | 1% and 2%      | 0.50% in the tile (run 20),  | 0.51% inside the tile; 1.47%   |
 | tile and at the top       |                | 1.48% and 1.66% at the top   | on VDD and 1.65% on VSS at the |
 |                           |                | (run 42)                     | top (whole sign-off runs on    |
-|                           |                |                              | bc4238a, runs 60 and 93)       |
+|                           |                |                              | bc4238a, runs 60 and 93, and   |
+|                           |                |                              | the release run, run 94)       |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |

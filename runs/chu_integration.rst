@@ -317,3 +317,6 @@ its clocks check ended, to leave memory to the whole run of the top on
 b5eac8e, which judges clocks with the rest. ``make flat-timing`` on run 95:
 setup +10.2 ps at SS, hold +5.7 ps at FF, insertion 555.0 ps and skew
 72.7 ps at SS.
+Own checks on run 95: scan shift through all 41 chains of the top, the
+equivalence proof of its final netlist, SLVT share 20.0%, router DRC and
+wiring clean (all passed).

@@ -38,7 +38,10 @@ Commit b5eac8e mends the clocks miss in the final stage: the clock leaves of
 port registers that arrive late are lifted one level of the tree (run 95;
 runs/chu_integration.rst, sections 10 and 11). On run 95, sign-off's slack and
 electrical checks pass (setup +8.6 ps, hold +5.4 ps), and the flow reads
-+8.9 ps and +5.7 ps. @@WHOLE95@@
++8.9 ps and +5.7 ps. A whole sign-off run of the top on b5eac8e (run 95, with the
+tile of run 60) started at 08:13 UTC and had not ended when this was written. Own checks on
+run 95: flat timing +10.2 ps setup and +5.7 ps hold, insertion 555.0 ps, skew
+72.7 ps, scan shift 41 of 41 chains, equivalence, SLVT 20.0%, router DRC 0.
 
 The next step is one `make signoff` from a clean checkout of the commit that
 holds the fix, which gives the release run of both levels (about 3 h 20 min
