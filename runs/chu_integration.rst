@@ -320,3 +320,29 @@ setup +10.2 ps at SS, hold +5.7 ps at FF, insertion 555.0 ps and skew
 Own checks on run 95: scan shift through all 41 chains of the top, the
 equivalence proof of its final netlist, SLVT share 20.0%, router DRC and
 wiring clean (all passed).
+
+12. Whole run of the top on b5eac8e
+===================================
+
+The whole run of the top on run 95 (twelve jobs, ``--record``, from 08:13
+UTC, in the build of run 95 with the tile of run 60) had passed 26 checks, LVS
+among them, and failed none when the session landed at about 10:40 UTC:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1468 s
+    PASS  slack        54 of 54 items passed, 3050 s
+    PASS  drc          3 of 3 items passed, 4421 s
+    PASS  ir           2 of 2 items passed, 5756 s
+    PASS  clocks       24 of 24 items passed, 7057 s
+    PASS  sdc          30 of 30 items passed, 7059 s
+
+The clocks check passes port skew on run 95. Mutants are 29 of 30 and 15 of
+20. The power check of this run counted the tiles at ``power.macro_mw``, not
+at the tile run's 88.37 mW (its note: "the power of fakeram_256x128, chu_tile
+is only what Liberty and power.macro_mw state"), so its IR drop of 1.19% on
+VDD and 1.06% on VSS is not comparable with the release run's 1.47% and
+1.65%. Routing, levels, goals, faults and record were not reached, and
+the landing stops the run. The excerpt is signoff/reports/chu_run95.txt.
+The release run of both levels on the commit holding run 95 is the next
+step.

@@ -39,7 +39,14 @@ port registers that arrive late are lifted one level of the tree (run 95;
 runs/chu_integration.rst, sections 10 and 11). On run 95, sign-off's slack and
 electrical checks pass (setup +8.6 ps, hold +5.4 ps), and the flow reads
 +8.9 ps and +5.7 ps. A whole sign-off run of the top on b5eac8e (run 95, with the
-tile of run 60) started at 08:13 UTC and had not ended when this was written. Own checks on
+tile of run 60) started at 08:13 UTC and had not ended when the session landed (10:40 UTC).
+By then it had passed 26 checks and failed none, among them clocks (24 of 24,
+port skew included), slack, drc, lvs, ir, sdc, constrained, exceptions, mutants
+and gatesim (signoff/reports/chu_run95.txt); routing, levels, goals,
+faults and record were not reached. Its IR drop (1.19% VDD, 1.06% VSS)
+counts the tiles at power.macro_mw, not at their own run's power, since the
+power check did not take the tile run in that build folder; only a run with
+the tile's whole run first judges it as the release run did. Own checks on
 run 95: flat timing +10.2 ps setup and +5.7 ps hold, insertion 555.0 ps, skew
 72.7 ps, scan shift 41 of 41 chains, equivalence, SLVT 20.0%, router DRC 0.
 
@@ -78,7 +85,7 @@ What is closed:
   the equivalence proofs and the four-state reset check pass, and router DRC
   is zero at both levels.
 - The hand-off views of both levels (`make handoff`), which
-  `make handoff-check` reads back: 26 of 26 views on run 94.
+  `make handoff-check` reads back: 26 of 26 views on runs 94 and 95.
 
 What is open:
 
@@ -136,7 +143,7 @@ recorded sign-off figures.
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
 | Top cells of its own | 34,000 planned | 166,306 routed | run 94 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush`, release run |
-| Hand-off views | every view reads back | 26 of 26 | `make handoff-check`, run 94 |
+| Hand-off views | every view reads back | 26 of 26 | `make handoff-check`, runs 94 and 95 |
 
 ## Building and testing
 
