@@ -82,7 +82,7 @@ load_ff = 5.0
 # Throughput and latency of the sustained and uncontended bench runs
 [[goal]]
 figure = "bench_refined_pairs_per_cycle"
-min = 2.6                           # 8N/6 = 2.67 at N = 2, over the steady-state window
+min = 2.66                          # 8N/6 = 2.667 at N = 2, less the steady-state window's ends
 
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
