@@ -573,7 +573,8 @@ spine-cut-bad:
 # Flat timing of the top with its tiles' netlists, one session for each mode and
 # corner, then the targets. FLAT_STAGE=place times the placed netlists without
 # parasitics, for development only, and the summary says so.
-.PHONY: flat-timing flat-bad report-clocks report-links report-links-bad report-insertion report-insertion-bad
+.PHONY: flat-timing flat-bad report-clocks report-links report-links-bad report-insertion report-insertion-bad \
+        report-sram-slew report-sram-slew-bad
 
 FLAT_STAGE   ?= final
 FLAT_DIR      = $(BUILD_ROOT)/flat
@@ -680,6 +681,40 @@ report-insertion-bad:
 	  || ! grep -q "lacks sram" $(INSERTION_DIR)/insertion_bad.log; then \
 	  echo "report-insertion-bad: the report gave $$status on the bad list, 1 naming its unparsed line and the missing SRAM section expected"; exit 1; fi; \
 	echo "report-insertion-bad: the report failed the bad list, as it must"
+
+# Transition at every input pin of the SRAMs, on the final top with its
+# extracted wires, at SS and FF.
+SRAM_SLEW_DIR     = $(BUILD_ROOT)/sram_slew
+SRAM_SLEW_CORNERS = SS FF
+
+report-sram-slew:
+	@mkdir -p $(SRAM_SLEW_DIR)/logs $(SRAM_SLEW_DIR)/reports
+	@rm -f $(SRAM_SLEW_DIR)/reports/sram_slew_*
+	@for corner in $(SRAM_SLEW_CORNERS); do \
+	  LEVEL=chu LEVEL_DIR=$(SRAM_SLEW_DIR) SDC_FILE=constraints/chu.sdc SLEW_CORNER=$$corner \
+	  SLEW_DB=$(BUILD_ROOT)/chu/7_final.odb SLEW_SPEF=$(BUILD_ROOT)/chu/7_final.spef \
+	  SLEW_OUT=$(SRAM_SLEW_DIR)/reports/sram_slew_$$corner.tsv \
+	  SLEW_MACRO_LIB_FILES="$(VIEW_DIR)/chu_tile_$$corner.lib $(SRAM_LIB_FILE)" MACRO_LEFS="$(VIEW_DIR)/chu_tile.lef $(SRAM_LEF_FILE)" \
+	  $(PNR_CMD) -threads $(THREADS) -log $(SRAM_SLEW_DIR)/logs/sram_slew_$$corner.log flow/report_sram_slew.tcl > /dev/null \
+	  || { echo "report-sram-slew: the $$corner session failed"; tail -2 $(SRAM_SLEW_DIR)/logs/sram_slew_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/report_sram_slew.py --lists $(foreach c,$(SRAM_SLEW_CORNERS),$(SRAM_SLEW_DIR)/reports/sram_slew_$(c).tsv) \
+	  --def $(BUILD_ROOT)/chu/7_final.def --lef $(SRAM_LEF_FILE) --out $(SRAM_SLEW_DIR)/sram_slew.rpt
+
+# The report must fail the bad list, which has no FF corner, leaves out one
+# SRAM, holds a pin above the limit and a line cut short (exit 1).
+SRAM_SLEW_BAD_FAULTS = "lack the corner FF" "lacks the SRAM g_bank\[5\].u_bank.u_sram_high.u_ram" \
+                       "above the limit" "unparsed line"
+
+report-sram-slew-bad:
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@status=0; $(PYTHON) scripts/report_sram_slew.py --lists tests/cases/sram_slew_bad.tsv --def tests/cases/sram_slew_bad.def \
+	  --lef $(SRAM_LEF_FILE) --out $(SRAM_SLEW_DIR)/sram_slew_bad.rpt > $(SRAM_SLEW_DIR)/sram_slew_bad.log 2>&1 || status=$$?; \
+	cat $(SRAM_SLEW_DIR)/sram_slew_bad.log; \
+	if [ $$status -ne 1 ]; then echo "report-sram-slew-bad: the report gave $$status on the bad list, 1 expected"; exit 1; fi; \
+	for fault in $(SRAM_SLEW_BAD_FAULTS); do grep -q "$$fault" $(SRAM_SLEW_DIR)/sram_slew_bad.log || \
+	  { echo "report-sram-slew-bad: the report did not name the fault \"$$fault\""; exit 1; }; done; \
+	echo "report-sram-slew-bad: the report failed the bad list, as it must"
 
 # -----------------------------------------------------------------------------
 # Pictures

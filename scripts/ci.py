@@ -43,6 +43,7 @@ FLOW_LANES = [
      ("bumps bad input",      ["bumps-bad"],                     False),
      ("links bad input",      ["report-links-bad"],              False),
      ("insertion bad input",  ["report-insertion-bad"],          False),
+     ("SRAM slew bad input",  ["report-sram-slew-bad"],          False),
      ("hand-off bad input",   ["handoff-check-bad"],             False),
      ("four-state",           ["four-state"],                    False),
      ("four-state bad input", ["four-state-bad"],                False)],
@@ -67,7 +68,8 @@ FLOW_LANES = [
         [("routed chu",           TOP + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TOP}"], False)],
         [("scan chu",             TOP + ["THREADS=2", "scan-flush"],          False),
          ("flat timing",          TOP + ["THREADS=4", "flat-timing"],         False),
-         ("link paths",           TOP + ["THREADS=2", "report-links"],        False)]]]]],
+         ("link paths",           TOP + ["THREADS=2", "report-links"],        False),
+         ("SRAM slew",            TOP + ["THREADS=2", "report-sram-slew"],    False)]]]]],
 ]
 
 SIGNOFF_STEPS = ("bench", "signoff-only")
