@@ -244,11 +244,29 @@ module chu_issue #(
     assign column_open[c] = tile_open[c] | tile_open[c+4];
   end
 
-  assign column_rank[0] = 3'd0;
-  assign column_rank[1] = {2'd0, column_open[0]};
-  assign column_rank[2] = column_rank[1] + {2'd0, column_open[1]};
-  assign column_rank[3] = column_rank[2] + {2'd0, column_open[2]};
-  assign open_count = column_rank[3] + {2'd0, column_open[3]};
+  // Columns are ranked from a rotating first column, which moves past the
+  // columns served in each cycle. A fixed order would leave the last column
+  // only the candidates that bank conflicts spare, and starve its tiles.
+  logic [1:0] column_first;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column_rank
+    logic [3:0][2:0] rank_from;
+
+    for (genvar r = 0; r < 4; r++) begin : g_from
+      always_comb begin
+        rank_from[r] = 3'd0;
+        for (int d = 0; d < 3; d++) begin
+          if (d < ((c - r + 4) % 4)) begin
+            rank_from[r] = rank_from[r] + {2'd0, column_open[(r + d) % 4]};
+          end
+        end
+      end
+    end
+
+    assign column_rank[c] = rank_from[column_first];
+  end
+
+  assign open_count = 3'($countones(column_open));
 
   // -------------------------------------------------------------------------
   // Selection
@@ -287,6 +305,11 @@ module chu_issue #(
   for (genvar i = 0; i < WINDOW; i++) begin : g_take
     assign take[i] = issue_enable & first[i] & (rank[i] < {1'b0, open_count});
   end
+
+  // Columns served this cycle
+  logic [3:0] served_count;
+
+  assign served_count = ~issue_enable ? 4'd0 : (first_count < {1'b0, open_count}) ? first_count : {1'b0, open_count};
 
   assign window_done = issue_enable & (first == window_left) & (left_count <= {1'b0, open_count});
 
@@ -373,6 +396,7 @@ module chu_issue #(
       credit <= '1;
       issue_last <= '0;
       column_turn <= '0;
+      column_first <= 2'd0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         if (tile_credit[t] & ~issue_last[t]) begin
@@ -383,6 +407,7 @@ module chu_issue #(
       end
       issue_last <= tile_issue;
       column_turn <= column_turn ^ column_valid;
+      column_first <= column_first + served_count[1:0];
     end
   end
 
