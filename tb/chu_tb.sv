@@ -66,6 +66,7 @@ module chu_tb;
   localparam logic [7:0] OP_FORWARD       = 8'h11;
   localparam logic [7:0] OP_FORBID_CLEAR  = 8'h12;
   localparam logic [7:0] OP_NOTE          = 8'h13;
+  localparam logic [7:0] OP_WINDOW        = 8'h14;
 
   // Ring outcomes
   localparam int RING_OK          = 0;
@@ -220,7 +221,17 @@ module chu_tb;
   // measurement
   int unsigned measure_cycle;
   longint      measure_pairs;
-  real         measure_ns;
+  bit          window_armed;
+  int          window_opening;
+  int          window_closing;
+  int          window_length;
+  int          window_minimum;
+  int          window_reads;
+  int unsigned window_cycle;
+  logic [31:0] window_count;
+  real         window_ns;
+  longint      window_flight;
+  int unsigned window_flight_cycles;
   bit          latency_on;
   int          latency_worst;
   int          latency_samples;
@@ -247,6 +258,7 @@ module chu_tb;
   logic [31:0] post_mask;
   logic [31:0] post_alternative;
   bit          post_use_alternative;
+  bit          post_capture;
 
   // request outstanding on the ring
   bit          outstanding;
@@ -258,6 +270,14 @@ module chu_tb;
   logic [31:0] out_alternative;
   bit          out_use_alternative;
   int unsigned out_start;
+  bit          out_capture;
+
+  // core edge at which a window read of REFINED crosses
+  bit          capture_pending;
+  int unsigned capture_ring_cycle;
+  int unsigned capture_cycle;
+  real         capture_ns;
+  bit          capture_busy;
 
   // frame forwarded to the next node
   bit          forward_pending;
@@ -544,6 +564,11 @@ module chu_tb;
     hit_held      = hit_valid === 1'b1 && !hit_ready;
     hit_held_data = hit_data;
 
+    if (window_reads == 1) begin
+      window_flight        = window_flight + rays_in_flight;
+      window_flight_cycles = window_flight_cycles + 1;
+    end
+
     // records
     if (hit_valid === 1'b1 && hit_ready) begin
       tag = hit_data[15:0];
@@ -562,6 +587,9 @@ module chu_tb;
         if (rays_in_flight > 0) rays_in_flight = rays_in_flight - 1;
         pending_count    = pending_count - 1;
         received_count   = received_count + 1;
+        if (window_armed && (received_count == window_opening || received_count == window_closing)) begin
+          post_window_read();
+        end
       end else if (tag_event[tag] == TAG_DONE) begin
         fail($sformatf("record of tag %0d once more than expected: %h", tag, hit_data));
       end else if (tag_event[tag] == TAG_DROPPED) begin
@@ -649,6 +677,12 @@ module chu_tb;
   // ==========================================================================
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    if (capture_pending && ring_cycle == capture_ring_cycle) begin
+      capture_pending = 0;
+      capture_cycle   = cycle;
+      capture_ns      = $realtime;
+      capture_busy    = ray_ptr < ray_end;
+    end
     if (!ring_rst_n) begin
       ring_reset_edges   = ring_reset_edges + 1;
       ring_release_edges = 0;
@@ -685,6 +719,10 @@ module chu_tb;
         send_index    = send_index + 1;
         if (send_index == 6) begin
           sending = 0;
+          if (outstanding && out_capture) begin
+            capture_pending    = 1;
+            capture_ring_cycle = ring_cycle + 2;
+          end
         end
       end
     end
@@ -708,6 +746,7 @@ module chu_tb;
         if (post_frame[6:0] == 0) forbidden[{post_write, post_address}] = 1;
       end else begin
         outstanding         = 1;
+        out_capture         = post_capture;
         out_write           = post_write;
         out_address         = post_address;
         out_outcome         = post_outcome;
@@ -820,6 +859,55 @@ module chu_tb;
       fail($sformatf("register %0d read %h, expected %h (mask %h)%s", address, data, out_expect, out_mask,
                      out_use_alternative ? $sformatf(" or %h", out_alternative) : ""));
     end
+    if (out_capture) window_sample(data);
+  endtask
+
+  // ==========================================================================
+  // Refined-pair window
+  // ==========================================================================
+  // REFINED is read twice in sustained traffic. The core samples it a fixed
+  // number of its edges after the node raises the request, one ring edge after
+  // the last request byte, so the window runs between the first core edges
+  // after those two ring edges. The pair count is exact, and either end may be
+  // one edge late where a synchronizer misses the change.
+  task automatic post_window_read();
+    if (post_valid || sending || outstanding) begin
+      fail("ring busy at a refined-pair window read");
+      return;
+    end
+    if (hit_stall_pct != 0 || ray_gap_pct != 0) fail("refined-pair window read with port stalls set");
+    post_probe(4'd6, RING_OK, 32'h0, 32'h0, 32'h0, 0);
+    post_capture = 1;
+  endtask
+
+  task automatic window_sample(input logic [31:0] count);
+    real         rate;
+    int unsigned cycles;
+    logic [31:0] pairs;
+    window_reads++;
+    if (!capture_busy) fail("the ray stream ran out before a refined-pair window read");
+    if (window_reads == 1) begin
+      window_cycle = capture_cycle;
+      window_count = count;
+      window_ns    = capture_ns;
+      return;
+    end
+    window_armed = 0;
+    cycles = capture_cycle - window_cycle;
+    pairs  = count - window_count;
+    rate   = real'(pairs) / real'(cycles);
+    if (window_length == 0) begin
+      $display("FIGURE refined_pairs_per_cycle %0.4f", rate);
+      $display("FIGURE window_start_ns %0.1f", window_ns);
+      $display("FIGURE window_end_ns %0.1f", capture_ns);
+    end else begin
+      $display("FIGURE refined_pairs_per_cycle_c%0d %0.4f", window_length, rate);
+    end
+    $display("window of %0d cycles, %0d refined pairs, %0.1f rays in flight on average", cycles, pairs,
+             real'(window_flight) / real'(window_flight_cycles));
+    if (rate * 1000.0 < real'(window_minimum)) begin
+      fail($sformatf("rate %0.4f refined pairs a cycle is below %0.3f", rate, real'(window_minimum) / 1000.0));
+    end
   endtask
 
   // ==========================================================================
@@ -832,10 +920,14 @@ module chu_tb;
 
   task automatic wait_until_streams_done();
     int waited;
+    int fill_seen;
+    int ray_seen;
     waited = 0;
     while ((fill_ptr < fill_end || ray_ptr < ray_end) && !reset_fired) begin
+      fill_seen = fill_ptr;
+      ray_seen  = ray_ptr;
       next_cycle();
-      waited++;
+      waited = fill_ptr == fill_seen && ray_ptr == ray_seen ? waited + 1 : 0;
       if (waited > STALL_LIMIT_CYCLES) begin
         fail($sformatf("no progress on the %s port", fill_ptr < fill_end ? "fill" : "ray"));
         finish_run();
@@ -904,6 +996,7 @@ module chu_tb;
     post_gaps            = args[144];
     post_force           = args[145];
     post_forward         = 0;
+    post_capture         = 0;
     post_valid           = 1;
   endtask
 
@@ -920,6 +1013,7 @@ module chu_tb;
     post_gaps            = 0;
     post_force           = 0;
     post_forward         = 0;
+    post_capture         = 0;
     post_valid           = 1;
   endtask
 
@@ -1083,6 +1177,7 @@ module chu_tb;
           post_frame         = args[47:0];
           post_forward_frame = args[95:48];
           post_forward       = 1;
+          post_capture       = 0;
           post_force         = 0;
           post_gaps          = 0;
           post_valid         = 1;
@@ -1145,18 +1240,12 @@ module chu_tb;
           wait_until_streams_done();
           measure_cycle = cycle;
           measure_pairs = pairs_accepted;
-          measure_ns    = $realtime;
         end
 
         OP_MEASURE_END: begin
           wait_until_streams_done();
           rate = real'(pairs_accepted - measure_pairs) / real'(cycle - measure_cycle);
           case (int'(args[7:0]))
-            1: begin
-              $display("FIGURE refined_pairs_per_cycle %0.3f", rate);
-              $display("FIGURE window_start_ns %0.1f", measure_ns);
-              $display("FIGURE window_end_ns %0.1f", $realtime);
-            end
             2: $display("FIGURE one_tile_pairs_per_cycle %0.3f", rate);
             default: begin
               bound = 32.0 * real'(args[15:8]) / 160.0;
@@ -1169,6 +1258,15 @@ module chu_tb;
           if (args[47:16] != 0 && rate * 1000.0 < real'(args[47:16])) begin
             fail($sformatf("rate %0.4f pairs a cycle is below %0.4f", rate, real'(args[47:16]) / 1000.0));
           end
+        end
+
+        OP_WINDOW: begin
+          window_armed   = 1;
+          window_reads   = 0;
+          window_opening = received_count + int'(args[31:0]);
+          window_closing = received_count + int'(args[63:32]);
+          window_length  = int'(args[71:64]);
+          window_minimum = int'(args[103:72]);
         end
 
         OP_LATENCY: begin
@@ -1274,7 +1372,17 @@ module chu_tb;
     ray_ready_low_seen = 0;
     measure_cycle = 0;
     measure_pairs = 0;
-    measure_ns = 0.0;
+    window_armed = 0;
+    window_opening = 0;
+    window_closing = 0;
+    window_length = 0;
+    window_minimum = 0;
+    window_reads = 0;
+    window_cycle = 0;
+    window_count = '0;
+    window_ns = 0.0;
+    window_flight = 0;
+    window_flight_cycles = 0;
     latency_on = 0;
     latency_worst = 0;
     latency_samples = 0;
@@ -1295,6 +1403,7 @@ module chu_tb;
     post_mask = '0;
     post_alternative = '0;
     post_use_alternative = 0;
+    post_capture = 0;
     outstanding = 0;
     out_write = 0;
     out_address = '0;
@@ -1304,6 +1413,12 @@ module chu_tb;
     out_alternative = '0;
     out_use_alternative = 0;
     out_start = 0;
+    out_capture = 0;
+    capture_pending = 0;
+    capture_ring_cycle = 0;
+    capture_cycle = 0;
+    capture_ns = 0.0;
+    capture_busy = 0;
     forward_pending = 0;
     forward_expect = '0;
     forward_start = 0;
@@ -1378,6 +1493,7 @@ module chu_tb;
       fail($sformatf("%0d records missing at the end", pending_count));
       report_missing();
     end
+    if (window_armed) fail("the refined-pair window was not closed");
     finish_run();
   end
 

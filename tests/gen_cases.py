@@ -33,6 +33,7 @@ OP_LATENCY = 0x0F
 OP_FORWARD = 0x11
 OP_FORBID_CLEAR = 0x12
 OP_NOTE = 0x13
+OP_WINDOW = 0x14
 
 # Ring outcomes
 RING_OK = 0
@@ -40,7 +41,6 @@ RING_ERROR = 1
 RING_OK_OR_ERROR = 2
 
 # Figures
-FIG_REFINED = 1
 FIG_ONE_TILE = 2
 FIG_SHORT_LIST = 3
 
@@ -285,6 +285,10 @@ class Bench:
     def measure_end(self, figure, length=0, minimum=0.0):
         self.op(OP_MEASURE_END, figure | length << 8 | int(round(minimum * 1000)) << 16)
 
+    def refined_window(self, opening, closing, length=0, minimum=0.0):
+        """REFINED is read as the records numbered opening and closing, counted from here, are taken."""
+        self.op(OP_WINDOW, opening | closing << 32 | length << 64 | int(round(minimum * 1000)) << 72)
+
     # output
     def write(self):
         self.op(OP_END)
@@ -342,18 +346,19 @@ SPACING = 2400
 FIELD_X0 = -20000
 FIELD_Z0 = -90000
 FIELD_DZ = 2800
-STRAND_POINTS = 35
+FIELD_SEGMENTS = 32
 
 
-def hair_field(rng, strands=64, wiggle=250):
+def hair_field(rng, strands=64, wiggle=250, segments=FIELD_SEGMENTS, dz=FIELD_DZ):
+    """Strand k holds segments k * segments onwards."""
     field = []
     for k in range(strands):
         x0 = FIELD_X0 - (k % 8) * SPACING
         y0 = rng.randint(-300, 300)
-        z0 = FIELD_Z0 + k * FIELD_DZ
+        z0 = FIELD_Z0 + k * dz
         radius = rng.randint(300, 700)
         points = []
-        for j in range(STRAND_POINTS):
+        for j in range(segments + 3):
             points.append((x0 + j * SPACING + rng.randint(-300, 300), y0 + rng.randint(-wiggle, wiggle),
                            z0 + rng.randint(-300, 300), m.clamp(radius + rng.randint(-100, 100), 0, m.RADIUS_MAX)))
         field.append(points)
@@ -362,17 +367,18 @@ def hair_field(rng, strands=64, wiggle=250):
 
 def fill_field(bench, field, strands=None):
     for k in strands if strands is not None else range(len(field)):
-        bench.fill_strand(field[k], 32 * k, start=bench.rng.randint(0, 7))
+        bench.fill_strand(field[k], (len(field[k]) - 3) * k, start=bench.rng.randint(0, 7))
 
 
 def crossing(field, k, hdr):
     """Index of the segment of strand k that the ray crosses, or None."""
     points = field[k]
+    segments = len(points) - 3
     dz = points[0][2] - hdr["oz"]
     x = hdr["ox"] + hdr["sx"] * dz / 65536
-    for j in range(32):
+    for j in range(segments):
         if points[j + 1][0] <= x < points[j + 2][0]:
-            return 32 * k + j
+            return segments * k + j
     return None
 
 
@@ -417,23 +423,93 @@ def culled_ray(bench, field, count, strands=None):
 
 
 # ---------------------------------------------------------------------------
+# Sustained workload
+# ---------------------------------------------------------------------------
+# Locked goal bench_refined_pairs_per_cycle: 8N/6 at N = 2, less the window's ends
+REFINED_PAIRS_MIN = 2.66
+
+# The dense field puts about 14 surviving crossings of each ray in every bank,
+# so that a list of 32 candidates in banks drawn at random can nearly always
+# be served from it.
+DENSE_STRANDS = 128
+DENSE_SEGMENTS = 16
+DENSE_DZ = 1400
+
+# Window in records, and rays sent after it so that the ray port stays busy
+WARMUP_RECORDS = 64
+WINDOW_RECORDS = 1600
+TAIL_RAYS = 96
+
+
+def dense_header(bench):
+    """A ray that crosses every strand of the dense field within its segments."""
+    rng = bench.rng
+    return field_header(bench, ox=rng.randint(-14000, 0), sx=rng.randint(-1200, 1200))
+
+
+def survivors_by_bank(bench, field, hdr):
+    ray = m.derive_ray(hdr)
+    banks = [[] for _ in range(8)]
+    for k in range(len(field)):
+        index = crossing(field, k, hdr)
+        if index is None:
+            continue
+        us, vs, ws, rs = m.transform_pair(bench.model.segment(index), ray, bench.model.patch_scale)
+        if not m.culled(us, vs, ws, rs, ray["tmax"]):
+            bank, _ = m.bank_and_row(index, bench.model.bank_map)
+            banks[bank].append(index)
+    return banks
+
+
+def sustained_ray(bench, field, count):
+    """A ray of count surviving candidates, each in a bank drawn at random."""
+    rng = bench.rng
+    for _ in range(50):
+        hdr = dense_header(bench)
+        pools = survivors_by_bank(bench, field, hdr)
+        banks = [rng.randrange(8) for _ in range(count)]
+        if all(banks.count(bank) <= len(pools[bank]) for bank in range(8)):
+            return hdr, [pools[bank].pop(rng.randrange(len(pools[bank]))) for bank in banks]
+        bench.next_tag -= 1
+    raise RuntimeError("no ray found")
+
+
+def full_beats(count):
+    split = [12] * (count // 12)
+    if count % 12:
+        split.append(count % 12)
+    return split
+
+
+def sustained(b, shortest, longest, length=0):
+    """Back-to-back rays with hit_ready high, measured over a window of records."""
+    field = hair_field(b.rng, DENSE_STRANDS, segments=DENSE_SEGMENTS, dz=DENSE_DZ)
+    b.note("dense fill")
+    fill_field(b, field)
+
+    b.note(f"rays of {shortest} to {longest}")
+    b.refined_window(WARMUP_RECORDS, WARMUP_RECORDS + WINDOW_RECORDS, length, REFINED_PAIRS_MIN)
+    for n in range(WARMUP_RECORDS + WINDOW_RECORDS + TAIL_RAYS):
+        hdr, indices = sustained_ray(b, field, b.rng.randint(shortest, longest))
+        b.send_ray(hdr, indices, split=full_beats(len(indices)))
+    b.drain()
+    b.reg_read("CULLED")
+    b.reg_read("REFINED")
+
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 def run_workload(b):
-    field = hair_field(b.rng)
-    strands = range(40)
-    b.note("workload fill")
-    fill_field(b, field, strands)
-    b.stalls(hit=10, ray=5)
-    b.note("workload rays")
-    for n in range(190):
-        if n == 50:
-            b.measure_start()
-        if n == 180:
-            b.measure_end(FIG_REFINED, 0, 2.6)
-        hdr, indices = field_ray(b, field, b.rng.randint(16, 32), strands)
-        b.send_ray(hdr, indices)
-    b.drain()
+    sustained(b, 16, 32)
+
+
+def run_lists16(b):
+    sustained(b, 16, 16, 16)
+
+
+def run_lists32(b):
+    sustained(b, 32, 32, 32)
 
 
 def run_latency(b):
@@ -1469,6 +1545,8 @@ RUNS = {
     "mappings": (run_mappings, 19),
     "interleave": (run_interleave, 20),
     "horner": (run_horner, 21),
+    "lists16": (run_lists16, 22),
+    "lists32": (run_lists32, 23),
 }
 
 
