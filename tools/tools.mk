@@ -36,6 +36,9 @@ EQUIV_CMD     = $(PYTHON) $(EQUIV_SCRIPT)
 # Four-state reset check of the top in the simulator
 FOUR_STATE_CMD = tools/four_state.sh
 
+# One run of the top testbench in the simulator
+BENCH_RUN_CMD = tools/bench_run.sh
+
 # Versions, recorded with each run
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
 
