@@ -54,7 +54,7 @@ export CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN
 export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
 export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK PORT_CLOCK_SPREAD
 
-.PHONY: units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
+.PHONY: rates rates-bad units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         cts route final gds route-all signoff signoff-level signoff-only vt-share \
         bench bench-all equiv equiv-all check-floorplan check-floorplan-all check-floorplan-bad \
         spine-cut spine-cut-bad check-slack check-slack-bad four-state four-state-bad images ci clean FORCE
@@ -533,6 +533,26 @@ scan-flush-bad:
 # simulator; the run with both resets held off must fail.
 four-state:
 	$(FOUR_STATE_CMD)
+
+# Refine rates at fixed list lengths, which the sign-off bench does not run. A
+# run listed in signoff/pending (key refine-rate:RUN) must fail on its rate
+# alone, and every other run must pass.
+RATE_RUNS = lists16 lists32
+RATES_DIR = $(BUILD_ROOT)/rates
+
+rates:
+	@for run in $(RATE_RUNS); do $(BENCH_RUN_CMD) $(RATES_DIR)/$$run.log +test=$$run; done; \
+	$(PYTHON) scripts/check_rates.py $(foreach run,$(RATE_RUNS),--run $(run)=$(RATES_DIR)/$(run).log) --pending signoff/pending
+
+# The check must fail the bad logs, where the listed run passes and the other
+# one is cut short (exit 1).
+rates-bad:
+	@status=0; $(PYTHON) scripts/check_rates.py --run lists16=tests/cases/rates_bad/lists16.log \
+	  --run lists32=tests/cases/rates_bad/lists32.log --pending tests/cases/rates_bad/pending > $(RATES_DIR)_bad.log 2>&1 || status=$$?; \
+	cat $(RATES_DIR)_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "must leave" $(RATES_DIR)_bad.log || ! grep -q "lists32: 0 rate figures" $(RATES_DIR)_bad.log; then \
+	  echo "rates-bad: the check gave $$status on the bad logs, 1 naming the passing listed run and the cut log expected"; exit 1; fi; \
+	echo "rates-bad: the check failed the bad logs, as it must"
 
 # Unit testbenches of the tile and of the top's units, each against its model vectors.
 units:
