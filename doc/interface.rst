@@ -375,10 +375,14 @@ at that edge and at the edge before it. Let edge a be the first edge at which
 a beat's ``fill_valid`` is sampled high, and let no candidate be queued or in
 flight to its bank, no pending write hold the beat back and the default bank
 mapping be in use. The beat is then accepted at edge a + 2 if ``ray_ready`` is
-low after edge a, and at edge a + 3 otherwise, because ``ray_ready`` falls
-only after edge a + 1. When candidates are queued or in flight, the beat is
-accepted at the second edge after the issue register of the last of them has
-cleared. Further beats held valid are accepted one a cycle.
+low after edge a for a reason other than the ray beat accepted at edge a, and
+at edge a + 3 otherwise. The feeder waits on the ray port's own ready register,
+which stays high in the cycle after a header with a list, and after a last
+beat while a write is pending, while the ``ray_ready`` output is masked. When
+candidates are queued or in flight, the beat is accepted at edge i + 3, where
+the last of them is issued after edge i (edge c + 7 after a candidate beat
+accepted at edge c whose ray record is derived). Further beats held valid are
+accepted one a cycle.
 
 ``fill_ready`` is low in the following cases:
 
@@ -392,8 +396,8 @@ cleared. Further beats held valid are accepted one a cycle.
   written one a cycle
 
 ``ray_ready`` keeps a margin of two on every resource, one for a beat in the
-port register and one for a beat accepted in the current cycle. It is low in
-the following cases:
+port register and one for a beat accepted in the current cycle. It is low only
+in the following cases:
 
 - from edge 3 of a core reset until the edge after the internal reset ends
 - after an edge at which a write was pending, while no ray is open after the
@@ -418,8 +422,9 @@ longer than the traffic ahead of it needs.
 -------------------
 
 The depths in the table below are fixed by the registers of the design. They
-hold with no contention (credits available, candidates in distinct banks, the
-hit port empty and ``hit_ready`` high). An event after edge e is a register
+hold with no contention (credits available, candidates in distinct banks, a
+free slot at the entry stage of one of the tile's secant units, the hit port
+empty and ``hit_ready`` high). An event after edge e is a register
 output that changes at edge e.
 
 +------------------------------------------+----------------------------------+
@@ -593,8 +598,9 @@ shown in the table below.
 The access rules are the following:
 
 - A write uses bits [7:0] of the write data and ignores bits [31:8]. A read
-  returns the register zero-extended to 32 bits, and reads back the value
-  written (3 for ``BANK_MAP`` and 0 for ``TILE_ENABLE`` included).
+  returns the register's field zero-extended, so bits written above the field
+  read as zero (a write of 0xF5 to ``PATCH_SCALE`` reads back 5). 3 for
+  ``BANK_MAP`` and 0 for ``TILE_ENABLE`` read back as written.
 - Writes to addresses 0 to 2 are applied when the core is idle (section 7.2).
   A write of 1 to ``STATUS`` bit 0 clears it at once. Writes to addresses 4 to
   7 are answered without error and have no effect.
@@ -603,12 +609,14 @@ The access rules are the following:
 - Reads are served without waiting for idle.
 - The counters are 32 bits wide, wrap, and are cleared by a core reset. Once
   the traffic has drained, ``CULLED`` + ``REFINED`` equals the number of
-  accepted candidate indices.
+  candidate indices accepted while a ray is open.
 
 ``STATUS`` bit 0 is set by a core reset and by every applied ``BANK_MAP``
 write, whatever its value. It is a flag for software, and the block does not
 act on it. A record is defined only when every segment that its ray reads was
 written after the last core reset and the last applied ``BANK_MAP`` write.
+A record that is not defined still carries its ray's tag and its zero fields.
+Only its hit flag, t, u, index and normal are undefined.
 ``PATCH_SCALE`` applies to the pairs of every ray accepted after the write.
 ``TILE_ENABLE`` changes only which tiles receive pairs, and no record depends
 on it.
@@ -703,6 +711,18 @@ reset are the following:
   served normally. The delay covers power-up, where the ring node's request is
   undefined until the ring reset has passed its own synchronizer, so both
   resets must be released together at power-up.
+
+The crossing delays are given below in edges of each clock. Each synchronizer
+takes one edge more when its first flop misses the change.
+
+- A request whose last byte is sampled at ``ring_clk`` edge n raises the
+  node's request after edge n + 1. The core sees it after the second ``clk``
+  edge that follows. At the next ``clk`` edge the core answers a read or a
+  write to addresses 3 to 15, and a write to addresses 0 to 2 becomes pending
+  (section 7.2).
+- The first byte of the response leaves the node after the fourth
+  ``ring_clk`` edge after the core's answer, when no input frame is passing
+  the node, because a response starts only between frames.
 
 10. Resets
 ==========
@@ -890,7 +910,8 @@ every token in the cycle in which it is offered. ``cnt_culled`` and
 rule at the top ensures, and the tile registers it once. The tile registers
 ``rst_n`` once and runs every unit from that register. While its reset is
 asserted the tile holds ``seg_credit``, ``res_valid``, ``cnt_culled`` and
-``cnt_refined`` low and drops every pair it holds. The top keeps
+``cnt_refined`` low from the second edge at which it samples ``rst_n`` low, and
+drops every pair it holds. The top keeps
 ``seg_valid`` low while ``rst_n`` is low and for at least one cycle after it
 rises.
 
