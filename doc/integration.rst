@@ -32,16 +32,16 @@ sign-off (section 9).
 ==================
 
 The top's signal pins lie on three edges, as the table below gives them for
-the final layout of run 94. Positions are measured from the die's lower left
+the final layout of run 96. Positions are measured from the die's lower left
 corner.
 
 +--------+----------------------------+-------+-------+------------------------------------------+
 | Edge   | Ports                      | Pins  | Layer | Span                                     |
 +========+============================+=======+=======+==========================================+
-| North  | ``clk``, ``rst_n``,        | 535   | M7    | x = 406.8 to 542.2 um, ``clk`` at        |
+| North  | ``clk``, ``rst_n``,        | 535   | M7    | x = 402.3 to 546.1 um, ``clk`` at        |
 |        | ``fill_*``                 |       |       | 482.192 um, the middle of the edge       |
 +--------+----------------------------+-------+-------+------------------------------------------+
-| West   | ``ray_*``, ``hit_*``       | 278   | M6    | y = 177.8 to 291.7 um, within the spine  |
+| West   | ``ray_*``, ``hit_*``       | 278   | M6    | y = 185.7 to 293.4 um, within the spine  |
 +--------+----------------------------+-------+-------+------------------------------------------+
 | South  | ``ring_*``, ``scan_*``     | 104   | M7    | x = 422.3 to 542.1 um                    |
 +--------+----------------------------+-------+-------+------------------------------------------+
@@ -93,12 +93,11 @@ specification, section 9.1). The top's designed trunk and H-tree drive the
 eight tile pins, and the top's own registers are aimed at the tiles' flops.
 
 The table below gives the insertion that ``make report-insertion`` measures on
-the build of run 94 (commit 8439533, with the tile of run 60), in ``func`` and
+the build of run 96 (commit a471a8e, with the tile of run 60), in ``func`` and
 flat over both levels, with each tile's netlist and extracted parasitics read
-into every copy. Each figure is a
-late arrival in ps from the ``clk`` pin with the 5% derate, and the margin is
-what the latest flop of the group leaves of the 650 ps limit. The port rows
-are the top's own registers on the port paths.
+into every copy. Each figure is a late arrival in ps from the ``clk`` pin with
+the 5% derate, and the margin is what the latest flop of the group leaves of
+the 650 ps limit. The port rows are the top's own registers on the port paths.
 
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 | Clock pins    | SS                                    | FF                                    |
@@ -106,49 +105,47 @@ are the top's own registers on the port paths.
 |               | Tile    | Earliest | Latest  | Margin | Tile    | Earliest | Latest  | Margin |
 |               | pin     |          |         |        | pin     |          |         |        |
 +===============+=========+==========+=========+========+=========+==========+=========+========+
-| ``u_tile0``   | 299.7   | 488.2    | 514.4   | 135.6  | 226.6   | 348.9    | 369.7   | 280.3  |
+| ``u_tile0``   | 295.6   | 484.0    | 510.2   | 139.8  | 223.0   | 345.3    | 366.1   | 283.9  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile1``   | 300.5   | 489.1    | 515.3   | 134.7  | 227.4   | 349.7    | 370.5   | 279.5  |
+| ``u_tile1``   | 296.3   | 484.9    | 511.1   | 138.9  | 223.7   | 346.1    | 366.8   | 283.2  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile2``   | 299.0   | 487.6    | 513.8   | 136.2  | 226.4   | 348.8    | 369.5   | 280.5  |
+| ``u_tile2``   | 300.2   | 488.7    | 514.9   | 135.1  | 227.3   | 349.7    | 370.4   | 279.6  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile3``   | 300.2   | 488.9    | 515.1   | 134.9  | 227.6   | 350.0    | 370.8   | 279.2  |
+| ``u_tile3``   | 301.1   | 489.7    | 515.9   | 134.1  | 228.2   | 350.6    | 371.3   | 278.7  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile4``   | 299.8   | 488.2    | 514.4   | 135.6  | 226.7   | 349.0    | 369.7   | 280.3  |
+| ``u_tile4``   | 296.8   | 485.4    | 511.6   | 138.4  | 224.2   | 346.6    | 367.3   | 282.7  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile5``   | 300.5   | 489.0    | 515.2   | 134.8  | 227.3   | 349.7    | 370.4   | 279.6  |
+| ``u_tile5``   | 296.7   | 485.3    | 511.5   | 138.5  | 224.1   | 346.5    | 367.2   | 282.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile6``   | 299.1   | 487.6    | 513.8   | 136.2  | 226.5   | 348.8    | 369.6   | 280.4  |
+| ``u_tile6``   | 300.8   | 489.4    | 515.6   | 134.4  | 227.8   | 350.2    | 370.9   | 279.1  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile7``   | 299.8   | 488.4    | 514.6   | 135.4  | 227.1   | 349.5    | 370.2   | 279.8  |
+| ``u_tile7``   | 301.5   | 490.2    | 516.4   | 133.6  | 228.5   | 351.0    | 371.7   | 278.3  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
+| Top registers |         | 436.3    | 490.1   | 159.9  |         | 289.0    | 338.2   | 311.8  |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
+| Fill port     |         | 449.6    | 458.0   | 192.0  |         | 299.0    | 305.4   | 344.6  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
+| Ray port      |         | 451.8    | 474.4   | 175.6  |         | 306.7    | 328.0   | 322.0  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Hit port      |         | 513.9    | 534.8   | 115.2  |         | 360.0    | 368.5   | 281.5  |
+| Hit port      |         | 465.9    | 472.2   | 177.8  |         | 315.7    | 322.2   | 327.8  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Scan port     |         | 495.3    | 541.0   | 109.0  |         | 339.8    | 371.1   | 278.9  |
+| Scan port     |         | 449.7    | 471.5   | 178.5  |         | 298.9    | 328.2   | 321.8  |
 | registers     |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| SRAM clock    |         | 451.2    | 507.6   |        |         | 318.2    | 371.4   |        |
+| SRAM clock    |         | 411.3    | 435.4   |        |         | 279.6    | 309.8   |        |
 | pins          |         |          |         |        |         |          |         |        |
 +---------------+---------+----------+---------+--------+---------+----------+---------+--------+
 
 The tiles' own share, from their clock pin to their flops, is 188.4 to
 214.9 ps at SS and 122.3 to 143.2 ps at FF. The least margin to 650 ps is
-98.3 ps at SS, at one of the top's own registers, and 134.7 ps over the tiles'
-flops. The skew of the late arrivals over both levels is 69.4 ps at SS
+133.6 ps at SS, at a flop of ``u_tile7``, and the top's own registers keep
+159.9 ps. The skew of the late arrivals over both levels is 80.1 ps at SS
 (``make flat-timing``). The ring clock has a small tree of its own, which
-these reports do not measure. The fill port registers arrive up to 17 ps
-earlier than the other port registers, because the final stage gave their
-clock gate its SLVT twin, and the port registers lie within 38.4 ps of their
-mean at SS (``make report-clocks``).
+these reports do not measure. The port registers lie within 17.7 ps of their
+mean at SS, 19.8 ps at TT and 21.5 ps at FF (``make report-clocks``).
 
 4. Port budgets
 ===============
@@ -255,7 +252,7 @@ other register, set the internal resets directly.
 
 Both levels have full scan with muxed scan flops, and ``scan_en`` is common to
 every chain. Each chain has its own pin pair, numbered as in the table below,
-which gives the lengths of the final netlists of run 60 (tile) and run 94
+which gives the lengths of the final netlists of run 60 (tile) and run 96
 (top). A tile chain seen from the top's pins is two flops longer than in the
 tile, because it passes one plain register at the top on its way in and one
 on its way out, so that the wire between the south edge and a north tile gets
@@ -272,9 +269,9 @@ chain's data at every edge in every mode.
 | i = 4t + c, c = 1 or 3 | Chain c of ``u_tile<t>``       | ``clk``      | 7,028        |
 |                        | (7,026 flops in the tile)      |              |              |
 +------------------------+--------------------------------+--------------+--------------+
-| 32 to 38               | Top core chains                | ``clk``      | 3,138        |
+| 32, 33, 35, 36, 38     | Top core chains                | ``clk``      | 3,138        |
 +------------------------+--------------------------------+--------------+--------------+
-| 39                     | Top core chain                 | ``clk``      | 3,139        |
+| 34, 37, 39             | Top core chains                | ``clk``      | 3,139        |
 +------------------------+--------------------------------+--------------+--------------+
 | 40                     | Ring chain                     | ``ring_clk`` | 73           |
 +------------------------+--------------------------------+--------------+--------------+
@@ -329,7 +326,7 @@ apart with the supplies swapped from row to row. Nine rows cover the die,
 five of them over the spine (y = 141.11 to 341.11 um), where the SRAMs draw
 about 1 W/mm2, and each supply has 171 bumps. Each bump feeds the M9 straps of
 its own supply under it at points 4 um apart, 2,565 points for each supply.
-The committed file matches the final DEF of run 94. The drop figures in the
+The committed file matches the final DEF of run 96. The drop figures in the
 table above hold for this bump plan, so the package must place bumps of this
 size and pitch over the block.
 
@@ -342,10 +339,18 @@ and late in place of the 5% of the characterized cells, and its power is
 taken as 6 mW a macro. Every figure that involves the SRAMs is therefore an
 estimate, in particular the bank read path (design
 specification, section 9.3), the SRAM clock leads over their read registers
-(-1.1 to +52.8 ps at SS and -23.1 to +34.6 ps at FF), the hold at the SRAM
+(+11.0 to +48.2 ps at SS and -6.7 to +28.5 ps at FF on run 96), the hold at the SRAM
 inputs, and the drop at the top. The SRAM clock pins hang on the top's
 register tree about 40 ps ahead of the bank registers, which gives the SRAM
 inputs their hold at FF (design review R15).
+
+The SRAM view's tables end at an input transition of 227 ps, and the timer
+extrapolates beyond it, while the SDC holds the top to the cells' own 320 ps.
+``make report-sram-slew`` reads the transition at every input pin of the
+sixteen SRAMs on the final top with its extracted wires, at SS and FF, and
+fails above 227 ps. On run 96 the worst pin is ``addr_in[0]`` of
+``g_bank[3].u_bank.u_sram_high.u_ram`` at 204.7 ps at SS, and the worst at FF
+is 118.7 ps.
 
 9. Sources of the figures
 =========================

@@ -246,14 +246,19 @@ matrix that restores perpendicular distance in ray space, so the tiles measure
 true distances.
 
 The issue logic holds the current candidate beat of the head ray, up to 12
-indices, in a window. Each cycle it takes, in index order, the candidates
-whose bank no earlier remaining candidate of the window uses, as many as there
-are columns with a tile that holds a credit, and gives the k-th of them to the
-k-th such column. The south tile of a column is chosen when the north one has
-no credit, when it holds more credits, or in turn when both hold the same
-number. The window moves to the next beat once all of its candidates have
-left. All candidates on the column buses in one cycle belong to one ray, whose
-record is broadcast beside them. Their order affects no record.
+indices, in a window. Each cycle it takes, in index order, the candidates whose
+bank no earlier remaining candidate of the window uses, as many as there are
+columns with a tile that holds a credit, and gives the k-th of them to the k-th
+such column, counted from a first column that rotates. The first column moves
+on by the number of columns served in each cycle, so that with every column
+open a column passed over in one cycle is served first in the next. With a
+fixed order the last column would get only the candidates that bank conflicts
+leave, and its tiles would run empty while the others hold pairs. The south
+tile of a column is chosen when the north one has no credit, when it holds more
+credits, or in turn when both hold the same number. The window moves to the
+next beat once all of its candidates have left. All candidates on the column
+buses in one cycle belong to one ray, whose record is broadcast beside them.
+Their order affects no record.
 
 The tile contains the units in the table below. The depth of the cull is part
 of the tile's measured latency (section 5).
@@ -328,11 +333,14 @@ Each tile accepts one segment every two cycles, which is its cull rate, so the
 eight tiles cull four pairs a cycle. The four column buses carry exactly this
 rate at half the wiring of eight dedicated 256-bit links.
 
-A secant unit holds 20 pairs, and each pair makes six passes of 20 cycles, so
-a unit finishes one pair every six cycles. The block therefore refines 8N/6
-pairs a cycle, which is 2.67 at N = 2. At N = 3 the refine rate would equal the
-cull rate, so bank conflicts and short lists would show directly in the
-measured rate.
+A secant unit holds 20 pairs, and each pair makes six passes of 20 cycles, so a
+unit finishes one pair every six cycles. The block therefore refines at most
+8N/6 pairs a cycle, which is 2.67 at N = 2, and 8N/6 is the target. The design
+refines 2.6646 pairs a cycle on the sustained workload, which meets the locked
+2.66 (8N/6 less the ends of the measured window). At lists of 16 candidates it
+refines 2.5796 and misses the target (section 4.3). At N = 3 the refine rate
+would equal the cull rate, so bank conflicts and short lists would show
+directly in the measured rate.
 
 The fill port takes one 64-byte beat a cycle under the default bank mapping,
 because the eight segments of a steady beat fall in eight banks and are written
@@ -376,24 +384,49 @@ A ray holds one of the 32 slots from its header to the read of its record.
 With no contention that is 14 cycles from the header to the first bank read,
 the latency of section 5 from the read to the token at the reduction, and 5
 cycles more until the record is read, plus one cycle for each further issue
-cycle of its list. With the planned latency of 154 cycles a ray of one issue
-cycle holds its slot for about 173 cycles. A list of C surviving candidates
-therefore sustains at most 32C/173 pairs a cycle, and the refine rate of 2.67
-pairs a cycle needs lists of at least 15 surviving candidates. The ray port
-keeps a margin of one slot (interface, section 7.3), and 31 slots still
-sustain 2.67 pairs a cycle at 15 candidates. A ray of C candidates is culled
-at C / ceil(C/4) pairs a cycle, because at most four candidates of one ray
-issue in a cycle. The sustained workload uses lists of 16 to 32 candidates
-that all survive the cull.
+cycle of its list, about 173 cycles for a ray of one issue cycle. At the refine
+rate of 8N/6 the secant units are saturated, so pairs also wait in the tiles'
+input buffers, up to five a tile, and a ray keeps its slot until its last pair
+is done. A ray of 16 candidates then holds its slot for about 193 cycles. The
+ray port keeps a margin of one slot (interface, section 7.3), so lists of 16
+carry at most 31 x 16 / 193 = 2.57 pairs a cycle, and 8N/6 = 2.67 needs lists
+of at least 2.67 x 193 / 31 = 17 candidates.
+
+A ray of C candidates is culled at C / ceil(C/4) pairs a cycle for a list in
+full beats of 12, because at most four candidates of one ray issue in a cycle.
+A beat of k indices takes at least ceil(k/4) issue cycles.
+
+The sustained workload uses lists of 16 to 32 candidates that all survive the
+cull, each list in full beats of 12 indices, the rest in its last beat, with
+indices in random banks. Rays are sent back to back with ``hit_ready`` held
+high. The refine rates that the design reaches on such traffic are given in
+the table below, as refined pairs a cycle over the steady-state window of
+1,600 records of the runs of section 13 on commit a471a8e.
+
++---------------------------+----------------+----------------+----------------+
+| Lists                     | Run            | Refined pairs  | Rays in flight |
+|                           |                | a cycle        |                |
++===========================+================+================+================+
+| 16 to 32 candidates       | ``workload``   | 2.6646         | 23.5           |
++---------------------------+----------------+----------------+----------------+
+| 16 candidates             | ``lists16``    | 2.5796         | 31.1           |
++---------------------------+----------------+----------------+----------------+
+| 32 candidates             | ``lists32``    | 2.6637         | 18.5           |
++---------------------------+----------------+----------------+----------------+
+
+Lists of 16 miss 8N/6 by 3%, because 31 slots held for about 193 cycles carry
+fewer pairs than the secant units refine. The miss is listed in
+``signoff/pending``.
 
 5. Latency budget
 =================
 
 A pair's token must reach the reduction within 160 cycles of its segment's bank
-read, without contention. The read is counted from the edge at which the issue
-logic registers it, and the token is counted at the edge at which the
-reduction's link register takes it. The table below gives the depth of each
-part of that path as the RTL has it, with the plan's target.
+read, without contention as the interface specification defines it in section
+7.4. The read is counted from the edge at which the issue logic registers it,
+and the token is counted at the edge at which the reduction's link register
+takes it. The table below gives the depth of each part of that path as the RTL
+has it, with the plan's target.
 
 +-----------------------------+---------+-------------------------------------+
 | Part                        | Target  | RTL                                 |
@@ -829,92 +862,36 @@ the top's own registers, below one tap beside the root buffer, with delay
 stages that aim them at the tile pins' arrival plus the tiles' internal
 latency from their Liberty.
 
-The figures below are measured on the routed top of run 91 (commit 1d1f1e8
-for the top's flow, with the tile files of be9ed2d, the tile of run 60), with
-the routed netlists and extracted wires of both levels. Runs 91, 93 and 94
-keep the clock tree of run 87, and ``make flat-timing`` reads the same
-insertion and skew on all of them. The final stage of run 93 gave the fill
-port's clock gate (``u_feeder.u_port_gate.u_icg``) its SLVT twin, since a
-gating check under 15 ps ends on it, and the 537 fill port registers behind
-it were clocked up to 17 ps earlier: the port registers then lay within
-38.4 ps of their mean at SS (``make report-clocks``), above the 30 ps of
-design review R16. From run 94 the swap leaves clock gates on their masters
-(``CLOCK_GATE_MASTERS``), and run 94 reads the same clock figures as run 87:
-the port registers lie within 27.8 ps of their mean at SS, 21.9 ps at TT and
-18.8 ps at FF. The table below gives the figures over both levels at SS.
+The figures below are measured on the routed top of run 96 (commit a471a8e,
+on the tile of run 60), with the routed netlists and extracted wires of both
+levels. The final stage leaves clock gates on their masters when it swaps
+cells to SLVT, and lifts the clock leaves of late port registers one level of
+the tree. The table below gives the figures over both levels at SS.
 
 +-----------------------------------------------------------+----------------+
-| Figure                                                    | Run 94, SS     |
+| Figure                                                    | Run 96, SS     |
 +===========================================================+================+
-| Latest register over both levels                          | 551.7 ps       |
+| Latest register over both levels                          | 516.4 ps       |
 +-----------------------------------------------------------+----------------+
-| Skew of the late arrivals over both levels                | 69.4 ps        |
+| Skew of the late arrivals over both levels                | 80.1 ps        |
 +-----------------------------------------------------------+----------------+
-| Tile clock pin to a tile flop (tile of run 60, alone)     | 201.1 to 227.2 |
+| Tile clock pins                                           | 295.6 to 301.5 |
 |                                                           | ps             |
 +-----------------------------------------------------------+----------------+
-| SRAM clock pins ahead of their read registers             | -1.1 to +52.8  |
+| Tile clock pin to a tile flop                             | 188.4 to 214.9 |
 |                                                           | ps             |
 +-----------------------------------------------------------+----------------+
-| Port registers from their mean                            | at most 27.8   |
+| SRAM clock pins ahead of their read registers             | +11.0 to +48.2 |
+|                                                           | ps             |
++-----------------------------------------------------------+----------------+
+| Port registers from their mean                            | at most 17.7   |
 |                                                           | ps             |
 +-----------------------------------------------------------+----------------+
 
-``make report-insertion`` measures the insertion to each tile in ``func``, flat
-across the hierarchy, with the tile's netlist and parasitics read into every
-copy and each corner in a session of its own. The table below gives its
-figures for run 94, which differ from run 93's only in the fill port row. Each figure is a late arrival in ps from the ``clk`` port, with
-the 5% derate, and the margin is what the latest flop of the group leaves of
-the 650 ps limit. The port rows are the top's own registers on the fill, ray,
-hit and scan port paths, and the SRAM clock pins carry no margin, since the
-limit applies to flops.
-
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Clock pins    | SS                                    | FF                                    |
-|               +---------+----------+---------+--------+---------+----------+---------+--------+
-|               | Tile    | Earliest | Latest  | Margin | Tile    | Earliest | Latest  | Margin |
-|               | pin     |          |         |        | pin     |          |         |        |
-+===============+=========+==========+=========+========+=========+==========+=========+========+
-| ``u_tile0``   | 299.7   | 488.2    | 514.4   | 135.6  | 226.6   | 348.9    | 369.7   | 280.3  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile1``   | 300.5   | 489.1    | 515.3   | 134.7  | 227.4   | 349.7    | 370.5   | 279.5  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile2``   | 299.0   | 487.6    | 513.8   | 136.2  | 226.4   | 348.8    | 369.5   | 280.5  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile3``   | 300.2   | 488.9    | 515.1   | 134.9  | 227.6   | 350.0    | 370.8   | 279.2  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile4``   | 299.8   | 488.2    | 514.4   | 135.6  | 226.7   | 349.0    | 369.7   | 280.3  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile5``   | 300.5   | 489.0    | 515.2   | 134.8  | 227.3   | 349.7    | 370.4   | 279.6  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile6``   | 299.1   | 487.6    | 513.8   | 136.2  | 226.5   | 348.8    | 369.6   | 280.4  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| ``u_tile7``   | 299.8   | 488.4    | 514.6   | 135.4  | 227.1   | 349.5    | 370.2   | 279.8  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Top registers |         | 482.3    | 551.7   | 98.3   |         | 328.3    | 382.2   | 267.8  |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Fill port     |         | 511.3    | 518.1   | 131.9  |         | 346.2    | 353.9   | 296.1  |
-| registers     |         |          |         |        |         |          |         |        |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Ray port      |         | 506.4    | 536.6   | 113.4  |         | 352.0    | 369.8   | 280.2  |
-| registers     |         |          |         |        |         |          |         |        |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Hit port      |         | 513.9    | 534.8   | 115.2  |         | 360.0    | 368.5   | 281.5  |
-| registers     |         |          |         |        |         |          |         |        |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| Scan port     |         | 495.3    | 541.0   | 109.0  |         | 339.8    | 371.1   | 278.9  |
-| registers     |         |          |         |        |         |          |         |        |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-| SRAM clock    |         | 451.2    | 507.6   |        |         | 318.2    | 371.4   |        |
-| pins          |         |          |         |        |         |          |         |        |
-+---------------+---------+----------+---------+--------+---------+----------+---------+--------+
-
-The tile pins lie within 1.5 ps of each other at SS and 1.2 ps at FF, 29.5 ps
-under the top's 330 ps share at SS. Inside the tiles the flops follow 188.4 to
-214.9 ps after their pin at SS, within the tiles' 270 ps share. The least
-margin to 650 ps is 134.7 ps over the tiles' flops (``u_tile1``) and 98.3 ps
-over every flop, at one of the top's own registers, which arrive up to 36.4 ps
-after the latest tile flop.
+The tile pins lie 28.5 ps under the top's 330 ps share, and the tile flops
+within the tiles' 270 ps share. The least margin to 650 ps is 133.6 ps, at a
+flop of ``u_tile7``. The insertion to each tile and to each group of the top's
+registers, at SS and FF, is given in the integration notes, section 3.
 
 The ring domain has its own small tree from ``ring_clk``. In ``shift`` and
 ``capture`` every clock runs at 10 ns.
@@ -1009,88 +986,70 @@ link class through the crossbar, the tiles and the reduction. It splits the
 path's delay into the launch (clock to output of its first cell), cell delay
 and wire delay, and adds the routed length of the path's nets by layer from
 the final DEF, every branch of each net included. The excerpt below is its
-report on run 94 (commit 8439533, with the tile of run 60), with the start
-and end columns moved to the table after it. Times
-are in ps and lengths in um. The wires are those of one extraction at both
-corners, and M8 carries no signal.
+report on run 96 (commit a471a8e, with the tile of run 60), with the start and
+end columns moved to the table after it. Times are in ps and lengths in um.
+The wires are those of one extraction at both corners, and M8 carries no
+signal.
 
 ::
 
     corner  class            slack_ps  launch_ps  cell_ps  wire_ps  wire_%      M2      M3      M4      M5      M6      M7
-    SS      bank_read            68.8      239.8      0.0    295.8    55.2     0.6    15.7   184.9    23.3    59.8     1.9
-    SS      crossbar_select      39.0       89.7    459.0     26.9     4.7    18.7    33.4    21.3    52.3    43.3    65.9
-    SS      column_register      22.8      148.7    473.7      9.9     1.6    15.0    21.0    26.6     2.2    18.0     0.0
-    SS      column_to_tile       17.6       81.8    187.5     59.1    18.0     0.4     0.4   165.6    32.9   127.9   144.6
-    SS      ray_broadcast        43.3      101.3    184.5     39.2    12.1     0.1     1.5    30.9     3.2   167.3   159.7
-    SS      tile_result          18.8      328.8    472.6      1.2     0.1     1.3     2.6    12.0     9.2     0.0     0.0
-    SS      table_write          86.8      135.8    362.1     53.2     9.7    46.1    59.5    63.2    67.2    31.2    24.6
-    SS      hit_port            130.0       54.2    101.0     11.4     6.8     1.7    29.0     6.6     1.8    38.2    14.0
-    FF      bank_read            81.2      239.8      0.0    296.6    55.3     0.6    15.7   184.9    23.3    59.8     1.9
-    FF      crossbar_select     324.7       39.0    191.9     73.7    24.2    29.8    92.0    37.5    64.1     7.9    19.4
-    FF      column_register     314.4       45.9    243.0     20.7     6.7     9.0    11.3    63.8     3.0    23.6     0.0
-    FF      column_to_tile      280.8       27.1    102.2     85.1    39.7     0.5     2.7    10.0    42.6   287.3   180.5
-    FF      ray_broadcast       338.6       43.5     84.2     33.6    20.8     0.7     0.3     8.8     0.8   192.3   178.2
-    FF      tile_result         354.8      195.0    215.2      5.5     1.3    18.1     1.4    32.3    11.9     0.0     0.0
-    FF      table_write         300.8       44.6    142.3    143.6    43.4   218.5    32.8    67.8     5.5    17.3     0.3
-    FF      hit_port            203.6       30.4     49.0     11.0    12.2     1.7    29.0     6.6     1.8    38.2    14.0
+    SS      bank_read            67.0      239.8      0.0    327.6    57.7   146.6    57.3    28.7    34.4     0.1     0.0
+    SS      crossbar_select      36.0       81.1    469.9     28.5     4.9    12.5    32.8    35.9    38.8    31.5    61.1
+    SS      column_register      33.4       84.3    487.8      9.3     1.6    12.6    27.4     5.1     0.5    56.8     0.4
+    SS      column_to_tile       57.2       97.6    199.6     76.5    20.5     4.5     2.3    85.6    13.4   253.8   174.7
+    SS      ray_broadcast        91.8       76.5    227.6     41.9    12.1     0.3     0.4    52.7    31.4   147.4   141.4
+    SS      tile_result         126.6      316.6    300.6     14.0     2.2     0.1     6.8     0.4    55.7     0.4    78.4
+    SS      table_write          54.6       94.3    400.6     44.7     8.3    11.6    46.5    85.5   103.3    27.0    28.1
+    SS      hit_port            104.1       50.1    105.0     16.7     9.7    65.5    48.2    36.5     0.0     0.2     0.0
+    FF      bank_read            91.6      239.8      0.0    328.8    57.8   146.6    57.3    28.7    34.4     0.1     0.0
+    FF      crossbar_select     333.4       39.8    197.6     54.0    18.5     6.8    41.9    41.6    71.8    27.5    21.1
+    FF      column_register     326.2       65.7    232.0     10.2     3.3    11.0    17.6     9.0     2.6    44.5     0.6
+    FF      column_to_tile      338.1       46.0    108.2     79.2    33.9     4.5     2.3    85.6    13.4   253.8   174.7
+    FF      ray_broadcast       368.6       45.3     82.8     39.7    23.7     0.4     0.4   145.9    17.8    60.2   155.1
+    FF      tile_result         352.7      188.1    107.4     78.4    21.0   244.0    50.0    61.4    38.2     0.0     0.0
+    FF      table_write         310.3       33.1    205.3     93.2    28.1    31.6    81.6    62.3    71.2    38.2    20.4
+    FF      hit_port            219.2       32.3     40.9     14.6    16.6    12.1    18.0    32.5    35.3     0.1     0.0
 
 The paths at SS run between the registers and pins in the table below.
 
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 | Class               | Start                                            | End                                              |
 +=====================+==================================================+==================================================+
-| ``bank_read``       | ``g_bank[5].u_bank.u_sram_high.u_ram`` pin       | ``g_bank[5].u_bank.rd_data[128]``                |
-|                     | ``rd_out[0]``                                    |                                                  |
+| ``bank_read``       | ``g_bank[4].u_bank.u_sram_high.u_ram`` pin       | ``g_bank[4].u_bank.rd_data[225]``                |
+|                     | ``rd_out[97]``                                   |                                                  |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``crossbar_select`` | ``u_crossbar.delay_bank[25]``                    | ``u_crossbar.g_select[0].points_q[72]``          |
+| ``crossbar_select`` | ``u_crossbar.delay_bank[33]``                    | ``u_crossbar.g_select[3].points_q[31]``          |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``column_register`` | ``u_crossbar.g_select[3].points_q[18]``          | ``u_crossbar.g_column_out[3].points_out[82]``    |
+| ``column_register`` | ``u_crossbar.g_select[0].points_q[202]``         | ``u_crossbar.g_column_out[0].points_out[146]``   |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``column_to_tile``  | ``u_crossbar.g_column_out[3].points_out[95]``    | ``u_tile3`` pin ``seg_points[95]``               |
+| ``column_to_tile``  | ``u_crossbar.g_column_out[3].points_out[205]``   | ``u_tile3`` pin ``seg_points[205]``              |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``ray_broadcast``   | ``u_crossbar.g_column_out[3].ray_out[20]``       | ``u_tile7`` pin ``seg_ray[20]``                  |
+| ``ray_broadcast``   | ``u_crossbar.g_column_out[3].ray_out[4]``        | ``u_tile7`` pin ``seg_ray[4]``                   |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``tile_result``     | ``u_tile7`` pin ``res_data[31]``                 | ``u_reduction.g_link[7].lane_q[31]``             |
+| ``tile_result``     | ``u_tile1`` pin ``res_data[9]``                  | ``u_reduction.g_link[1].lane_q[9]``              |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``table_write``     | ``u_reduction.write_slot[0]``                    | ``u_reduction.g_slot[16].entry_q[93]``           |
+| ``table_write``     | ``u_reduction.write_slot[9]``                    | ``u_reduction.g_slot[19].entry_q[61]``           |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
-| ``hit_port``        | ``u_hit_output.head_valid``                      | port ``hit_valid``                               |
+| ``hit_port``        | ``u_hit_output.head_data[5]``                    | port ``hit_data[5]``                             |
 +---------------------+--------------------------------------------------+--------------------------------------------------+
 
-Three paths set the margin at SS, all within 23 ps, after the final stage
-has given SLVT twins to the cells on every path under 15 ps
-(``VT_SWAP_SLACK``, section 14). The column bus from
-``u_crossbar.g_column_out[3]`` into ``u_tile3`` (+17.6 ps) is the longest
-link, with 273 um of M6 and M7 on its nets, but its wire is only 18% of the
-path. What limits it is the column register's clock, which reaches it at
-539.5 ps, 222 ps after its column's clock gate and among the latest of the
-top's registers (section 9.1), while the tile's view asks 57.2 ps of setup at
-its pin. A shallower tree below the column gates, which would clock these
-registers earlier, is the next step. The ray broadcast (+43.3 ps) starts on
-the same registers and would gain as much.
+The crossbar's select and column multiplexers set the margin of the links at
+SS (+36.0 ps and +33.4 ps). They are logic, 470 to 488 ps of cells with under
+5% wire. The column bus from ``u_crossbar.g_column_out[3]`` into ``u_tile3``
+is the longest link, with 428 um of M6 and M7 on its nets, and keeps 57.2 ps,
+since the tile's view asks its setup at the pin and the wire is a fifth of
+the path. The result lanes keep 126.6 ps at SS, the table write 54.6 ps and
+the hit port 104.1 ps against its 355 ps output budget.
 
-The result lane of ``u_tile7`` into ``u_reduction.g_link[7]`` (+18.8 ps) has
-almost no wire. It starts with the 328.8 ps that the tile's view gives from
-its clock pin to ``res_data`` and then passes the delay cells of hold repair,
-most of its 472.6 ps of cells. On run 91 the same lane's hold slack at FF was
-+170.3 ps in every mode, about what those cells delay it there (169.6 ps), so
-nearly all of that delay serves no check. Removing the surplus delay cells on
-the result lanes is the next step there, and the other lanes have not been
-examined for the same surplus.
-
-The select and column multiplexers of the crossbar (``column_register``
-+22.8 ps, ``crossbar_select`` +39.0 ps) are logic, 459 to 474 ps of cells
-with under 5% wire. The table write (+86.8 ps) and the hit port (+130.0 ps,
-against its 355 ps output budget) have room.
-
-The bank read is the only path whose wire is most of its delay (55%). The
-SRAM's read pin drives its register over one net of 286 um, mostly M4,
+The bank read is the only path whose wire is most of its delay (58%). The
+SRAM's read pin drives its register over one net of 267 um, mostly M2 and M3,
 without a repeater. Its launch of 239.8 ps is the SRAM's clock to output from
 its typical-only view with the 10% derate, which stands at FF as well, so the
-path is the worst of the classes at FF (+81.2 ps) and both figures are
+path is the worst of the classes at FF (+91.6 ps) and both figures are
 estimates. A repeater on the longest read nets would be tried first if a
 characterized slow view of the SRAM takes the slack. Every other class has at
-least 220 ps of setup slack at FF.
+least 210 ps of setup slack at FF.
 
 10. Power
 =========
@@ -1299,11 +1258,11 @@ the table below.
 A secant unit adds about 18,200 cells and 9,490 flops. The two targets of the
 tile's size conflict. N = 1 gives the tile nearest the planned 38,000 cells
 and the only one under the limits' size of 76,000, but the block then refines
-8/6 = 1.33 pairs a cycle, and the locked limits require at least 2.6 refined
-pairs a cycle of the sustained workload. No placement or routing can recover
-that rate, because a secant unit finishes exactly one pair every six cycles.
-N = 2 is the smallest value that meets the throughput goal, at 2.67 pairs a
-cycle, so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
+8/6 = 1.33 pairs a cycle, against the required 8N/6 and the locked limits'
+2.66 refined pairs a cycle on the sustained workload. No placement or routing
+can recover that rate, because a secant unit finishes exactly one pair every
+six cycles. N = 2 is the smallest value that meets the throughput goal, at
+2.6646 pairs a cycle measured (section 4.3), so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
 lies within the size check's 114,000. N = 3 would add a third loop of pair state and would set the
 refine rate equal to the cull rate, so that every bank conflict and short list
 would show in the measured rate.
@@ -1363,10 +1322,16 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 +-----------------+-------------------------------------------------------------+
 | Run             | Content                                                     |
 +=================+=============================================================+
-| ``workload``    | Sustained traffic with lists of 16 to 32 candidates that    |
-|                 | all survive, keeping every secant unit busy. Prints         |
-|                 | ``FIGURE refined_pairs_per_cycle`` over its steady-state    |
-|                 | window and gives the activity for power.                    |
+| ``workload``    | The sustained workload of section 4.3, with lists of 16 to  |
+|                 | 32 candidates. Prints ``FIGURE refined_pairs_per_cycle``,   |
+|                 | the REFINED counter's growth over a window of 1,600 records |
+|                 | read over the ring, and fails below 2.66. Gives the         |
+|                 | activity for power.                                         |
++-----------------+-------------------------------------------------------------+
+| ``lists16``,    | The same traffic with lists of exactly 16 and 32            |
+| ``lists32``     | candidates, failing below 2.66. ``make rates`` runs them    |
+|                 | outside the sign-off bench, and expects the fail of         |
+|                 | ``lists16`` that ``signoff/pending`` lists.                 |
 +-----------------+-------------------------------------------------------------+
 | ``latency``     | Rays of one candidate, each drained before the next. Prints |
 |                 | ``FIGURE uncontended_latency_cycles``, the longest time     |
@@ -1415,7 +1380,7 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 |                 | take it.                                                    |
 +-----------------+-------------------------------------------------------------+
 
-The figures that the sign-off command checks are the refine rate (at least 2.6
+The figures that the sign-off command checks are the refine rate (at least 2.66
 pairs a cycle) and the uncontended latency (at most 160 cycles). The sign-off
 bench run gave the figures in the table below.
 
@@ -1488,12 +1453,11 @@ The checks in the table below are planned and not built yet.
 The figures in the table below come from synthesis, layout, flat timing, the
 testbench and the sign-off runs. The recorded column holds earlier runs of
 ``runs/runs.csv`` and the first measurement of the tile in its first form. The
-present column holds the routed tile of run 60 and the routed top of run 93,
-both built at commit bc4238a, and ``make flat-timing``, ``make report-clocks``,
-``make report-insertion`` and ``make report-links`` on them, with the sign-off
-runs that each row names, and later runs where a row names them: run 94
-(commit 8439533, the release run's build) and run 95 (commit b5eac8e). The SRAM model is an abstract view with a typical corner only, so
-figures that involve the SRAMs are estimates.
+present column holds the routed tile of run 60 and the routed top of run 96
+(commit a471a8e), with ``make flat-timing``, ``make report-clocks``,
+``make report-insertion`` and ``make report-links`` on them and the sign-off
+runs that each row names. The SRAM model is an abstract view with a typical
+corner only, so figures that involve the SRAMs are estimates.
 
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Figure                    | Planned        | Recorded                     | Present                        |
@@ -1503,7 +1467,7 @@ figures that involve the SRAMs are estimates.
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | 166,306 routed (run 87)        |
+| Top cells of its own      | 34,000         | fill path alone about        | 160,574 routed (run 96)        |
 |                           |                | 41,500, 118,289 (run 12)     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,158.5 um2 routed, 66.83% of |
@@ -1511,9 +1475,8 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | SLVT share, tile and top  | at most 25%    | not recorded                 | 11.0% of the routed tile (run  |
-|                           |                |                              | 60), 20.2% of the routed top   |
-|                           |                |                              | (run 93), 20.1% (run 94) and   |
-|                           |                |                              | 20.0% (run 95)                 |
+|                           |                |                              | 60), 20.3% of the routed top   |
+|                           |                |                              | (run 96)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1528,35 +1491,29 @@ figures that involve the SRAMs are estimates.
 | after placement           |                | (run 11)                     | over every mode and corner     |
 |                           |                |                              | (sign-off slack check, run 60) |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top setup slack at SS     | not negative   | -180.9 ps at global route    | +14.2 ps setup, +4.2 ps hold   |
+| Top setup slack at SS     | not negative   | -180.9 ps at global route    | +3.5 ps setup, +8.6 ps hold    |
 | after placement           |                | (run 10), -210.9 ps placed   | over every mode and corner     |
-|                           |                |                              | (sign-off slack, run 93);      |
-|                           |                | (run 12)                     | +9.3 ps and +4.2 ps on run 94  |
-|                           |                |                              | (release run); +8.6 ps and     |
-|                           |                |                              | +5.4 ps on run 95              |
+|                           |                |                              | (sign-off slack check, run 96) |
+|                           |                | (run 12)                     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay to each   | at most 330 ps | not recorded                 | 299.0 to 300.5 ps at SS (flat  |
-| tile's clock pin          |                |                              | timing, run 93)                |
+| Insertion delay to each   | at most 330 ps | not recorded                 | 295.6 to 301.5 ps at SS (flat  |
+| tile's clock pin          |                |                              | timing, run 96)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Insertion delay and skew  | at most 650 ps | not recorded                 | 551.7 ps and 69.4 ps at SS     |
-| over both levels          | and 120 ps     |                              | (flat timing, run 93); 555.0   |
-|                           |                |                              | ps and 72.7 ps on run 95       |
+| Insertion delay and skew  | at most 650 ps | not recorded                 | 516.4 ps and 80.1 ps at SS     |
+| over both levels          | and 120 ps     |                              | (flat timing, run 96)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Worst routed top paths    | within 714 ps  | reduction port to table      | column 3 output registers into |
-| through the crossbar and  |                | write -161.5 ps after        | tile 3's segment inputs -12.8  |
-| the reduction, with their |                | placement (run 12), wire     | ps, 18.9% of it wire, mostly   |
-| wire share of delay       |                | share not recorded           | on M6 and M7; tile 7's result  |
-|                           |                |                              | into its link register -1.6 ps |
-|                           |                |                              | behind hold buffers (run 87);  |
-|                           |                |                              | +17.6 ps (18.0% wire) and      |
-|                           |                |                              | +18.8 ps on run 93 (make       |
-|                           |                |                              | report-links, section 9.3)     |
+| Worst routed top paths    | within 714 ps  | reduction port to table      | crossbar select +36.0 ps and   |
+| through the crossbar and  |                | write -161.5 ps after        | column register +33.4 ps,      |
+| the reduction, with their |                | placement (run 12), wire     | under 5% of it wire; column    |
+| wire share of delay       |                | share not recorded           | bus into tile 3 +57.2 ps,      |
+|                           |                |                              | 20.5% wire, on M6 and M7 (run  |
+|                           |                |                              | 96, make report-links, section |
+|                           |                |                              | 9.3)                           |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of -1.1 to    |
-| SRAM inputs at FF         | with the 40 ps |                              | +52.8 ps at SS (run 87); flat  |
+| Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of +11.0 to   |
+| SRAM inputs at FF         | with the 40 ps |                              | +48.2 ps at SS (run 96); flat  |
 |                           | offset         |                              | hold met at every corner;      |
 |                           |                |                              | buffer count not separated     |
-|                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile power on the         | 40 mW          | 89.1 mW (tile sign-off, run  | 88.37 mW (tile sign-off on     |
 | sustained workload        | (estimate)     | 20)                          | bc4238a, run 60)               |
@@ -1569,8 +1526,10 @@ figures that involve the SRAMs are estimates.
 |                           |                |                              | the release run, run 94)       |
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Refined pairs a cycle     | 2.67           | not recorded                 | 2.637 (sign-off bench run)     |
-| (workload)                |                |                              |                                |
+| Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | 2.6646 on the sustained        |
+| (workload)                |                | (runs/chu_refine_rate.rst)   | workload, 2.5796 at lists of   |
+|                           |                |                              | 16 (commit a471a8e, section    |
+|                           |                |                              | 4.3)                           |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Uncontended latency in    | 154            | 149 in the tile alone (first | 152 (sign-off bench run)       |
 | cycles (latency)          |                | form)                        |                                |
@@ -1586,4 +1545,7 @@ they judge, because gate-level simulation starts from random states. The
 reports of the pass ask for no change of the logic. The outline is frozen
 with it (section 8.4.1). After the freeze, every change of the RTL needs a
 reason from a report, a review finding or a failing test, which its commit
-message gives.
+message gives. One change has been made since, at commit a471a8e: the issue
+logic counts open columns from a rotating first column (section 3), because
+the workload run, once it counted refined pairs, measured 2.632 pairs a cycle
+against the 2.66 of the locked limits.
