@@ -84,16 +84,17 @@ SLVT share                          20.0%                  20.3%
 The flat miss is on u_reduction.read_slot[1] into u_reduction.record_data[97].
 The flow's timer reads +23.6 ps on that path with the same final extraction
 and the same clock arrivals, and sign-off's slack check passes every item.
-The flat session gives the path's AND4x1 and AND5x1 cells up to 9 ps more
-delay at the same input slew and load:
+The delay calculation of the flat session adds a term for inputs that switch
+together on the path's AND4x1 and AND5x1 gates, which the session on the
+routed database does not apply to this path:
 
 ::
 
-    flow:  _164511_/Y (AND5x1_ASAP7_75t_L)   cap 2.0  slew 35.5  delay 50.7
-    flat:  _164511_/Y (AND5x1_ASAP7_75t_L)   cap 2.0  slew 36.6  delay 60.5
+    flat:      _164511_ A -> Y (AND5x1_ASAP7_75t_L)  table 48.51  inputs that switch together: delay 9.08
+    database:  _164511_ A -> Y (AND5x1_ASAP7_75t_L)  table 48.31
 
-The cause was not traced, and the miss is listed in ``signoff/pending``
-(``flat-setup``).
+Reading the cells' LEF views into the flat session did not change it. The
+miss is listed in ``signoff/pending`` (``flat-setup``).
 
 The SRAM input transition report (``make report-sram-slew``) is new with this
 run. Its worst pin on run 96 is ``addr_in[0]`` of
