@@ -777,7 +777,7 @@ SIGNOFF_STEPS = "LEVEL=chu bumps" \
                 "LEVEL=chu_tile THREADS=4 signoff-level" \
                 "LEVEL=chu TILE_REBUILD=0 THREADS=12 signoff-level" \
                 "LEVEL=chu_tile scan-flush" "LEVEL=chu TILE_REBUILD=0 scan-flush" \
-                "four-state" "TILE_REBUILD=0 THREADS=4 flat-timing" \
+                "four-state" "rates" "TILE_REBUILD=0 THREADS=4 flat-timing" "TILE_REBUILD=0 report-sram-slew" \
                 "LEVEL=chu_tile check-utilization" \
                 "LEVEL=chu_tile vt-share" "LEVEL=chu TILE_REBUILD=0 vt-share" \
                 "LEVEL=chu_tile check-route" "LEVEL=chu TILE_REBUILD=0 check-route"
