@@ -1,16 +1,16 @@
 name,figure,value
-chu_tile,bench_cycles,2156
+chu_tile,bench_cycles,17105
 chu_tile,bench_one_tile_pairs_per_cycle,0.5
-chu_tile,bench_refined_pairs_per_cycle,2.637
-chu_tile,bench_short_list_pairs_per_cycle_c4,0.711
-chu_tile,bench_short_list_pairs_per_cycle_c5,0.884
-chu_tile,bench_short_list_pairs_per_cycle_c6,1.055
-chu_tile,bench_short_list_pairs_per_cycle_c7,1.231
-chu_tile,bench_short_list_pairs_per_cycle_c8,1.391
-chu_tile,bench_short_list_pairs_per_cycle_c9,1.565
+chu_tile,bench_refined_pairs_per_cycle,2.6646
+chu_tile,bench_short_list_pairs_per_cycle_c4,0.715
+chu_tile,bench_short_list_pairs_per_cycle_c5,0.889
+chu_tile,bench_short_list_pairs_per_cycle_c6,1.067
+chu_tile,bench_short_list_pairs_per_cycle_c7,1.224
+chu_tile,bench_short_list_pairs_per_cycle_c8,1.407
+chu_tile,bench_short_list_pairs_per_cycle_c9,1.574
 chu_tile,bench_uncontended_latency_cycles,152
-chu_tile,bench_window_end_ns,1327.1
-chu_tile,bench_window_start_ns,480.3
+chu_tile,bench_window_end_ns,11318.3
+chu_tile,bench_window_start_ns,928.3
 chu_tile,cell_area_um2,18074.5
 chu_tile,core_area_um2,27169.4
 chu_tile,die_area_um2,27923.6
@@ -18,7 +18,7 @@ chu_tile,excepted_endpoints,0
 chu_tile,exceptions,6
 chu_tile,hold_slack_ns,0.008119
 chu_tile,period_ns,0.714
-chu_tile,power_mw,88.3684
+chu_tile,power_mw,99.2918
 chu_tile,setup_slack_ns,0.018796
 chu_tile,synth_cells,83710
 chu_tile,timed_endpoints,168870
