@@ -145,13 +145,13 @@ test or run that covers each.
 |      |          | ps of hold plus derate and       |                                  | picked for a lead of 40 ps over  |
 |      |          | uncertainty, about 28 ps short   |                                  | the registers that drive their   |
 |      |          | on each of 2,208 SRAM inputs.    |                                  | inputs. In the routed top of run |
-|      |          |                                  |                                  | 87 (make report-clocks,          |
+|      |          |                                  |                                  | 96 (make report-clocks,          |
 |      |          |                                  |                                  | extracted wires) the leads over  |
-|      |          |                                  |                                  | the read registers are -1.1 to   |
-|      |          |                                  |                                  | +52.8 ps at SS (mean 32.8) and   |
-|      |          |                                  |                                  | -23.1 to +34.6 ps at FF (mean    |
-|      |          |                                  |                                  | 9.6), against -47.0 to +133.1 ps |
-|      |          |                                  |                                  | at SS in run 24. Flat hold is    |
+|      |          |                                  |                                  | the read registers are +11.0 to  |
+|      |          |                                  |                                  | +48.2 ps at SS (mean 32.8) and   |
+|      |          |                                  |                                  | -6.7 to +28.5 ps at FF (mean     |
+|      |          |                                  |                                  | 15.4), against -47.0 to +133.1   |
+|      |          |                                  |                                  | ps at SS in run 24. Flat hold is |
 |      |          |                                  |                                  | met at every corner (+8.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+

@@ -22,11 +22,8 @@ banks of two, and the top's own logic. The channels between tiles are
 The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
 rules are given in the interface specification, and the floorplan and
 clocking in the design specification. The tile signs off on its own (SIGNOFF
-PASS in the release run on commit 8439533). The top is not signed off yet:
-in the same run it passed 27 checks, slack, DRC, LVS and IR drop among them,
-and failed one item of the clocks check (port register skew, 37.3 ps against
-35.7), which run 95 (commit b5eac8e) mends; the README gives the state of its
-sign-off (section 9).
+PASS in the release run on commit 2fb2c72). The top is not signed off yet,
+and the README gives the state of its sign-off (section 9).
 
 2. Pins and layers
 ==================
@@ -306,13 +303,13 @@ the drops that the whole sign-off runs measured.
 +----------------------------------------+----------------------------+--------------------------------+
 | Item                                   | Figure                     | Source                         |
 +========================================+============================+================================+
-| ``chu_tile`` on the sustained workload | 88.37 mW each, 8 copies    | Tile's whole sign-off run      |
-|                                        |                            | (tile of run 60)               |
+| ``chu_tile`` on the sustained workload | 99.29 mW each, 8 copies    | Tile's whole sign-off run      |
+|                                        |                            | (tile of run 60, release run)  |
 +----------------------------------------+----------------------------+--------------------------------+
 | ``fakeram_256x128`` (estimate)         | 6 mW each, 16 copies, 96   | ``signoff/chu.limits.toml``    |
 |                                        | mW                         |                                |
 +----------------------------------------+----------------------------+--------------------------------+
-| Static drop inside a tile              | 0.51%, limit 1%            | Tile's whole sign-off run      |
+| Static drop inside a tile              | 0.56%, limit 1%            | Tile's whole sign-off run      |
 +----------------------------------------+----------------------------+--------------------------------+
 | Static drop at the top                 | 1.47% on VDD, 1.64% on     | Top's whole sign-off run on    |
 |                                        | VSS, limit 2%              | run 87                         |
@@ -334,15 +331,15 @@ size and pitch over the block.
 =============
 
 The SRAM ``fakeram_256x128`` has an abstract view with one typical Liberty
-corner. Its timing view stands for every corner, with a derate of 10% early
-and late in place of the 5% of the characterized cells, and its power is
-taken as 6 mW a macro. Every figure that involves the SRAMs is therefore an
-estimate, in particular the bank read path (design
-specification, section 9.3), the SRAM clock leads over their read registers
-(+11.0 to +48.2 ps at SS and -6.7 to +28.5 ps at FF on run 96), the hold at the SRAM
-inputs, and the drop at the top. The SRAM clock pins hang on the top's
-register tree about 40 ps ahead of the bank registers, which gives the SRAM
-inputs their hold at FF (design review R15).
+corner. Its timing view stands for every corner, with a derate of 10% early and
+late in place of the 5% of the characterized cells, and its power is taken as 6
+mW a macro. Every figure that involves the SRAMs is therefore an estimate, in
+particular the bank read path (design specification, section 9.3), the SRAM
+clock leads over their read registers (+11.0 to +48.2 ps at SS and -6.7 to
++28.5 ps at FF on run 96), the hold at the SRAM inputs, and the drop at the
+top. The SRAM clock pins hang on the top's register tree about 40 ps ahead of
+the bank registers, which gives the SRAM inputs their hold at FF (design review
+R15).
 
 The SRAM view's tables end at an input transition of 227 ps, and the timer
 extrapolates beyond it, while the SDC holds the top to the cells' own 320 ps.
@@ -355,49 +352,41 @@ is 118.7 ps.
 9. Sources of the figures
 =========================
 
-The layout that these notes describe is run 94 of ``runs/runs.csv``, the top
-built by the flow of commit 8439533 on the tile of run 60, which the release
-run rebuilt byte for byte from a clean checkout. Run 95 (commit b5eac8e)
-differs from it only in the final stage, where the clock leaves of 31 late
-port registers are lifted one level and the repair and SLVT swap run again;
-its figures are named where they differ. The table below names the run and
-the make target or sign-off run behind each figure. The budgets and limits
-come from ``constraints/`` and ``signoff/``, not from a run.
+The layout that these notes describe is run 96 of ``runs/runs.csv``, the top
+built by the flow of commit a471a8e on the tile of run 60, which the release
+run rebuilt byte for byte from a clean checkout. The table below names the
+run and the make target or sign-off run behind each figure. The budgets and
+limits come from ``constraints/`` and ``signoff/``, not from a run.
 
 +--------------------------------------+----------------------+------------------------------------+
 | Figures                              | Run                  | Made by                            |
 +======================================+======================+====================================+
-| Outline, pins, supply straps, chain  | Runs 94 (top) and 60 | Final DEF and scan chain lists of  |
+| Outline, pins, supply straps, chain  | Runs 96 (top) and 60 | Final DEF and scan chain lists of  |
 | lengths                              | (tile)               | the flow, the tile's LEF view      |
 +--------------------------------------+----------------------+------------------------------------+
-| Insertion to each tile and the       | Run 94               | ``make report-insertion``          |
+| Insertion to each tile and the       | Run 96               | ``make report-insertion``          |
 | tiles' share (section 3)             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Flat skew 69.4 ps, flat setup +8.3   | Run 94 (run 95:      | ``make flat-timing``               |
-| ps at SS and hold +4.3 ps at FF      | 72.7 ps, +10.2 ps,   |                                    |
-|                                      | +5.7 ps)             |                                    |
+| Flat skew 80.1 ps, flat hold +8.2 ps | Run 96               | ``make flat-timing``               |
+| at FF, flat setup -0.4 ps at SS      |                      |                                    |
+| (listed in ``signoff/pending``)      |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| SRAM clock leads and port register   | Runs 94 and 95       | ``make report-clocks``             |
+| SRAM clock leads and port register   | Run 96               | ``make report-clocks``             |
 | arrivals                             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Link paths (design specification,    | Run 94               | ``make report-links``              |
+| SRAM input transition                | Run 96               | ``make report-sram-slew``          |
++--------------------------------------+----------------------+------------------------------------+
+| Link paths (design specification,    | Run 96               | ``make report-links``              |
 | section 9.3)                         |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Bump plan                            | Run 94               | ``make bumps``, whose output for   |
-|                                      |                      | run 94's DEF equals the committed  |
+| Bump plan                            | Run 96               | ``make bumps``, whose output for   |
+|                                      |                      | run 96's DEF equals the committed  |
 |                                      |                      | file                               |
 +--------------------------------------+----------------------+------------------------------------+
-| Tile power 88.37 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run in the   |
-| 0.51%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
+| Tile power 99.29 mW, tile drop      | Tile of run 60       | Tile's whole sign-off run in the   |
+| 0.56%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +9.3 ps and hold +4.2 ps,  | Run 94               | Top's whole sign-off run in the    |
-| drop 1.47% and 1.65%, 27 checks      |                      | release run, ended by the system   |
-| passed, port skew 37.3 ps failed     |                      | in its routing check               |
-|                                      |                      | (``runs/chu_integration.rst``)     |
-+--------------------------------------+----------------------+------------------------------------+
-| Top setup +8.6 ps and hold +5.4 ps   | Run 95               | Sign-off's slack check             |
-|                                      |                      | (``runs/chu_integration.rst``,     |
-|                                      |                      | section 11)                        |
+| Top setup +3.5 ps and hold +8.6 ps   | Run 96               | Sign-off's slack check             |
 +--------------------------------------+----------------------+------------------------------------+
 
 10. Hand-off views

@@ -13,7 +13,8 @@ ASAP7 at 1.40 GHz (714 ps).
 
 ## Status
 
-@VERDICT_LINE@
+Release 1.0 is not made yet, and the top `chu` is not signed off. The tile
+`chu_tile` is signed off.
 
 The release run is `make signoff SIGNOFF_OPTIONS=--record` on a clean
 checkout of commit 2fb2c72 with an empty build folder, from 22:54 UTC on
@@ -21,7 +22,10 @@ checkout of commit 2fb2c72 with an empty build folder, from 22:54 UTC on
 run 60 (tile) and run 96 (top) byte for byte, then ran the whole sign-off of
 each level and the project's own checks:
 
-@RELEASE_LINES@
+- chu_tile: SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv
+  (signoff/reports/chu_tile.txt).
+- chu: the whole run started at 00:46 UTC on 2026-12-25, after the tile's,
+  and had not ended when this README was written.
 
 Commit a471a8e is the one change of the RTL since its freeze (specification,
 section 14.1): the issue logic counts open columns from a rotating first
@@ -39,7 +43,27 @@ checks, below; it holds no row of the sign-off command's checks.
 
 What is closed:
 
-@CLOSED@
+- The tile's sign-off in the release run: SIGNOFF PASS, recorded in
+  runs/signoff.csv, with setup +18.8 ps, hold +8.1 ps, 99.29 mW on the
+  sustained workload, IR drop 0.56% and utilization 66.83% against 68%
+  (signoff/reports/chu_tile.txt).
+- The refine rate on the sustained workload of specification section 4.3:
+  2.6646 refined pairs a cycle against the locked 2.66 in the sign-off bench,
+  and 2.6637 at lists of 32 (`make rates`). Uncontended latency 152 cycles.
+- The top's layout, run 96: sign-off's slack and electrical checks pass
+  (setup +3.5 ps and hold +8.6 ps over every mode and corner, 19 of 19
+  electrical items), the equivalence proof passes, router DRC is zero, SLVT
+  is 20.3% of the cells, scan shift passes through all 41 chains, and the
+  four-state reset check passes.
+- The top's clock on run 96: insertion 516.4 ps against 650 and skew 80.1 ps
+  against 120 over both levels, the tile pins at 295.6 to 301.5 ps against
+  the top's 330 ps share, and the port registers within 17.7 ps of their mean
+  at SS (R16's 30 ps, `make report-clocks`).
+- The transition at every SRAM input pin is within the 227 ps where the
+  SRAM's tables end: 204.7 ps at SS and 118.7 ps at FF on run 96
+  (`make report-sram-slew`).
+- The hand-off views of both levels (`make handoff`), which
+  `make handoff-check` reads back: 26 of 26 on run 96.
 
 What is open:
 
@@ -76,11 +100,11 @@ recorded sign-off figures.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
-| Tile sign-off | SIGNOFF PASS | @TILE_VERDICT@ | release run |
-| Top sign-off | SIGNOFF PASS | @TOP_VERDICT@ | release run |
-| Tile setup and hold, every mode and corner | not negative | @TILE_SLACK@ | release run, tile |
-| Top setup and hold, every mode and corner | not negative | @TOP_SLACK@ | release run, top |
-| Sign-off DRC | none | @DRC@ | release run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | release run |
+| Top sign-off | SIGNOFF PASS | not judged yet (whole run in progress) | release run |
+| Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | release run, tile |
+| Top setup and hold, every mode and corner | not negative | +3.5 ps, +8.6 ps (sign-off slack check on run 96) | release run, top |
+| Sign-off DRC | none | tile passes; top not judged yet | release run |
 | Router DRC violations | none | tile 0, top 0 | runs 60 and 96 |
 | Flat setup and hold over both levels | not negative | -0.4 ps at SS (listed miss), +8.2 ps at FF | `make flat-timing`, run 96 |
 | Clock insertion, both levels, SS | at most 650 ps | 516.4 ps | `make flat-timing`, run 96 |
@@ -89,19 +113,19 @@ recorded sign-off figures.
 | Insertion inside the tile, SS | at most 270 ps | 201.1 to 227.2 ps | run 60 |
 | Tile utilization | at most 68% | 66.83% | release run, tile |
 | SLVT share | at most 25% | tile 11.0%, top 20.3% | `make vt-share`, runs 60 and 96 |
-| Top IR drop | at most 2% | @TOP_IR@ | release run, top |
-| Tile IR drop | at most 1% | @TILE_IR@ | release run, tile |
-| Tile power, sustained workload | 40 mW (estimate) | @TILE_POWER@ | release run, tile |
+| Top IR drop | at most 2% | not judged yet | release run, top |
+| Tile IR drop | at most 1% | 0.56% | release run, tile |
+| Tile power, sustained workload | 40 mW (estimate) | 99.29 mW | release run, tile |
 | SRAM clock lead, SS | about 40 ps (R15) | +11.0 to +48.2 ps | `make report-clocks`, run 96 |
-| Port registers from their mean, SS | at most 30 ps (R16); sign-off 5% of the period | 17.7 ps midway between early and late (own report); @PORT_SKEW@ | `make report-clocks`, run 96, and the release run |
+| Port registers from their mean, SS | at most 30 ps (R16); sign-off 5% of the period | 17.7 ps midway between early and late (own report); sign-off not judged yet | `make report-clocks`, run 96, and the release run |
 | SRAM input transition | at most 227 ps, the SRAM tables' end | 204.7 ps at SS, 118.7 ps at FF | `make report-sram-slew`, run 96 |
-| Refined pairs a cycle, lists of 16 to 32 | 8N/6 = 2.667 (locked bound 2.66) | @WORKLOAD@ | bench run workload |
+| Refined pairs a cycle, lists of 16 to 32 | 8N/6 = 2.667 (locked bound 2.66) | 2.6646 | bench run workload |
 | Refined pairs a cycle, lists of 32 | 8N/6 = 2.667 (bound 2.66) | 2.6637 | `make rates` |
 | Refined pairs a cycle, lists of 16 | 8N/6 = 2.667 (bound 2.66) | 2.5796, missed (listed) | `make rates` |
-| Uncontended latency | at most 160 cycles | @LATENCY@ | bench run latency |
-| Mutants caught, tile | 26 of 30, 14 of 20 | @TILE_MUT@ | release run, tile |
-| Mutants caught, top | 26 of 30, 14 of 20 | @TOP_MUT@ | release run, top |
-| Tile coverage, lines and branches | at least 90% | @TILE_COV@ | release run, tile |
+| Uncontended latency | at most 160 cycles | 152 cycles | bench run latency |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release run, tile |
+| Mutants caught, top | 26 of 30, 14 of 20 | not judged yet | release run, top |
+| Tile coverage, lines and branches | at least 90% | 100% | release run, tile |
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
 | Top cells of its own | 34,000 planned | 160,574 routed | run 96 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush`, runs 60 and 96 |
