@@ -155,31 +155,29 @@ test or run that covers each.
 |      |          |                                  |                                  | met at every corner (+8.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Missed in sign-off on run 94,    |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | mended in run 95, not yet judged |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | there by a whole run. make       |
-|      |          | only by the 120 ps skew, with    |                                  | report-clocks, which takes       |
-|      |          | the fill registers at the center |                                  | arrivals midway between early    |
-|      |          | and the ray and hit registers    |                                  | and late, reads the port         |
-|      |          | 300 um west.                     |                                  | registers within 27.8 ps of      |
-|      |          |                                  |                                  | their mean at SS on run 94 (36.3 |
-|      |          |                                  |                                  | ps in run 24; 38.4 ps in run 93, |
-|      |          |                                  |                                  | whose SLVT swap took the fill    |
-|      |          |                                  |                                  | port's clock gate; from run 94   |
-|      |          |                                  |                                  | the swap leaves clock gates      |
-|      |          |                                  |                                  | alone). Sign-off's clocks check  |
-|      |          |                                  |                                  | in the release run on run 94     |
-|      |          |                                  |                                  | failed port skew at 37.3 ps      |
-|      |          |                                  |                                  | against its 35.7 ps (5% of the   |
-|      |          |                                  |                                  | period), on 19 scan stage        |
-|      |          |                                  |                                  | registers beside the north       |
-|      |          |                                  |                                  | tiles, which the tree builder    |
-|      |          |                                  |                                  | aims at the tiles' flops. Run 95 |
-|      |          |                                  |                                  | lifts the clock leaves of late   |
-|      |          |                                  |                                  | port registers one level of the  |
-|      |          |                                  |                                  | tree (runs/chu_integration.rst,  |
-|      |          |                                  |                                  | section 11): 26.2 ps in make     |
-|      |          |                                  |                                  | report-clocks.                   |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Own report met, sign-off not yet |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | judged on the present layout.    |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | make report-clocks, which takes  |
+|      |          | only by the 120 ps skew, with    |                                  | arrivals midway between early    |
+|      |          | the fill registers at the center |                                  | and late, reads the port         |
+|      |          | and the ray and hit registers    |                                  | registers within 17.7 ps of      |
+|      |          | 300 um west.                     |                                  | their mean at SS, 19.8 ps at TT  |
+|      |          |                                  |                                  | and 21.5 ps at FF on run 96.     |
+|      |          |                                  |                                  | Sign-off's clocks check failed   |
+|      |          |                                  |                                  | port skew at 37.3 ps against its |
+|      |          |                                  |                                  | 35.7 ps (5% of the period) on    |
+|      |          |                                  |                                  | run 94, on scan stage registers  |
+|      |          |                                  |                                  | that the tree builder aims at    |
+|      |          |                                  |                                  | the tiles' flops; from run 95    |
+|      |          |                                  |                                  | the final stage lifts the clock  |
+|      |          |                                  |                                  | leaves of late port registers    |
+|      |          |                                  |                                  | one level of the tree            |
+|      |          |                                  |                                  | (runs/chu_integration.rst,       |
+|      |          |                                  |                                  | section 11), and the clocks      |
+|      |          |                                  |                                  | check passed 24 of 24 on run 95. |
+|      |          |                                  |                                  | The release run on run 96 was    |
+|      |          |                                  |                                  | stopped by the landing before    |
+|      |          |                                  |                                  | its clocks check.                |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
 |      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |

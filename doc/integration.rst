@@ -386,7 +386,9 @@ limits come from ``constraints/`` and ``signoff/``, not from a run.
 | Tile power 99.29 mW, tile drop      | Tile of run 60       | Tile's whole sign-off run in the   |
 | 0.56%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +3.5 ps and hold +8.6 ps   | Run 96               | Sign-off's slack check             |
+| Top setup +3.5 ps and hold +8.6 ps,  | Run 96               | Top's whole sign-off run in the    |
+| 18 checks passed                     |                      | release run, stopped before its    |
+|                                      |                      | end (``signoff/reports/chu.txt``)  |
 +--------------------------------------+----------------------+------------------------------------+
 
 10. Hand-off views

@@ -24,8 +24,19 @@ each level and the project's own checks:
 
 - chu_tile: SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv
   (signoff/reports/chu_tile.txt).
-- chu: the whole run started at 00:46 UTC on 2026-12-25, after the tile's,
-  and had not ended when this README was written.
+- chu: no verdict. The whole run started at 00:46 UTC on 2026-12-25, after
+  the tile's, and the session landed at 02:50 UTC with DRC at about 800 of
+  its 951 windows. By then 18 checks had passed and none had failed: lock,
+  size, structure, design, bench, equiv, placement, crossings, rtl,
+  coverage, gatesim, mutants (29 of 30, 15 of 20), grid, power (each tile at
+  its run's 99.29 mW), macros, electrical, parasitics, slack (54 of 54) and
+  corners (signoff/reports/chu.txt). IR, DRC, LVS, clocks, sdc, constrained,
+  exceptions, routing, levels, goals, faults and record were not judged.
+
+The top's whole run takes about three and a half hours here, its routing
+check last and alone for over an hour, so the next session starts it first:
+`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, about five
+hours for both levels. The tag `v1.0` is not set.
 
 Commit a471a8e is the one change of the RTL since its freeze (specification,
 section 14.1): the issue logic counts open columns from a rotating first
@@ -67,6 +78,7 @@ What is closed:
 
 What is open:
 
+- The top's sign-off verdict (above).
 - The refine rate at lists of exactly 16 candidates: 2.5796 pairs a cycle
   against the requirements' 8N/6 = 2.667 (run lists16, `make rates`). A ray
   of 16 holds its slot about 193 cycles when the secant units are saturated,
@@ -101,10 +113,10 @@ recorded sign-off figures.
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | release run |
-| Top sign-off | SIGNOFF PASS | not judged yet (whole run in progress) | release run |
+| Top sign-off | SIGNOFF PASS | no verdict: 18 checks passed, none failed, 12 not reached | release run |
 | Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | release run, tile |
-| Top setup and hold, every mode and corner | not negative | +3.5 ps, +8.6 ps (sign-off slack check on run 96) | release run, top |
-| Sign-off DRC | none | tile passes; top not judged yet | release run |
+| Top setup and hold, every mode and corner | not negative | +3.5 ps, +8.6 ps (54 of 54 items) | release run, top; sign-off slack check on run 96 |
+| Sign-off DRC | none | tile passes; top not judged (run stopped by the landing) | release run |
 | Router DRC violations | none | tile 0, top 0 | runs 60 and 96 |
 | Flat setup and hold over both levels | not negative | -0.4 ps at SS (listed miss), +8.2 ps at FF | `make flat-timing`, run 96 |
 | Clock insertion, both levels, SS | at most 650 ps | 516.4 ps | `make flat-timing`, run 96 |
@@ -113,18 +125,18 @@ recorded sign-off figures.
 | Insertion inside the tile, SS | at most 270 ps | 201.1 to 227.2 ps | run 60 |
 | Tile utilization | at most 68% | 66.83% | release run, tile |
 | SLVT share | at most 25% | tile 11.0%, top 20.3% | `make vt-share`, runs 60 and 96 |
-| Top IR drop | at most 2% | not judged yet | release run, top |
+| Top IR drop | at most 2% | not judged (run stopped by the landing) | release run, top |
 | Tile IR drop | at most 1% | 0.56% | release run, tile |
 | Tile power, sustained workload | 40 mW (estimate) | 99.29 mW | release run, tile |
 | SRAM clock lead, SS | about 40 ps (R15) | +11.0 to +48.2 ps | `make report-clocks`, run 96 |
-| Port registers from their mean, SS | at most 30 ps (R16); sign-off 5% of the period | 17.7 ps midway between early and late (own report); sign-off not judged yet | `make report-clocks`, run 96, and the release run |
+| Port registers from their mean, SS | at most 30 ps (R16); sign-off 5% of the period | 17.7 ps midway between early and late (own report); sign-off's clocks check not judged on run 96 | `make report-clocks`, run 96, and the release run |
 | SRAM input transition | at most 227 ps, the SRAM tables' end | 204.7 ps at SS, 118.7 ps at FF | `make report-sram-slew`, run 96 |
 | Refined pairs a cycle, lists of 16 to 32 | 8N/6 = 2.667 (locked bound 2.66) | 2.6646 | bench run workload |
 | Refined pairs a cycle, lists of 32 | 8N/6 = 2.667 (bound 2.66) | 2.6637 | `make rates` |
 | Refined pairs a cycle, lists of 16 | 8N/6 = 2.667 (bound 2.66) | 2.5796, missed (listed) | `make rates` |
 | Uncontended latency | at most 160 cycles | 152 cycles | bench run latency |
 | Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release run, tile |
-| Mutants caught, top | 26 of 30, 14 of 20 | not judged yet | release run, top |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | release run, top |
 | Tile coverage, lines and branches | at least 90% | 100% | release run, tile |
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
 | Top cells of its own | 34,000 planned | 160,574 routed | run 96 |
