@@ -75,7 +75,7 @@ Figures
 Run 26 is the flow of fcfd655 on the placement of run 24, ``make LEVEL=chu
 TILE_REBUILD=0 THREADS=4 final`` then ``make flat-timing report-clocks
 TILE_REBUILD=0 THREADS=4``. Internal paths are top register to top register
-(laypnr ``report_failing_paths`` on the stage's database; final with its SPEF).
+(the router's own failing-path report on the stage's database; final with its SPEF).
 
 ===============================================  ===================  ====================
 Figure (SS unless named)                         Run 24 (stock tree)  Run 26 (H-tree)
