@@ -30,14 +30,14 @@ test or run that covers each.
 |      |          | bits, but the write data, the    | T1) and a spine of 190 um        | 4,389 nets at the west cut and   |
 |      |          | result tokens, the ray and hit   | derived from them, with a split  | an overflow of 12,381 tracks at  |
 |      |          | paths and the ray broadcast also | crossbar as the fallback         | 160 um and 1,081 at 190 um       |
-|      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``); |
-|      |          | against the 2,333 tracks of a    | 8.3).                            | 3,608 nets and 2,649 tracks, of  |
-|      |          | 112 um spine.                    |                                  | which 2,286 at the center block, |
-|      |          |                                  |                                  | on the present top               |
-|      |          |                                  |                                  | (``runs/chu_place_both.rst``).   |
-|      |          |                                  |                                  | The overflow is open; detailed   |
-|      |          |                                  |                                  | routing of the top is not yet    |
-|      |          |                                  |                                  | covered.                         |
+|      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``). |
+|      |          | against the 2,333 tracks of a    | 8.3).                            | The top of run 96, on the 228.96 |
+|      |          | 112 um spine.                    |                                  | um spine, leaves 763 tracks of   |
+|      |          |                                  |                                  | global-route overflow, which     |
+|      |          |                                  |                                  | detailed routing resolves:       |
+|      |          |                                  |                                  | router DRC 0, and sign-off's     |
+|      |          |                                  |                                  | routing check 6 of 6 and DRC 3   |
+|      |          |                                  |                                  | of 3 in the release run.         |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R2   | serious  | 40 pairs in flight at N = 2 hold | Flops derived from the pair      | Flow runs 1, 2, 5 and 8 (tile    |
 |      |          | about 340 bits each, so a tile   | state, and the outline from the  | synthesis and placement) and     |
@@ -155,45 +155,35 @@ test or run that covers each.
 |      |          |                                  |                                  | met at every corner (+8.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Own report met, sign-off not yet |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | judged on the present layout.    |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | make report-clocks, which takes  |
-|      |          | only by the 120 ps skew, with    |                                  | arrivals midway between early    |
-|      |          | the fill registers at the center |                                  | and late, reads the port         |
-|      |          | and the ray and hit registers    |                                  | registers within 17.7 ps of      |
-|      |          | 300 um west.                     |                                  | their mean at SS, 19.8 ps at TT  |
-|      |          |                                  |                                  | and 21.5 ps at FF on run 96.     |
-|      |          |                                  |                                  | Sign-off's clocks check failed   |
-|      |          |                                  |                                  | port skew at 37.3 ps against its |
-|      |          |                                  |                                  | 35.7 ps (5% of the period) on    |
-|      |          |                                  |                                  | run 94, on scan stage registers  |
-|      |          |                                  |                                  | that the tree builder aims at    |
-|      |          |                                  |                                  | the tiles' flops; from run 95    |
-|      |          |                                  |                                  | the final stage lifts the clock  |
-|      |          |                                  |                                  | leaves of late port registers    |
-|      |          |                                  |                                  | one level of the tree            |
+| R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met. Sign-off's clocks check     |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | passed 24 of 24 in the release   |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | run (run 96), with the port      |
+|      |          | only by the 120 ps skew, with    |                                  | registers within 18.3 ps of      |
+|      |          | the fill registers at the center |                                  | their mean at SS, 22.5 ps at TT  |
+|      |          | and the ray and hit registers    |                                  | and 23.9 ps at FF. make          |
+|      |          | 300 um west.                     |                                  | report-clocks, which takes       |
+|      |          |                                  |                                  | arrivals midway between early    |
+|      |          |                                  |                                  | and late, reads 17.7, 19.8 and   |
+|      |          |                                  |                                  | 21.5 ps on run 96. The final     |
+|      |          |                                  |                                  | stage lifts the clock leaves of  |
+|      |          |                                  |                                  | late port registers one level of |
+|      |          |                                  |                                  | the tree                         |
 |      |          |                                  |                                  | (runs/chu_integration.rst,       |
-|      |          |                                  |                                  | section 11), and the clocks      |
-|      |          |                                  |                                  | check passed 24 of 24 on run 95. |
-|      |          |                                  |                                  | The release run on run 96 was    |
-|      |          |                                  |                                  | stopped by the landing before    |
-|      |          |                                  |                                  | its clocks check.                |
+|      |          |                                  |                                  | section 11).                     |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Run, not met. make bumps places  |
-|      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | 9 bump rows, 5 of them over the  |
-|      |          | feed point per bump at a 50 um   | over the spine (specification,   | spine, with 2,565 feed points on |
-|      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     | the M9 straps for each supply    |
-|      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml), M8 and |
-|      |          |                                  |                                  | M9 at a 5.4 um pitch since       |
-|      |          |                                  |                                  | 5cfccef. The top's whole sign-   |
-|      |          |                                  |                                  | off run on run 24 reads 4.21% on |
-|      |          |                                  |                                  | VDD and 3.90% on VSS against 2%  |
-|      |          |                                  |                                  | (8.87% and 8.03% on run 21),     |
-|      |          |                                  |                                  | worst at the tiles, whose        |
-|      |          |                                  |                                  | current the check sinks at the   |
-|      |          |                                  |                                  | middle of their M6 straps; the   |
-|      |          |                                  |                                  | top's own cells lie within 0.88% |
-|      |          |                                  |                                  | (runs/chu_signoff_first.rst).    |
+| R17  | minor    | The SRAMs alone draw about 1     | Feed points along the M9 straps  | Met. make bumps places 9 bump    |
+|      |          | W/mm2 over the spine, and one    | under each bump, with bump rows  | rows, 5 of them over the spine,  |
+|      |          | feed point per bump at a 50 um   | over the spine (specification,   | with 2,565 feed points on the M9 |
+|      |          | pitch gave 2.7% at 1.6 W/mm2,    | section 10).                     | straps for each supply           |
+|      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml), and    |
+|      |          |                                  |                                  | the top's M8 and M9 straps are   |
+|      |          |                                  |                                  | at a 5.4 um pitch. The top's     |
+|      |          |                                  |                                  | whole sign-off run in the        |
+|      |          |                                  |                                  | release run (run 96) reads 1.65% |
+|      |          |                                  |                                  | on VDD and 1.85% on VSS against  |
+|      |          |                                  |                                  | 2%, worst at u_tile6             |
+|      |          |                                  |                                  | (runs/chu_signoff_first.rst      |
+|      |          |                                  |                                  | gives the earlier runs).         |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R18  | minor    | At N = 3 the refine rate equals  | None needed. N = 2 is chosen     | Bench run workload at N = 2.     |
 |      |          | the cull rate of four pairs a    | (specification, section 12),     |                                  |
@@ -225,12 +215,14 @@ test or run that covers each.
 |      |          | strand.                          | pair or SRAM write (interface,   |                                  |
 |      |          |                                  | section 10.4).                   |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
-| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's whole sign- |
-|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | off run on run 24: its power and |
-|      |          | out the tiles' current, which is | tile's power on the sustained    | IR checks count each chu_tile at |
-|      |          | most of the block's current.     | workload, 68 mW each (an         | 89.12 mW from the tile's own     |
-|      |          |                                  | estimate) until that is measured | sign-off run. The IR drop that   |
-|      |          |                                  | (specification, section 10).     | results fails (R17).             |
+| S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's whole       |
+|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | sign-off run in the release run  |
+|      |          | out the tiles' current, which is | tile's power on the sustained    | (run 96): its power and IR       |
+|      |          | most of the block's current.     | workload, 68 mW each (an         | checks count each chu_tile at    |
+|      |          |                                  | estimate) until that is measured | 99.29 mW from the tile's own     |
+|      |          |                                  | (specification, section 10).     | sign-off run, and the IR drop    |
+|      |          |                                  |                                  | that results is 1.65% on VDD and |
+|      |          |                                  |                                  | 1.85% on VSS against 2% (R17).   |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | S5   | minor    | Ready and valid outputs fell     | The reset assertion is           | Bench run core_reset (ports low  |
 |      |          | with the asynchronous clear of   | synchronized too, with no scan   | from edge 3, no beat taken after |

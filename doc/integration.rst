@@ -21,9 +21,9 @@ banks of two, and the top's own logic. The channels between tiles are
 
 The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
 rules are given in the interface specification, and the floorplan and
-clocking in the design specification. The tile signs off on its own (SIGNOFF
-PASS in the release run on commit 2fb2c72). The top is not signed off yet,
-and the README gives the state of its sign-off (section 9).
+clocking in the design specification. Both levels are signed off: the tile
+on its own and the top with its eight tiles each print SIGNOFF PASS in the
+release run on commit 2fb2c72 (section 9).
 
 2. Pins and layers
 ==================
@@ -311,8 +311,8 @@ the drops that the whole sign-off runs measured.
 +----------------------------------------+----------------------------+--------------------------------+
 | Static drop inside a tile              | 0.56%, limit 1%            | Tile's whole sign-off run      |
 +----------------------------------------+----------------------------+--------------------------------+
-| Static drop at the top                 | 1.47% on VDD, 1.64% on     | Top's whole sign-off run on    |
-|                                        | VSS, limit 2%              | run 87                         |
+| Static drop at the top                 | 1.65% on VDD, 1.85% on     | Top's whole sign-off run in    |
+|                                        | VSS, limit 2%              | the release run (run 96)       |
 +----------------------------------------+----------------------------+--------------------------------+
 
 The top is fed from a regular bump array, which ``make bumps`` places and
@@ -383,12 +383,12 @@ limits come from ``constraints/`` and ``signoff/``, not from a run.
 |                                      |                      | run 96's DEF equals the committed  |
 |                                      |                      | file                               |
 +--------------------------------------+----------------------+------------------------------------+
-| Tile power 99.29 mW, tile drop      | Tile of run 60       | Tile's whole sign-off run in the   |
+| Tile power 99.29 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run in the   |
 | 0.56%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
 +--------------------------------------+----------------------+------------------------------------+
 | Top setup +3.5 ps and hold +8.6 ps,  | Run 96               | Top's whole sign-off run in the    |
-| 18 checks passed                     |                      | release run, stopped before its    |
-|                                      |                      | end (``signoff/reports/chu.txt``)  |
+| drop 1.65% and 1.85%, port registers |                      | release run, ``runs/signoff.csv``, |
+| within 23.9 ps, top SIGNOFF PASS     |                      | ``signoff/reports/chu.txt``        |
 +--------------------------------------+----------------------+------------------------------------+
 
 10. Hand-off views

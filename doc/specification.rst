@@ -1522,12 +1522,11 @@ corner only, so figures that involve the SRAMs are estimates.
 |                           |                |                              | of run 60, sustained workload  |
 |                           |                |                              | of section 4.3)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Static IR drop inside a   | 1% and 2%      | 0.50% in the tile (run 20),  | 0.51% inside the tile; 1.47%   |
-| tile and at the top       |                | 1.48% and 1.66% at the top   | on VDD and 1.65% on VSS at the |
-|                           |                | (run 42)                     | top (whole sign-off runs on    |
-|                           |                |                              | bc4238a, runs 60 and 93, and   |
-|                           |                |                              | the release run, run 94)       |
-|                           |                |                              |                                |
+| Static IR drop inside a   | 1% and 2%      | 0.50% in the tile (run 20),  | 0.56% inside the tile; 1.65%   |
+| tile and at the top       |                | 1.48% and 1.66% at the top   | on VDD and 1.85% on VSS at the |
+|                           |                | (run 42)                     | top (whole sign-off runs of    |
+|                           |                |                              | the release run on 2fb2c72,    |
+|                           |                |                              | runs 60 and 96)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | 2.6646 on the sustained        |
 | (workload)                |                | (runs/chu_refine_rate.rst)   | workload, 2.5796 at lists of   |

@@ -76,7 +76,7 @@ Cells                               166,434                160,574
 Sign-off slack check                +8.6 ps, +5.4 ps       +3.5 ps, +8.6 ps
 Flat setup at SS, hold at FF        +10.2 ps, +5.7 ps      -0.4 ps, +8.2 ps
 Insertion and skew at SS            555.0 ps, 72.7 ps      516.4 ps, 80.1 ps
-Port registers from their mean      26.2 ps               17.7 ps
+Port registers from their mean      26.2 ps                17.7 ps
 SRAM input transition, SS and FF    209.1 ps, 106.0 ps     204.7 ps, 118.7 ps
 SLVT share                          20.0%                  20.3%
 ==================================  =====================  =====================

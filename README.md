@@ -13,30 +13,35 @@ ASAP7 at 1.40 GHz (714 ps).
 
 ## Status
 
-Release 1.0 is not made yet, and the top `chu` is not signed off. The tile
-`chu_tile` is signed off.
+Release 1.0: both levels are signed off. `chu_tile` and `chu` each print
+SIGNOFF PASS in the release run on commit 2fb2c72, and the tag `v1.0` marks
+the commit that records it. The design's sources, constraints, flow, scripts
+and tests are the same at 2fb2c72 and at this commit; the commits between
+them change documents, run records, signoff/pending and the list of steps in
+`make signoff`.
 
 The release run is `make signoff SIGNOFF_OPTIONS=--record` on a clean
 checkout of commit 2fb2c72 with an empty build folder, from 22:54 UTC on
 2026-12-24. It built both levels from their sources to GDS, with the DEFs of
 run 60 (tile) and run 96 (top) byte for byte, then ran the whole sign-off of
-each level and the project's own checks:
+each level:
 
 - chu_tile: SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv
-  (signoff/reports/chu_tile.txt).
-- chu: no verdict. The whole run started at 00:46 UTC on 2026-12-25, after
-  the tile's, and the session landed at 02:50 UTC with DRC at about 800 of
-  its 951 windows. By then 18 checks had passed and none had failed: lock,
-  size, structure, design, bench, equiv, placement, crossings, rtl,
-  coverage, gatesim, mutants (29 of 30, 15 of 20), grid, power (each tile at
-  its run's 99.29 mW), macros, electrical, parasitics, slack (54 of 54) and
-  corners (signoff/reports/chu.txt). IR, DRC, LVS, clocks, sdc, constrained,
-  exceptions, routing, levels, goals, faults and record were not judged.
+  (signoff/reports/chu_tile.txt), from 23:14 to 00:46 UTC.
+- chu: SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv
+  (signoff/reports/chu.txt). The first whole run of the top was stopped by
+  the end of a session at 02:50 UTC on 2026-12-25 with no verdict; the top's
+  step (`make LEVEL=chu TILE_REBUILD=0 THREADS=12 signoff-level
+  SIGNOFF_OPTIONS=--record`) was run again in the same checkout and build
+  folder from 04:16 to 08:52 UTC, and passed.
 
-The top's whole run takes about three and a half hours here, its routing
-check last and alone for over an hour, so the next session starts it first:
-`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, about five
-hours for both levels. The tag `v1.0` is not set.
+The project's own checks of `make signoff` then ran one by one in the same
+build folder: scan shift, utilization, SLVT share and router DRC of both
+levels, the four-state reset check, the SRAM input transition report and the
+refine-rate runs at 2fb2c72, and all passed (the refine-rate runs with the
+miss that signoff/pending lists). The flat timing check failed there on its
+-0.4 ps, which signoff/pending at 2fb2c72 did not list yet, and passed with
+that listed miss once the checkout was moved to commit e4e09fb (below).
 
 Commit a471a8e is the one change of the RTL since its freeze (specification,
 section 14.1): the issue logic counts open columns from a rotating first
@@ -54,6 +59,17 @@ checks, below; it holds no row of the sign-off command's checks.
 
 What is closed:
 
+- The top's sign-off in the release run: SIGNOFF PASS, recorded in
+  runs/signoff.csv, with setup +3.5 ps and hold +8.6 ps over every mode and
+  corner (54 of 54), IR drop 1.65% on VDD and 1.85% on VSS against 2%,
+  routing 6 of 6, LVS 7 of 7, the port registers within 18.3 ps of their
+  mean at SS against 35.7 ps, 1,025 mW on the sustained workload, and each
+  tile's own PASS read by the levels check (signoff/reports/chu.txt). As
+  the sign-off command states in its notes: DRC ran its deck on 951 of the
+  die's 4,753 windows (the tile's on 60 of 299) and does not judge the
+  markers of 15 rules that the stock cells break; LVS traces the GDS's
+  metal and vias to the cells' pins, since ASAP7 has no LVS deck, and takes
+  the SRAMs as black boxes of their LEF pins.
 - The tile's sign-off in the release run: SIGNOFF PASS, recorded in
   runs/signoff.csv, with setup +18.8 ps, hold +8.1 ps, 99.29 mW on the
   sustained workload, IR drop 0.56% and utilization 66.83% against 68%
@@ -61,11 +77,10 @@ What is closed:
 - The refine rate on the sustained workload of specification section 4.3:
   2.6646 refined pairs a cycle against the locked 2.66 in the sign-off bench,
   and 2.6637 at lists of 32 (`make rates`). Uncontended latency 152 cycles.
-- The top's layout, run 96: sign-off's slack and electrical checks pass
-  (setup +3.5 ps and hold +8.6 ps over every mode and corner, 19 of 19
-  electrical items), the equivalence proof passes, router DRC is zero, SLVT
-  is 20.3% of the cells, scan shift passes through all 41 chains, and the
-  four-state reset check passes.
+- The top's layout, run 96, which the release run rebuilt byte for byte:
+  router DRC is zero, SLVT is 20.3% of the cells, scan shift passes through
+  all 41 chains, and the four-state reset check passes (own checks in the
+  release run's build folder).
 - The top's clock on run 96: insertion 516.4 ps against 650 and skew 80.1 ps
   against 120 over both levels, the tile pins at 295.6 to 301.5 ps against
   the top's 330 ps share, and the port registers within 17.7 ps of their mean
@@ -78,7 +93,6 @@ What is closed:
 
 What is open:
 
-- The top's sign-off verdict (above).
 - The refine rate at lists of exactly 16 candidates: 2.5796 pairs a cycle
   against the requirements' 8N/6 = 2.667 (run lists16, `make rates`). A ray
   of 16 holds its slot about 193 cycles when the secant units are saturated,
@@ -99,6 +113,10 @@ What is open:
   removes.
 - The SRAM's timing and power views are typical only, so every figure that
   involves the SRAMs is an estimate (doc/integration.rst, section 8).
+- Two lines of the reduction's port register, rtl/top/chu_reduction.sv lines
+  195 and 196 (a held record of lanes 0 to 3 chosen), are never reached by
+  the bench: the top's coverage is 99.85% of lines and 99.79% of branches
+  against 90% (release run), and no test drives that case.
 - The limits of the hand-off views listed in doc/integration.rst, section
   10: one SPEF for all corners, no scan_mode arcs in the Liberty views,
   hand-off SDCs without comments, and a top LEF that obstructs M1 to M9.
@@ -113,10 +131,10 @@ recorded sign-off figures.
 |---|---|---|---|
 | Clock | 714 ps (1.40 GHz) | 714 ps at both levels | constraints |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | release run |
-| Top sign-off | SIGNOFF PASS | no verdict: 18 checks passed, none failed, 12 not reached | release run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | release run |
 | Tile setup and hold, every mode and corner | not negative | +18.8 ps, +8.1 ps | release run, tile |
-| Top setup and hold, every mode and corner | not negative | +3.5 ps, +8.6 ps (54 of 54 items) | release run, top; sign-off slack check on run 96 |
-| Sign-off DRC | none | tile passes; top not judged (run stopped by the landing) | release run |
+| Top setup and hold, every mode and corner | not negative | +3.5 ps, +8.6 ps (54 of 54 items) | release run, top |
+| Sign-off DRC | none | none at either level, on the windows drawn (tile 60 of 299, top 951 of 4,753) | release run |
 | Router DRC violations | none | tile 0, top 0 | runs 60 and 96 |
 | Flat setup and hold over both levels | not negative | -0.4 ps at SS (listed miss), +8.2 ps at FF | `make flat-timing`, run 96 |
 | Clock insertion, both levels, SS | at most 650 ps | 516.4 ps | `make flat-timing`, run 96 |
@@ -125,11 +143,12 @@ recorded sign-off figures.
 | Insertion inside the tile, SS | at most 270 ps | 201.1 to 227.2 ps | run 60 |
 | Tile utilization | at most 68% | 66.83% | release run, tile |
 | SLVT share | at most 25% | tile 11.0%, top 20.3% | `make vt-share`, runs 60 and 96 |
-| Top IR drop | at most 2% | not judged (run stopped by the landing) | release run, top |
+| Top IR drop | at most 2% | 1.65% on VDD, 1.85% on VSS | release run, top |
 | Tile IR drop | at most 1% | 0.56% | release run, tile |
 | Tile power, sustained workload | 40 mW (estimate) | 99.29 mW | release run, tile |
+| Block power, sustained workload | no limit set | 1,025 mW at TT, the tiles at 99.29 mW each and the SRAMs at their 6 mW estimate | release run, top |
 | SRAM clock lead, SS | about 40 ps (R15) | +11.0 to +48.2 ps | `make report-clocks`, run 96 |
-| Port registers from their mean, SS | at most 30 ps (R16); sign-off 5% of the period | 17.7 ps midway between early and late (own report); sign-off's clocks check not judged on run 96 | `make report-clocks`, run 96, and the release run |
+| Port registers from their mean | at most 30 ps at SS (R16); sign-off 35.7 ps, 5% of the period | 17.7 ps at SS midway between early and late (own report); 18.3 ps at SS, 23.9 ps at FF (sign-off's clocks check) | `make report-clocks`, run 96, and the release run, top |
 | SRAM input transition | at most 227 ps, the SRAM tables' end | 204.7 ps at SS, 118.7 ps at FF | `make report-sram-slew`, run 96 |
 | Refined pairs a cycle, lists of 16 to 32 | 8N/6 = 2.667 (locked bound 2.66) | 2.6646 | bench run workload |
 | Refined pairs a cycle, lists of 32 | 8N/6 = 2.667 (bound 2.66) | 2.6637 | `make rates` |
@@ -138,6 +157,7 @@ recorded sign-off figures.
 | Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release run, tile |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | release run, top |
 | Tile coverage, lines and branches | at least 90% | 100% | release run, tile |
+| Top coverage, lines and branches | at least 90% | 99.85% of lines, 99.79% of branches (chu_reduction.sv lines 195 and 196 not reached) | release run, top |
 | Tile cells (N = 2) | 38,000 planned | 83,710 synthesized, 93,738 routed | run 60 |
 | Top cells of its own | 34,000 planned | 160,574 routed | run 96 |
 | Scan chains | every chain shifts | tile 4 of 4, top 41 of 41 | `make scan-flush`, runs 60 and 96 |
