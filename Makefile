@@ -21,7 +21,7 @@ LEVEL_ONLY_SETTINGS = SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUF
                       NORTH_PORTS WEST_PORTS SOUTH_PORTS NORTH_PIN_SPAN SOUTH_PIN_SPAN PIN_HOR_LAYERS PIN_VER_LAYERS \
                       PIN_EDGE PIN_LAYER PIN_ORDER_WEST PIN_ORDER_EAST PIN_CLOCK_GAP PIN_END_GAP \
                       PDN_SRAM_M5_PITCH PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
-                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL CLOCK_GATE_MASTERS SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK VIEW_MODE PORT_CLOCK_SPREAD
+                      CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL CLOCK_GATE_MASTERS SCAN_REORDER SCAN_LEAF_BIN VT_SWAP_SLACK VT_SWAP_WIDE_SLACK VT_SWAP_WIDE_ENDPOINTS VIEW_MODE PORT_CLOCK_SPREAD
 $(foreach name,$(LEVEL_ONLY_SETTINGS),$(eval $(name) :=))
 
 include flow/settings/$(LEVEL).mk
@@ -52,7 +52,7 @@ export GROUTE_FROM GROUTE_ADJUSTMENT GROUTE_ITERATIONS EQUIV_CLOCKS EQUIV_RESETS
 export HOLD_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
 export CLOCK_MIN_ROUTING_LAYER CLOCK_GATE_CELL SCAN_REORDER SCAN_LEAF_BIN
 export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS ROUTE_HOOKS SRAM_MASTERS SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER
-export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK PORT_CLOCK_SPREAD
+export VIEW_STAGE VIEW_MODE SCAN_OUT_PORT VT_SWAP_SLACK VT_SWAP_WIDE_SLACK VT_SWAP_WIDE_ENDPOINTS PORT_CLOCK_SPREAD
 
 .PHONY: rates rates-bad units synth floorplan scan pdn place netlist groute record abstract tile top place-all early early-all \
         cts route final gds route-all signoff signoff-level signoff-only vt-share \
@@ -177,7 +177,7 @@ $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_route.key
 $(LEVEL_DIR)/7_final.key: $(LEVEL_DIR)/6_route.odb FORCE
 	$(call write_key,$< $(CORNER_INPUTS) flow/final.tcl flow/vt_swap.tcl flow/clock_taps.tcl flow/port_clock_lift.tcl \
 	  flow/clock_report.tcl $(ROUTE_HOOKS),$(REPAIR_SETTINGS) \
-	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK CLOCK_GATE_MASTERS \
+	  GROUTE_ADJUSTMENT ECO_HOLD_MARGIN ECO_ROUNDS RCX_RULES FILL_CELLS SCAN_OUT_PORT VT_SWAP_SLACK VT_SWAP_WIDE_SLACK VT_SWAP_WIDE_ENDPOINTS CLOCK_GATE_MASTERS \
 	  PORT_CLOCK_SPREAD)
 
 $(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/7_final.key
@@ -534,25 +534,37 @@ scan-flush-bad:
 four-state:
 	$(FOUR_STATE_CMD)
 
-# Refine rates at fixed list lengths, which the sign-off bench does not run. A
-# run listed in signoff/pending (key refine-rate:RUN) must fail on its rate
-# alone, and every other run must pass.
-RATE_RUNS = lists16 lists32
-RATES_DIR = $(BUILD_ROOT)/rates
+# Refine rates over draws: the sustained workload, and lists of exactly 16 and
+# 32 candidates. Each draw is the run's stimulus built again from a seed of its
+# own, since the sign-off bench runs one draw of the workload only. Draws below
+# the bound pass only under the row refine-rate of signoff/pending.
+# The bench reads stimulus from tests/cases, so a draw is named by a path
+# relative to that folder, and BUILD_ROOT must be relative here.
+RATE_DRAWS = workload:48 lists16:24 lists32:4
+RATE_JOBS ?= 4
+RATES_DIR  = $(BUILD_ROOT)/rates
+RATE_NAMES = $(foreach item,$(RATE_DRAWS),$(foreach draw,$(shell seq $(lastword $(subst :, ,$(item)))),$(firstword $(subst :, ,$(item)))_d$(draw)))
 
 rates:
-	@for run in $(RATE_RUNS); do $(BENCH_RUN_CMD) $(RATES_DIR)/$$run.log +test=$$run; done; \
-	$(PYTHON) scripts/check_rates.py $(foreach run,$(RATE_RUNS),--run $(run)=$(RATES_DIR)/$(run).log) --pending signoff/pending
+	@rm -rf $(RATES_DIR)/cases $(RATES_DIR)/logs
+	@$(MAKE) --no-print-directory -j $(RATE_JOBS) $(foreach name,$(RATE_NAMES),$(RATES_DIR)/cases/$(name).ray.hex)
+	@for name in $(RATE_NAMES); do $(BENCH_RUN_CMD) $(RATES_DIR)/logs/$$name.log +test=../../$(RATES_DIR)/cases/$$name; done; \
+	$(PYTHON) scripts/check_rates.py $(foreach name,$(RATE_NAMES),--log $(RATES_DIR)/logs/$(name).log) \
+	  --pending signoff/pending --summary $(RATES_DIR)/rates_summary.txt
 
-# The check must fail the bad logs, where the listed run passes and the other
-# one is cut short (exit 1).
+$(RATES_DIR)/cases/%.ray.hex:
+	@$(PYTHON) tests/gen_cases.py --out $(@D) --draw $(lastword $(subst _d, ,$*)) $(firstword $(subst _d, ,$*)) > /dev/null
+
+# The check must fail the bad set, where every draw passes under a listed row,
+# a second row has a key with a colon, and one log is cut short (exit 1).
 rates-bad:
-	@status=0; $(PYTHON) scripts/check_rates.py --run lists16=tests/cases/rates_bad/lists16.log \
-	  --run lists32=tests/cases/rates_bad/lists32.log --pending tests/cases/rates_bad/pending > $(RATES_DIR)_bad.log 2>&1 || status=$$?; \
+	@status=0; $(PYTHON) scripts/check_rates.py --log tests/cases/rates_bad/workload_d1.log \
+	  --log tests/cases/rates_bad/lists32_d1.log --pending tests/cases/rates_bad/pending > $(RATES_DIR)_bad.log 2>&1 || status=$$?; \
 	cat $(RATES_DIR)_bad.log; \
-	if [ $$status -ne 1 ] || ! grep -q "must leave" $(RATES_DIR)_bad.log || ! grep -q "lists32: 0 rate figures" $(RATES_DIR)_bad.log; then \
-	  echo "rates-bad: the check gave $$status on the bad logs, 1 naming the passing listed run and the cut log expected"; exit 1; fi; \
-	echo "rates-bad: the check failed the bad logs, as it must"
+	if [ $$status -ne 1 ] || ! grep -q "must leave" $(RATES_DIR)_bad.log || ! grep -q "lists32 draw 1: 0 rate figures" $(RATES_DIR)_bad.log \
+	  || ! grep -q "has no colon" $(RATES_DIR)_bad.log; then \
+	  echo "rates-bad: the check gave $$status on the bad set, 1 naming the listed row, the colon and the cut log expected"; exit 1; fi; \
+	echo "rates-bad: the check failed the bad set, as it must"
 
 # Unit testbenches of the tile and of the top's units, each against its model vectors.
 units:

@@ -377,12 +377,12 @@ flight to its bank, no pending write hold the beat back and the default bank
 mapping be in use. The beat is then accepted at edge a + 2 if ``ray_ready`` is
 low after edge a for a reason other than the ray beat accepted at edge a, and
 at edge a + 3 otherwise. The feeder waits on the ray port's own ready register,
-which stays high in the cycle after a header with a list, and after a last
-beat while a write is pending, while the ``ray_ready`` output is masked. When
-candidates are queued or in flight, the beat is accepted at edge i + 3, where
-the last of them is issued after edge i (edge c + 7 after a candidate beat
-accepted at edge c whose ray record is derived). Further beats held valid are
-accepted one a cycle.
+which stays high in the cycle after a header with a list while the
+``ray_ready`` output is masked. When candidates are queued or in flight, or a
+beat accepted at edge c closes an open ray, the beat is accepted at edge i + 3,
+where the last of them is issued after edge i (edge c + 7 after such a beat,
+or a candidate beat, accepted at edge c whose ray record is derived). Further
+beats held valid are accepted one a cycle.
 
 ``fill_ready`` is low in the following cases:
 

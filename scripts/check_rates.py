@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_rates.py : refine rates of the fixed-length list runs
+# check_rates.py : refine rates over draws of the rate runs
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -11,19 +11,21 @@ from pathlib import Path
 FIGURE = re.compile(r"^FIGURE refined_pairs_per_cycle(?:_c(\d+))? (\d+\.\d+)$")
 BELOW = re.compile(r"rate (\d+\.\d+) refined pairs a cycle is below (\d+\.\d+)")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)$")
+DRAW = re.compile(r"^(\w+?)_d(\d+)\.log$")
+KEY = "refine-rate"
 
 
-def listed_misses(pending):
-    """Project rows of the pending list, key refine-rate:RUN."""
-    misses = {}
+def pending_rows(pending):
+    """Keys of the pending list that name the rate check, with or without a colon."""
+    rows = []
     for line in Path(pending).read_text().splitlines():
         words = line.split(None, 1)
-        if words and not line.startswith("#") and words[0].startswith("refine-rate:"):
-            misses[words[0].split(":", 1)[1]] = words[1] if len(words) > 1 else ""
-    return misses
+        if words and not line.startswith("#") and (words[0] == KEY or words[0].startswith(KEY + ":")):
+            rows.append(words[0])
+    return rows
 
 
-def read_run(path):
+def read_draw(path):
     figures, below, verdicts = [], [], []
     for line in Path(path).read_text(errors="replace").splitlines():
         line = line.strip()
@@ -38,47 +40,64 @@ def read_run(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", action="append", required=True, metavar="NAME=LOG")
+    parser.add_argument("--log", action="append", required=True, metavar="NAME_dDRAW.log")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--summary")
     args = parser.parse_args()
 
-    misses = listed_misses(args.pending)
     faults = []
-    missed = 0
-    names = []
-    for item in args.run:
-        name, _, log = item.partition("=")
-        names.append(name)
-        if not Path(log).is_file():
-            faults.append(f"{name}: no log {log}")
+    rows = pending_rows(args.pending)
+    for row in rows:
+        if row != KEY:
+            faults.append(f"row {row} of {args.pending}: a project check's key has no colon, use {KEY}")
+
+    runs = {}
+    for log in args.log:
+        match = DRAW.match(Path(log).name)
+        if not match:
+            faults.append(f"{log}: not a draw log (NAME_dDRAW.log)")
             continue
-        figures, below, verdicts = read_run(log)
+        name, draw = match.group(1), int(match.group(2))
+        if not Path(log).is_file():
+            faults.append(f"{name} draw {draw}: no log {log}")
+            continue
+        figures, below, verdicts = read_draw(log)
         if len(figures) != 1 or len(verdicts) != 1:
-            faults.append(f"{name}: {len(figures)} rate figures and {len(verdicts)} verdicts in {log}, one of each expected")
+            faults.append(f"{name} draw {draw}: {len(figures)} rate figures and {len(verdicts)} verdicts in {log}, "
+                          "one of each expected")
             continue
         rate, verdict = figures[0], verdicts[0]
-        if name in misses:
-            if verdict == "FAIL" and below == [rate]:
-                print(f"rates: {name} {rate:.4f} refined pairs a cycle, below its bound, a miss listed in {args.pending}")
-                missed += 1
-            elif verdict == "PASS":
-                faults.append(f"{name}: {rate:.4f} passes, so its row refine-rate:{name} must leave {args.pending}")
-            else:
-                faults.append(f"{name}: failed for another reason than its rate, see {log}")
-        elif verdict == "PASS":
-            print(f"rates: {name} {rate:.4f} refined pairs a cycle, within its bound")
+        if verdict == "PASS" and not below:
+            runs.setdefault(name, []).append((draw, rate, False))
+        elif verdict == "FAIL" and below == [rate]:
+            runs.setdefault(name, []).append((draw, rate, True))
         else:
-            faults.append(f"{name}: {rate:.4f} refined pairs a cycle, failed, see {log}")
-    for name in misses:
-        if name not in names:
-            faults.append(f"refine-rate:{name} is listed in {args.pending} but was not run")
+            faults.append(f"{name} draw {draw}: failed for another reason than its rate, see {log}")
+
+    lines = ["Run        Draws   Lowest  Highest  Below bound  Lowest draw"]
+    missed = 0
+    for name, draws in runs.items():
+        rates = [rate for _, rate, _ in draws]
+        low = min(draws, key=lambda item: item[1])
+        below = sum(1 for _, _, under in draws if under)
+        missed += below
+        lines.append(f"{name:10s} {len(draws):5d}  {min(rates):7.4f}  {max(rates):7.4f}  {below:11d}  {low[0]:11d}")
+        print(f"rates: {name}, {len(draws)} draws, {min(rates):.4f} to {max(rates):.4f} refined pairs a cycle, "
+              f"{below} below the bound")
+    if args.summary:
+        Path(args.summary).write_text("\n".join(lines) + "\n")
+
+    if missed and KEY not in rows:
+        faults.append(f"{missed} draws below the bound, and {args.pending} has no row {KEY}")
+    if not missed and KEY in rows:
+        faults.append(f"every draw meets the bound, so the row {KEY} must leave {args.pending}")
 
     for fault in faults:
         print(f"rates: {fault}")
     if faults:
         print("rates: FAIL")
         return 1
-    print(f"rates: PASS, with {missed} listed miss{'es' if missed != 1 else ''}" if missed else "rates: PASS")
+    print(f"rates: PASS, with {missed} draws below the bound listed as {KEY}" if missed else "rates: PASS")
     return 0
 
 

@@ -2,6 +2,7 @@
 # ---------------------------------------------------------------------------
 # gen_cases.py : stimulus and expected records for the testbench
 # ---------------------------------------------------------------------------
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -1550,10 +1551,25 @@ RUNS = {
 }
 
 
-def main(names):
+# A draw is a run built again from another seed, written as NAME_dDRAW into a
+# folder of its own.
+def main(args):
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, help="folder for draws")
+    parser.add_argument("--draw", type=int, default=0, help="draw number, 1 and up")
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args(args)
+    if options.draw and not options.out:
+        parser.error("a draw needs --out")
+    if options.out:
+        CASES = options.out
     CASES.mkdir(parents=True, exist_ok=True)
-    for name in names or RUNS:
+    for name in options.names or RUNS:
         build, seed = RUNS[name]
+        if options.draw:
+            seed = seed * 1000 + options.draw
+            name = f"{name}_d{options.draw}"
         bench = Bench(name, seed)
         build(bench)
         sizes = bench.write()

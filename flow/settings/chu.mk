@@ -148,6 +148,14 @@ CLOCK_TREE_SETTINGS := CLOCK_TILE_MASTER CLOCK_GATE_MASTERS CLOCK_HTREE_CELLS CL
 # sign-off, into u_reduction.g_link[3].lane_q[55]).
 VT_SWAP_SLACK     := 15.0
 
+# The record registers of the reduction read up to 24 ps less slack in flat
+# timing than in the top's own session (run 96: -0.4 ps flat, +23.6 ps here,
+# into u_reduction.record_data[97]), since the flat session adds a delay term
+# for inputs that switch together on the wide AND gates of the record select.
+# Paths into them take SLVT twins under this wider slack (ps, slow corner).
+VT_SWAP_WIDE_SLACK     := 40.0
+VT_SWAP_WIDE_ENDPOINTS := u_reduction.record_data*
+
 # Port registers whose late clock arrival at SS exceeds the port registers'
 # mean by more than this (ps) have their clock leaf lifted one level of the
 # tree. Sign-off allows 5% of the period (35.7 ps) and read 37.3 ps on the
