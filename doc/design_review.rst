@@ -62,19 +62,26 @@ test or run that covers each.
 |      |          | the refine rate.                 |                                  |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R5   | serious  | A 9-candidate ray takes 4 beats  | 12 indices a beat, issue from a  | Bench runs workload (refined     |
-|      |          | at 4 indices a beat, and 32      | window of the whole current      | pairs a cycle, at least 2.66),   |
-|      |          | slots held for about 157 cycles  | beat, columns served from a      | lists16 and lists32 (make rates, |
-|      |          | carry only 32 x 9 / 157 = 1.83   | rotating first column, workload  | at least 2.66, lists16 a listed  |
-|      |          | pairs a cycle.                   | lists of 16 to 32                | miss) and short_lists (C = 4 to  |
-|      |          |                                  | (specification, section 4.3).    | 9, at least 85% of 32C/160).     |
-|      |          |                                  | The target is 8N/6 = 2.67 pairs  |                                  |
-|      |          |                                  | a cycle. The sustained workload  |                                  |
-|      |          |                                  | refines 2.6646 and lists of 32   |                                  |
-|      |          |                                  | refine 2.6637. Lists of 16       |                                  |
-|      |          |                                  | refine 2.5796 and miss it, since |                                  |
-|      |          |                                  | a slot is held about 193 cycles  |                                  |
-|      |          |                                  | at a saturated rate (listed in   |                                  |
-|      |          |                                  | signoff/pending).                |                                  |
+|      |          | at 4 indices a beat, and 32      | window of the whole current      | pairs a cycle, at least 2.66)    |
+|      |          | slots held for about 157 cycles  | beat, columns served from a      | and short_lists (C = 4 to 9, at  |
+|      |          | carry only 32 x 9 / 157 = 1.83   | rotating first column, workload  | least 85% of 32C/160). make      |
+|      |          | pairs a cycle.                   | lists of 16 to 32                | rates runs draws of workload,    |
+|      |          |                                  | (specification, section 4.3).    | lists16 and lists32 against      |
+|      |          |                                  | The target is 8N/6 = 2.67 pairs  | 2.66, with the misses listed.    |
+|      |          |                                  | a cycle. Over draws of make      |                                  |
+|      |          |                                  | rates the sustained workload     |                                  |
+|      |          |                                  | refines 2.6543 to 2.6656 and     |                                  |
+|      |          |                                  | falls below the locked 2.66 in 3 |                                  |
+|      |          |                                  | of 48, because the dispatch      |                                  |
+|      |          |                                  | gives the secant units at most   |                                  |
+|      |          |                                  | one pair every two cycles        |                                  |
+|      |          |                                  | (specification, section 4.1).    |                                  |
+|      |          |                                  | Lists of 32 refine 2.6634 to     |                                  |
+|      |          |                                  | 2.6662, and lists of 16 refine   |                                  |
+|      |          |                                  | 2.5684 to 2.5949, since a slot   |                                  |
+|      |          |                                  | is also held about 193 cycles at |                                  |
+|      |          |                                  | a saturated rate. Both misses    |                                  |
+|      |          |                                  | are listed in signoff/pending.   |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R6   | serious  | A straight segment crossing the  | t holds when the difference of f | Bench run cases (straight,       |
 |      |          | ray gives a zero difference of f | is zero, every t is clamped to 0 | end-on and beyond-the-end        |

@@ -29,7 +29,7 @@ release run on commit 2fb2c72 (section 9).
 ==================
 
 The top's signal pins lie on three edges, as the table below gives them for
-the final layout of run 96. Positions are measured from the die's lower left
+the final layout of run 97. Positions are measured from the die's lower left
 corner.
 
 +--------+----------------------------+-------+-------+------------------------------------------+
@@ -90,7 +90,7 @@ specification, section 9.1). The top's designed trunk and H-tree drive the
 eight tile pins, and the top's own registers are aimed at the tiles' flops.
 
 The table below gives the insertion that ``make report-insertion`` measures on
-the build of run 96 (commit a471a8e, with the tile of run 60), in ``func`` and
+the build of run 97 (commit 2b9b2ab, with the tile of run 60), in ``func`` and
 flat over both levels, with each tile's netlist and extracted parasitics read
 into every copy. Each figure is a late arrival in ps from the ``clk`` pin with
 the 5% derate, and the margin is what the latest flop of the group leaves of
@@ -249,7 +249,7 @@ other register, set the internal resets directly.
 
 Both levels have full scan with muxed scan flops, and ``scan_en`` is common to
 every chain. Each chain has its own pin pair, numbered as in the table below,
-which gives the lengths of the final netlists of run 60 (tile) and run 96
+which gives the lengths of the final netlists of run 60 (tile) and run 97
 (top). A tile chain seen from the top's pins is two flops longer than in the
 tile, because it passes one plain register at the top on its way in and one
 on its way out, so that the wire between the south edge and a north tile gets
@@ -323,7 +323,7 @@ apart with the supplies swapped from row to row. Nine rows cover the die,
 five of them over the spine (y = 141.11 to 341.11 um), where the SRAMs draw
 about 1 W/mm2, and each supply has 171 bumps. Each bump feeds the M9 straps of
 its own supply under it at points 4 um apart, 2,565 points for each supply.
-The committed file matches the final DEF of run 96. The drop figures in the
+The committed file matches the final DEF of run 97. The drop figures in the
 table above hold for this bump plan, so the package must place bumps of this
 size and pitch over the block.
 
@@ -336,7 +336,7 @@ late in place of the 5% of the characterized cells, and its power is taken as 6
 mW a macro. Every figure that involves the SRAMs is therefore an estimate, in
 particular the bank read path (design specification, section 9.3), the SRAM
 clock leads over their read registers (+11.0 to +48.2 ps at SS and -6.7 to
-+28.5 ps at FF on run 96), the hold at the SRAM inputs, and the drop at the
++28.5 ps at FF on run 97), the hold at the SRAM inputs, and the drop at the
 top. The SRAM clock pins hang on the top's register tree about 40 ps ahead of
 the bank registers, which gives the SRAM inputs their hold at FF (design review
 R15).
@@ -345,42 +345,40 @@ The SRAM view's tables end at an input transition of 227 ps, and the timer
 extrapolates beyond it, while the SDC holds the top to the cells' own 320 ps.
 ``make report-sram-slew`` reads the transition at every input pin of the
 sixteen SRAMs on the final top with its extracted wires, at SS and FF, and
-fails above 227 ps. On run 96 the worst pin is ``addr_in[0]`` of
+fails above 227 ps. On run 97 the worst pin is ``addr_in[0]`` of
 ``g_bank[3].u_bank.u_sram_high.u_ram`` at 204.7 ps at SS, and the worst at FF
 is 118.7 ps.
 
 9. Sources of the figures
 =========================
 
-The layout that these notes describe is run 96 of ``runs/runs.csv``, the top
-built by the flow of commit a471a8e on the tile of run 60, which the release
-run rebuilt byte for byte from a clean checkout. The table below names the
+The layout that these notes describe is run 97 of ``runs/runs.csv``, the top
+built by the flow of commit 2b9b2ab on the tile of run 60. The table below names the
 run and the make target or sign-off run behind each figure. The budgets and
 limits come from ``constraints/`` and ``signoff/``, not from a run.
 
 +--------------------------------------+----------------------+------------------------------------+
 | Figures                              | Run                  | Made by                            |
 +======================================+======================+====================================+
-| Outline, pins, supply straps, chain  | Runs 96 (top) and 60 | Final DEF and scan chain lists of  |
+| Outline, pins, supply straps, chain  | Runs 97 (top) and 60 | Final DEF and scan chain lists of  |
 | lengths                              | (tile)               | the flow, the tile's LEF view      |
 +--------------------------------------+----------------------+------------------------------------+
-| Insertion to each tile and the       | Run 96               | ``make report-insertion``          |
+| Insertion to each tile and the       | Run 97               | ``make report-insertion``          |
 | tiles' share (section 3)             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Flat skew 80.1 ps, flat hold +8.2 ps | Run 96               | ``make flat-timing``               |
-| at FF, flat setup -0.4 ps at SS      |                      |                                    |
-| (listed in ``signoff/pending``)      |                      |                                    |
+| Flat skew 80.1 ps, flat hold +7.2 ps | Run 97               | ``make flat-timing``               |
+| at FF, flat setup +16.1 ps at SS     |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| SRAM clock leads and port register   | Run 96               | ``make report-clocks``             |
+| SRAM clock leads and port register   | Run 97               | ``make report-clocks``             |
 | arrivals                             |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| SRAM input transition                | Run 96               | ``make report-sram-slew``          |
+| SRAM input transition                | Run 97               | ``make report-sram-slew``          |
 +--------------------------------------+----------------------+------------------------------------+
-| Link paths (design specification,    | Run 96               | ``make report-links``              |
+| Link paths (design specification,    | Run 97               | ``make report-links``              |
 | section 9.3)                         |                      |                                    |
 +--------------------------------------+----------------------+------------------------------------+
-| Bump plan                            | Run 96               | ``make bumps``, whose output for   |
-|                                      |                      | run 96's DEF equals the committed  |
+| Bump plan                            | Run 97               | ``make bumps``, whose output for   |
+|                                      |                      | run 97's DEF equals the committed  |
 |                                      |                      | file                               |
 +--------------------------------------+----------------------+------------------------------------+
 | Tile power 99.29 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run in the   |

@@ -335,12 +335,20 @@ rate at half the wiring of eight dedicated 256-bit links.
 
 A secant unit holds 20 pairs, and each pair makes six passes of 20 cycles, so a
 unit finishes one pair every six cycles. The block therefore refines at most
-8N/6 pairs a cycle, which is 2.67 at N = 2, and 8N/6 is the target. The design
-refines 2.6646 pairs a cycle on the sustained workload, which meets the locked
-2.66 (8N/6 less the ends of the measured window). At lists of 16 candidates it
-refines 2.5796 and misses the target (section 4.3). At N = 3 the refine rate
-would equal the cull rate, so bank conflicts and short lists would show
-directly in the measured rate.
+8N/6 pairs a cycle, which is 2.67 at N = 2, and 8N/6 is the target. The locked
+bound is 2.66 (8N/6 less the ends of the measured window). The design refines
+2.6543 to 2.6656 pairs a cycle over draws of the sustained workload, and
+misses the bound in some of them. At lists of 16 candidates it refines 2.5684
+to 2.5949 (section 4.3). At N = 3 the refine rate would equal the cull rate,
+so bank conflicts and short lists would show directly in the measured rate.
+
+Each tile's dispatch gives its secant units at most one pair every two
+cycles between them, so that hit tokens leave the units at that rate too and
+the tile's result merge can share its port with cull rejects. A free entry
+slot that a unit shows in the cycle after a dispatch therefore passes empty
+while a pair waits, and returns 20 cycles later. In draw 23 of the workload one tile lets 481 slots pass so in
+17,047 cycles, and the others 16 to 75, and the block refines 2.6543 pairs a
+cycle (runs/chu_refine_draws.rst).
 
 The fill port takes one 64-byte beat a cycle under the default bank mapping,
 because the eight segments of a steady beat fall in eight banks and are written
@@ -401,22 +409,24 @@ cull, each list in full beats of 12 indices, the rest in its last beat, with
 indices in random banks. Rays are sent back to back with ``hit_ready`` held
 high. The refine rates that the design reaches on such traffic are given in
 the table below, as refined pairs a cycle over the steady-state window of
-1,600 records of the runs of section 13 on commit a471a8e.
+1,600 records, over draws of the runs of section 13 (``make rates`` on commit
+2b9b2ab, RTL of commit a471a8e). Each draw builds the run's stimulus from its
+own seed.
 
-+---------------------------+----------------+----------------+----------------+
-| Lists                     | Run            | Refined pairs  | Rays in flight |
-|                           |                | a cycle        |                |
-+===========================+================+================+================+
-| 16 to 32 candidates       | ``workload``   | 2.6646         | 23.5           |
-+---------------------------+----------------+----------------+----------------+
-| 16 candidates             | ``lists16``    | 2.5796         | 31.1           |
-+---------------------------+----------------+----------------+----------------+
-| 32 candidates             | ``lists32``    | 2.6637         | 18.5           |
-+---------------------------+----------------+----------------+----------------+
++---------------------------+----------------+--------+------------------------+
+| Lists                     | Run            | Draws  | Refined pairs a cycle  |
++===========================+================+========+========================+
+| 16 to 32 candidates       | ``workload``   | 48     | 2.6543 to 2.6656, 3    |
+|                           |                |        | draws below 2.66       |
++---------------------------+----------------+--------+------------------------+
+| 16 candidates             | ``lists16``    | 24     | 2.5684 to 2.5949       |
++---------------------------+----------------+--------+------------------------+
+| 32 candidates             | ``lists32``    | 4      | 2.6634 to 2.6662       |
++---------------------------+----------------+--------+------------------------+
 
-Lists of 16 miss 8N/6 by 3%, because 31 slots held for about 193 cycles carry
-fewer pairs than the secant units refine. The miss is listed in
-``signoff/pending``.
+Lists of 16 miss 8N/6 by about 3%, because 31 slots held for about 193 cycles
+carry fewer pairs than the secant units refine, and the dispatch loss of
+section 4.1 adds to it. Both misses are listed in ``signoff/pending``.
 
 5. Latency budget
 =================
@@ -862,14 +872,14 @@ the top's own registers, below one tap beside the root buffer, with delay
 stages that aim them at the tile pins' arrival plus the tiles' internal
 latency from their Liberty.
 
-The figures below are measured on the routed top of run 96 (commit a471a8e,
+The figures below are measured on the routed top of run 97 (commit 2b9b2ab,
 on the tile of run 60), with the routed netlists and extracted wires of both
 levels. The final stage leaves clock gates on their masters when it swaps
 cells to SLVT, and lifts the clock leaves of late port registers one level of
 the tree. The table below gives the figures over both levels at SS.
 
 +-----------------------------------------------------------+----------------+
-| Figure                                                    | Run 96, SS     |
+| Figure                                                    | Run 97, SS     |
 +===========================================================+================+
 | Latest register over both levels                          | 516.4 ps       |
 +-----------------------------------------------------------+----------------+
@@ -986,7 +996,7 @@ link class through the crossbar, the tiles and the reduction. It splits the
 path's delay into the launch (clock to output of its first cell), cell delay
 and wire delay, and adds the routed length of the path's nets by layer from
 the final DEF, every branch of each net included. The excerpt below is its
-report on run 96 (commit a471a8e, with the tile of run 60), with the start and
+report on run 97 (commit 2b9b2ab, with the tile of run 60), with the start and
 end columns moved to the table after it. Times are in ps and lengths in um.
 The wires are those of one extraction at both corners, and M8 carries no
 signal.
@@ -1262,8 +1272,9 @@ and the only one under the limits' size of 76,000, but the block then refines
 8/6 = 1.33 pairs a cycle, against the required 8N/6 and the locked limits'
 2.66 refined pairs a cycle on the sustained workload. No placement or routing
 can recover that rate, because a secant unit finishes exactly one pair every
-six cycles. N = 2 is the smallest value that meets the throughput goal, at
-2.6646 pairs a cycle measured (section 4.3), so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
+six cycles. N = 2 is the smallest value that can meet the throughput goal,
+and refines 2.6543 to 2.6656 pairs a cycle over draws of the workload
+(section 4.3), so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
 lies within the size check's 114,000. N = 3 would add a third loop of pair state and would set the
 refine rate equal to the cull rate, so that every bank conflict and short list
 would show in the measured rate.
@@ -1330,9 +1341,10 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 |                 | activity for power.                                         |
 +-----------------+-------------------------------------------------------------+
 | ``lists16``,    | The same traffic with lists of exactly 16 and 32            |
-| ``lists32``     | candidates, failing below 2.66. ``make rates`` runs them    |
-|                 | outside the sign-off bench, and expects the fail of         |
-|                 | ``lists16`` that ``signoff/pending`` lists.                 |
+| ``lists32``     | candidates, failing below 2.66. ``make rates`` runs draws   |
+|                 | of these and of ``workload`` outside the sign-off bench,    |
+|                 | and accepts fails on the rate alone while                   |
+|                 | ``signoff/pending`` lists them.                             |
 +-----------------+-------------------------------------------------------------+
 | ``latency``     | Rays of one candidate, each drained before the next. Prints |
 |                 | ``FIGURE uncontended_latency_cycles``, the longest time     |
@@ -1455,8 +1467,8 @@ The checks in the table below are planned and not built yet.
 The figures in the table below come from synthesis, layout, flat timing, the
 testbench and the sign-off runs. The recorded column holds earlier runs of
 ``runs/runs.csv`` and the first measurement of the tile in its first form. The
-present column holds the routed tile of run 60 and the routed top of run 96
-(commit a471a8e), with ``make flat-timing``, ``make report-clocks``,
+present column holds the routed tile of run 60 and the routed top of run 97
+(commit 2b9b2ab), with ``make flat-timing``, ``make report-clocks``,
 ``make report-insertion`` and ``make report-links`` on them and the sign-off
 runs that each row names. The SRAM model is an abstract view with a typical
 corner only, so figures that involve the SRAMs are estimates.
@@ -1469,7 +1481,7 @@ corner only, so figures that involve the SRAMs are estimates.
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile flops                | 17,000         | 34,924 (first form)          | 28,102 synthesized             |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Top cells of its own      | 34,000         | fill path alone about        | 160,574 routed (run 96)        |
+| Top cells of its own      | 34,000         | fill path alone about        | 160,574 routed (run 97)        |
 |                           |                | 41,500, 118,289 (run 12)     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Tile cell area and        | 9,000 um2 at   | 24,370 um2 (run 2), 17,684   | 18,158.5 um2 routed, 66.83% of |
@@ -1477,8 +1489,8 @@ corner only, so figures that involve the SRAMs are estimates.
 |                           |                |                              |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | SLVT share, tile and top  | at most 25%    | not recorded                 | 11.0% of the routed tile (run  |
-|                           |                |                              | 60), 20.3% of the routed top   |
-|                           |                |                              | (run 96)                       |
+|                           |                |                              | 60), 20.6% of the routed top   |
+|                           |                |                              | (run 97)                       |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Signal nets across the    | 3,467 bits     | 4,389 (run 6), 4,398 (run    | 3,608, of which 2,366 are      |
 | west cut of the spine     |                | 10)                          | buses of the plan; 4,568 at    |
@@ -1499,21 +1511,21 @@ corner only, so figures that involve the SRAMs are estimates.
 |                           |                | (run 12)                     |                                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay to each   | at most 330 ps | not recorded                 | 295.6 to 301.5 ps at SS (flat  |
-| tile's clock pin          |                |                              | timing, run 96)                |
+| tile's clock pin          |                |                              | timing, run 97)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Insertion delay and skew  | at most 650 ps | not recorded                 | 516.4 ps and 80.1 ps at SS     |
-| over both levels          | and 120 ps     |                              | (flat timing, run 96)          |
+| over both levels          | and 120 ps     |                              | (flat timing, run 97)          |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Worst routed top paths    | within 714 ps  | reduction port to table      | crossbar select +36.0 ps and   |
 | through the crossbar and  |                | write -161.5 ps after        | column register +33.4 ps,      |
 | the reduction, with their |                | placement (run 12), wire     | under 5% of it wire; column    |
 | wire share of delay       |                | share not recorded           | bus into tile 3 +57.2 ps,      |
 |                           |                |                              | 20.5% wire, on M6 and M7 (run  |
-|                           |                |                              | 96, make report-links, section |
+|                           |                |                              | 97, make report-links, section |
 |                           |                |                              | 9.3)                           |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Hold buffers at the bank  | none needed    | not recorded                 | SRAM clock leads of +11.0 to   |
-| SRAM inputs at FF         | with the 40 ps |                              | +48.2 ps at SS (run 96); flat  |
+| SRAM inputs at FF         | with the 40 ps |                              | +48.2 ps at SS (run 97); flat  |
 |                           | offset         |                              | hold met at every corner;      |
 |                           |                |                              | buffer count not separated     |
 +---------------------------+----------------+------------------------------+--------------------------------+
@@ -1528,10 +1540,10 @@ corner only, so figures that involve the SRAMs are estimates.
 |                           |                |                              | the release run on 2fb2c72,    |
 |                           |                |                              | runs 60 and 96)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | 2.6646 on the sustained        |
-| (workload)                |                | (runs/chu_refine_rate.rst)   | workload, 2.5796 at lists of   |
-|                           |                |                              | 16 (commit a471a8e, section    |
-|                           |                |                              | 4.3)                           |
+| Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | 2.6543 to 2.6656 over 48       |
+| (workload)                |                | (runs/chu_refine_rate.rst)   | draws of the sustained         |
+|                           |                |                              | workload, 2.5684 to 2.5949 at  |
+|                           |                |                              | lists of 16 (section 4.3)      |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Uncontended latency in    | 154            | 149 in the tile alone (first | 152 (sign-off bench run,       |
 | cycles (latency)          |                | form)                        | release run)                   |

@@ -47,3 +47,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_um2,cells,utilization,rt
 94,chu,final,4.5,0.0,4.3,654,0,23393.6,166306,0.1252,8439533,"run 93 with clock gates kept out of the SLVT swap (1,021 cells swapped, 2 given back): the fill port's gate stays ICGx1_R, and make report-clocks reads the port registers within 27.8 ps of their mean at SS, 21.9 ps at TT and 18.8 ps at FF (R16's 30 ps), as in run 87; SRAM leads -1.1 to +52.8 ps at SS"
 95,chu,final,8.9,0.0,5.7,654,0,23400.7,166434,0.1253,b5eac8e,run 94 with port registers on late clock leaves lifted one level before the repair (PORT_CLOCK_SPREAD 20 ps over the port registers' mean late arrival at SS): 9 leaves with 31 late port registers on them; the release run's clocks check had failed port skew at 37.3 ps against 35.7 on run 94; make report-clocks: port registers within 26.2 ps of their mean at SS; insertion 294.3 to 555.0 ps
 96,chu,final,6.7,0.0,8.6,763,0,23037.6,160574,0.1233,a471a8e,"run 95's flow on the issue logic with a rotating first column (a471a8e), built from the synthesis on: sign-off slack +3.5 ps setup and +8.6 ps hold, electrical 19 of 19; flat timing -0.4 ps setup at SS on one path inside the reduction (listed), +8.2 ps hold at FF, insertion 516.4 ps, skew 80.1 ps; port registers within 17.7 ps of their mean at SS (make report-clocks); SRAM input transition at most 204.7 ps at SS and 118.7 ps at FF; SLVT 20.3%; scan shift 41 of 41; equivalence pass"
+97,chu,final,6.7,0.0,7.2,763,0,23037.6,160574,0.1233,2b9b2ab,"run 96's routed database with the final stage's SLVT swap extended to paths under 40 ps into u_reduction.record_data* (VT_SWAP_WIDE_SLACK), 429 cells swapped against 29: flat timing +16.1 ps setup at SS (was -0.4 ps into u_reduction.record_data[97]), +7.2 ps hold at FF; no wire moved"
