@@ -18,6 +18,8 @@ import time
 # the top's steps take the tile views as they stand, so that no two lanes
 # write the same checkpoint key. A step after a failed flow is counted as
 # failed without running, because it would only repeat the flow.
+# The flows run at eight threads, the count at which the layout repeats, so
+# that CI builds the layout that make signoff builds and signs off.
 TILE = ["LEVEL=chu_tile"]
 TOP = ["LEVEL=chu", "TILE_REBUILD=0"]
 # The constraints are judged on the placed database by --early; on the routed
@@ -49,7 +51,7 @@ FLOW_LANES = [
      ("four-state bad input", ["four-state-bad"],                False),
      ("rates",                ["rates"],                         False),
      ("rates bad input",      ["rates-bad"],                     False)],
-    [("flow chu_tile",        TILE + ["THREADS=6", "final", "gds", "abstract"], True),
+    [("flow chu_tile",        TILE + ["THREADS=8", "final", "gds", "abstract"], True),
      [[("early chu_tile",       TILE + ["THREADS=2", "early"],                False),
        ("equivalence chu_tile", TILE + ["equiv"],                             False),
        ("floorplan chu_tile",   TILE + ["check-floorplan"],                   False),
@@ -60,7 +62,7 @@ FLOW_LANES = [
       [("routed chu_tile",      TILE + ["THREADS=2", "signoff-only", f"SIGNOFF_CHECKS={ROUTED_TILE}"], False)],
       [("scan chu_tile",        TILE + ["THREADS=2", "scan-flush"],           False),
        ("scan bad input",       ["scan-flush-bad"],                           False)],
-      [("flow chu",             TOP + ["THREADS=6", "final", "gds"],          True),
+      [("flow chu",             TOP + ["THREADS=8", "final", "gds"],          True),
        [[("early chu",            TOP + ["THREADS=2", "early"],               False),
          ("equivalence chu",      TOP + ["equiv"],                            False),
          ("floorplan chu",        TOP + ["check-floorplan"],                  False),
