@@ -31,13 +31,13 @@ test or run that covers each.
 |      |          | result tokens, the ray and hit   | derived from them, with a split  | an overflow of 12,381 tracks at  |
 |      |          | paths and the ray broadcast also | crossbar as the fallback         | 160 um and 1,081 at 190 um       |
 |      |          | cross there, about 3,400 bits    | (specification, sections 8.2 and | (``runs/chu_spine_groute.rst``). |
-|      |          | against the 2,333 tracks of a    | 8.3).                            | The top of run 96, on the 228.96 |
-|      |          | 112 um spine.                    |                                  | um spine, leaves 763 tracks of   |
-|      |          |                                  |                                  | global-route overflow, which     |
-|      |          |                                  |                                  | detailed routing resolves:       |
+|      |          | against the 2,333 tracks of a    | 8.3).                            | The top of runs 96 and 97, on    |
+|      |          | 112 um spine.                    |                                  | the 228.96 um spine, leaves 763  |
+|      |          |                                  |                                  | tracks of global-route overflow, |
+|      |          |                                  |                                  | which detailed routing resolves: |
 |      |          |                                  |                                  | router DRC 0, and sign-off's     |
 |      |          |                                  |                                  | routing check 6 of 6 and DRC 3   |
-|      |          |                                  |                                  | of 3 in the release run.         |
+|      |          |                                  |                                  | of 3 on run 97.                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R2   | serious  | 40 pairs in flight at N = 2 hold | Flops derived from the pair      | Flow runs 1, 2, 5 and 8 (tile    |
 |      |          | about 340 bits each, so a tile   | state, and the outline from the  | synthesis and placement) and     |
@@ -152,26 +152,25 @@ test or run that covers each.
 |      |          | ps of hold plus derate and       |                                  | picked for a lead of 40 ps over  |
 |      |          | uncertainty, about 28 ps short   |                                  | the registers that drive their   |
 |      |          | on each of 2,208 SRAM inputs.    |                                  | inputs. In the routed top of run |
-|      |          |                                  |                                  | 96 (make report-clocks,          |
+|      |          |                                  |                                  | 97 (make report-clocks,          |
 |      |          |                                  |                                  | extracted wires) the leads over  |
 |      |          |                                  |                                  | the read registers are +11.0 to  |
 |      |          |                                  |                                  | +48.2 ps at SS (mean 32.8) and   |
 |      |          |                                  |                                  | -6.7 to +28.5 ps at FF (mean     |
 |      |          |                                  |                                  | 15.4), against -47.0 to +133.1   |
 |      |          |                                  |                                  | ps at SS in run 24. Flat hold is |
-|      |          |                                  |                                  | met at every corner (+8.2 ps at  |
+|      |          |                                  |                                  | met at every corner (+7.2 ps at  |
 |      |          |                                  |                                  | FF).                             |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R16  | minor    | Sign-off holds the registers on  | Port registers balanced within   | Met. Sign-off's clocks check     |
-|      |          | port paths within 30 ps of their | 30 ps at every corner            | passed 24 of 24 in the release   |
-|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | run (run 96), with the port      |
-|      |          | only by the 120 ps skew, with    |                                  | registers within 18.3 ps of      |
-|      |          | the fill registers at the center |                                  | their mean at SS, 22.5 ps at TT  |
-|      |          | and the ray and hit registers    |                                  | and 23.9 ps at FF. make          |
-|      |          | 300 um west.                     |                                  | report-clocks, which takes       |
-|      |          |                                  |                                  | arrivals midway between early    |
+|      |          | port paths within 30 ps of their | 30 ps at every corner            | passed 24 of 24 on run 97, with  |
+|      |          | mean, and the plan bounded them  | (specification, section 9.1).    | the port registers within 18.3   |
+|      |          | only by the 120 ps skew, with    |                                  | ps of their mean at SS, 22.5 ps  |
+|      |          | the fill registers at the center |                                  | at TT and 23.9 ps at FF. make    |
+|      |          | and the ray and hit registers    |                                  | report-clocks, which takes       |
+|      |          | 300 um west.                     |                                  | arrivals midway between early    |
 |      |          |                                  |                                  | and late, reads 17.7, 19.8 and   |
-|      |          |                                  |                                  | 21.5 ps on run 96. The final     |
+|      |          |                                  |                                  | 21.5 ps on run 97. The final     |
 |      |          |                                  |                                  | stage lifts the clock leaves of  |
 |      |          |                                  |                                  | late port registers one level of |
 |      |          |                                  |                                  | the tree                         |
@@ -185,10 +184,9 @@ test or run that covers each.
 |      |          | above the top's 2%.              |                                  | (signoff/chu_bumps.toml), and    |
 |      |          |                                  |                                  | the top's M8 and M9 straps are   |
 |      |          |                                  |                                  | at a 5.4 um pitch. The top's     |
-|      |          |                                  |                                  | whole sign-off run in the        |
-|      |          |                                  |                                  | release run (run 96) reads 1.65% |
-|      |          |                                  |                                  | on VDD and 1.85% on VSS against  |
-|      |          |                                  |                                  | 2%, worst at u_tile6             |
+|      |          |                                  |                                  | whole sign-off run on run 97     |
+|      |          |                                  |                                  | reads 1.65% on VDD and 1.85% on  |
+|      |          |                                  |                                  | VSS against 2%, worst at u_tile6 |
 |      |          |                                  |                                  | (runs/chu_signoff_first.rst      |
 |      |          |                                  |                                  | gives the earlier runs).         |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
@@ -223,13 +221,13 @@ test or run that covers each.
 |      |          |                                  | section 10.4).                   |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | S4   | serious  | The top's IR drop analysis       | The top's analysis counts each   | Covered by the top's whole       |
-|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | sign-off run in the release run  |
-|      |          | out the tiles' current, which is | tile's power on the sustained    | (run 96): its power and IR       |
-|      |          | most of the block's current.     | workload, 68 mW each (an         | checks count each chu_tile at    |
-|      |          |                                  | estimate) until that is measured | 99.29 mW from the tile's own     |
-|      |          |                                  | (specification, section 10).     | sign-off run, and the IR drop    |
-|      |          |                                  |                                  | that results is 1.65% on VDD and |
-|      |          |                                  |                                  | 1.85% on VSS against 2% (R17).   |
+|      |          | counted only the SRAMs and left  | ``chu_tile`` as a macro at the   | sign-off run on run 97: its      |
+|      |          | out the tiles' current, which is | tile's power on the sustained    | power and IR checks count each   |
+|      |          | most of the block's current.     | workload, 68 mW each (an         | chu_tile at 99.29 mW from the    |
+|      |          |                                  | estimate) until that is measured | tile's own sign-off run, and the |
+|      |          |                                  | (specification, section 10).     | IR drop that results is 1.65% on |
+|      |          |                                  |                                  | VDD and 1.85% on VSS against 2%  |
+|      |          |                                  |                                  | (R17).                           |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | S5   | minor    | Ready and valid outputs fell     | The reset assertion is           | Bench run core_reset (ports low  |
 |      |          | with the asynchronous clear of   | synchronized too, with no scan   | from edge 3, no beat taken after |

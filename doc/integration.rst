@@ -21,9 +21,10 @@ banks of two, and the top's own logic. The channels between tiles are
 
 The block is built on ASAP7 for 1.40 GHz. The ports, formats and protocol
 rules are given in the interface specification, and the floorplan and
-clocking in the design specification. Both levels are signed off: the tile
-on its own and the top with its eight tiles each print SIGNOFF PASS in the
-release run on commit 2fb2c72 (section 9).
+clocking in the design specification. The tile on its own and the top with
+its eight tiles each print SIGNOFF PASS (section 9). The design is not signed
+off while ``signoff/pending`` lists a miss of the project's own checks, which
+is the refine rate (design specification, section 4.1).
 
 2. Pins and layers
 ==================
@@ -311,8 +312,8 @@ the drops that the whole sign-off runs measured.
 +----------------------------------------+----------------------------+--------------------------------+
 | Static drop inside a tile              | 0.56%, limit 1%            | Tile's whole sign-off run      |
 +----------------------------------------+----------------------------+--------------------------------+
-| Static drop at the top                 | 1.65% on VDD, 1.85% on     | Top's whole sign-off run in    |
-|                                        | VSS, limit 2%              | the release run (run 96)       |
+| Static drop at the top                 | 1.65% on VDD, 1.85% on     | Top's whole sign-off run on    |
+|                                        | VSS, limit 2%              | run 97                         |
 +----------------------------------------+----------------------------+--------------------------------+
 
 The top is fed from a regular bump array, which ``make bumps`` places and
@@ -384,8 +385,8 @@ limits come from ``constraints/`` and ``signoff/``, not from a run.
 | Tile power 99.29 mW, tile drop       | Tile of run 60       | Tile's whole sign-off run in the   |
 | 0.56%, tile SIGNOFF PASS             |                      | release run, ``runs/signoff.csv``  |
 +--------------------------------------+----------------------+------------------------------------+
-| Top setup +3.5 ps and hold +8.6 ps,  | Run 96               | Top's whole sign-off run in the    |
-| drop 1.65% and 1.85%, port registers |                      | release run, ``runs/signoff.csv``, |
+| Top setup +3.5 ps and hold +7.1 ps,  | Run 97               | Top's whole sign-off run on commit |
+| drop 1.65% and 1.85%, port registers |                      | 2b9b2ab, ``runs/signoff.csv``,     |
 | within 23.9 ps, top SIGNOFF PASS     |                      | ``signoff/reports/chu.txt``        |
 +--------------------------------------+----------------------+------------------------------------+
 

@@ -16,10 +16,10 @@ chu,core_area_um2,216167
 chu,die_area_um2,465072
 chu,excepted_endpoints,508
 chu,exceptions,14
-chu,hold_slack_ns,0.008593
+chu,hold_slack_ns,0.007062
 chu,max_delays_ns,10.714
 chu,period_ns,0.714
-chu,power_mw,1025.16
+chu,power_mw,1025.19
 chu,setup_slack_ns,0.003471
 chu,synth_cells,95541
 chu,timed_endpoints,169443
