@@ -534,24 +534,32 @@ scan-flush-bad:
 four-state:
 	$(FOUR_STATE_CMD)
 
-# Refine rates over draws: the sustained workload, and lists of exactly 16 and
-# 32 candidates. Each draw is the run's stimulus built again from a seed of its
-# own, since the sign-off bench runs one draw of the workload only. Draws below
-# the bound pass only under the row refine-rate of signoff/pending.
+# Refine rates over draws: the sustained workload, lists of exactly 16 and 32
+# candidates, and lists of 64 to 96 over a cluster that culls none. Each draw is
+# the run's stimulus built again from a seed of its own, since the sign-off
+# bench runs one draw of the workload only. Draws below the bound pass only
+# under the row refine-rate of signoff/pending.
 # The bench reads stimulus from tests/cases, so a draw is named by a path
-# relative to that folder, and BUILD_ROOT must be relative here.
-RATE_DRAWS = workload:48 lists16:24 lists32:4
+# relative to that folder, and BUILD_ROOT must be relative here. Each draw is
+# simulated in a folder of its own, RATE_JOBS at a time, RATE_SIM_THREADS
+# threads each; a draw that fails its bound still leaves its log for the check.
+RATE_DRAWS = workload:48 lists16:24 lists32:8 lists64:4
 RATE_JOBS ?= 4
+RATE_SIM_THREADS ?= 2
 RATES_DIR  = $(BUILD_ROOT)/rates
 RATE_NAMES = $(foreach item,$(RATE_DRAWS),$(foreach draw,$(shell seq $(lastword $(subst :, ,$(item)))),$(firstword $(subst :, ,$(item)))_d$(draw)))
 
 rates:
-	@rm -rf $(RATES_DIR)/cases $(RATES_DIR)/logs
-	@$(MAKE) --no-print-directory -j $(RATE_JOBS) $(foreach name,$(RATE_NAMES),$(RATES_DIR)/cases/$(name).ray.hex)
-	@for name in $(RATE_NAMES); do $(BENCH_RUN_CMD) $(RATES_DIR)/logs/$$name.log +test=../../$(RATES_DIR)/cases/$$name; done; \
+	@rm -rf $(RATES_DIR)/cases $(RATES_DIR)/logs $(RATES_DIR)/runs
+	@$(MAKE) --no-print-directory -j $(RATE_JOBS) $(foreach name,$(RATE_NAMES),$(RATES_DIR)/logs/$(name).log)
 	$(PYTHON) scripts/check_rates.py $(foreach name,$(RATE_NAMES),--log $(RATES_DIR)/logs/$(name).log) \
 	  --pending signoff/pending --summary $(RATES_DIR)/rates_summary.txt
 
+$(RATES_DIR)/logs/%.log: $(RATES_DIR)/cases/%.ray.hex
+	@BENCH_THREADS=$(RATE_SIM_THREADS) $(BENCH_RUN_CMD) $(RATES_DIR)/runs/$*/bench.log +test=../../$(RATES_DIR)/cases/$* || true
+	@mkdir -p $(@D) && mv $(RATES_DIR)/runs/$*/bench.log $@ && rm -rf $(RATES_DIR)/runs/$*
+
+.PRECIOUS: $(RATES_DIR)/cases/%.ray.hex
 $(RATES_DIR)/cases/%.ray.hex:
 	@$(PYTHON) tests/gen_cases.py --out $(@D) --draw $(lastword $(subst _d, ,$*)) $(firstword $(subst _d, ,$*)) > /dev/null
 

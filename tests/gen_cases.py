@@ -513,6 +513,55 @@ def run_lists32(b):
     sustained(b, 32, 32, 32)
 
 
+# Lists of 64 to 96 candidates need more survivors a ray than the dense field
+# has, so they run over a cluster: every point within CLUSTER_SPREAD of one
+# centre at the largest radius, PATCH_SCALE 7, so that no candidate of a ray
+# through the cluster is culled. A ray takes up to eight beats, so the window
+# is records 100 to 700 and the ray stream fits the testbench's memory.
+CLUSTER_SPREAD = 4000
+LONG_WARMUP_RECORDS = 100
+LONG_WINDOW_RECORDS = 600
+LONG_TAIL_RAYS = 48
+
+
+def cluster_field(rng, strands=64, segments=FIELD_SEGMENTS):
+    centre = tuple(rng.randint(-20000, 20000) for _ in range(3))
+    field = [[tuple(c + rng.randint(-CLUSTER_SPREAD, CLUSTER_SPREAD) for c in centre) + (m.RADIUS_MAX,)
+              for _ in range(segments + 3)] for _ in range(strands)]
+    return centre, field
+
+
+def cluster_ray(bench, centre, count):
+    """A ray through the cluster with count candidates, each in a bank drawn at random."""
+    rng = bench.rng
+    hdr = bench.header(ox=centre[0] + rng.randint(-2000, 2000), oy=centre[1] + rng.randint(-2000, 2000),
+                       oz=centre[2] - rng.randint(20000, 60000), sx=rng.randint(-3000, 3000),
+                       sy=rng.randint(-3000, 3000))
+    ray = m.derive_ray(hdr)
+    pools = [[index for index in range(m.SEGMENTS) if m.bank_and_row(index, bench.model.bank_map)[0] == bank]
+             for bank in range(8)]
+    indices = [pools[bank].pop(rng.randrange(len(pools[bank]))) for bank in (rng.randrange(8) for _ in range(count))]
+    for index in indices:
+        us, vs, ws, rs = m.transform_pair(bench.model.segment(index), ray, bench.model.patch_scale)
+        assert not m.culled(us, vs, ws, rs, ray["tmax"]), f"segment {index} culled in the cluster"
+    return hdr, indices
+
+
+def run_lists64(b):
+    b.reg_write("PATCH_SCALE", 7)
+    centre, field = cluster_field(b.rng)
+    b.note("cluster fill")
+    fill_field(b, field)
+    b.note("rays of 64 to 96")
+    b.refined_window(LONG_WARMUP_RECORDS, LONG_WARMUP_RECORDS + LONG_WINDOW_RECORDS, 0, REFINED_PAIRS_MIN)
+    for n in range(LONG_WARMUP_RECORDS + LONG_WINDOW_RECORDS + LONG_TAIL_RAYS):
+        hdr, indices = cluster_ray(b, centre, b.rng.randint(64, 96))
+        b.send_ray(hdr, indices, split=full_beats(len(indices)))
+    b.drain()
+    b.reg_read("CULLED")
+    b.reg_read("REFINED")
+
+
 def run_latency(b):
     field = hair_field(b.rng)
     strands = list(range(0, 64, 4))
@@ -1548,6 +1597,7 @@ RUNS = {
     "horner": (run_horner, 21),
     "lists16": (run_lists16, 22),
     "lists32": (run_lists32, 23),
+    "lists64": (run_lists64, 24),
 }
 
 
