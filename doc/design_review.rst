@@ -66,22 +66,22 @@ test or run that covers each.
 |      |          | slots held for about 157 cycles  | beat, columns served from a      | and short_lists (C = 4 to 9, at  |
 |      |          | carry only 32 x 9 / 157 = 1.83   | rotating first column, workload  | least 85% of 32C/160). make      |
 |      |          | pairs a cycle.                   | lists of 16 to 32                | rates runs draws of workload,    |
-|      |          |                                  | (specification, section 4.3).    | lists16 and lists32 against      |
-|      |          |                                  | The target is 8N/6 = 2.67 pairs  | 2.66, with the misses listed.    |
-|      |          |                                  | a cycle. Over draws of make      |                                  |
-|      |          |                                  | rates the sustained workload     |                                  |
-|      |          |                                  | refines 2.6543 to 2.6656 and     |                                  |
-|      |          |                                  | falls below the locked 2.66 in 3 |                                  |
-|      |          |                                  | of 48, because the dispatch      |                                  |
-|      |          |                                  | gives the secant units at most   |                                  |
-|      |          |                                  | one pair every two cycles        |                                  |
-|      |          |                                  | (specification, section 4.1).    |                                  |
-|      |          |                                  | Lists of 32 refine 2.6634 to     |                                  |
-|      |          |                                  | 2.6662, and lists of 16 refine   |                                  |
-|      |          |                                  | 2.5684 to 2.5949, since a slot   |                                  |
-|      |          |                                  | is also held about 193 cycles at |                                  |
-|      |          |                                  | a saturated rate. Both misses    |                                  |
-|      |          |                                  | are listed in signoff/pending.   |                                  |
+|      |          |                                  | (specification, section 4.3).    | lists16, lists32 and lists64     |
+|      |          |                                  | The target is 8N/6 = 2.67 pairs  | against 2.66, with the misses    |
+|      |          |                                  | a cycle. The dispatch gives the  | listed.                          |
+|      |          |                                  | secant units at most one pair    |                                  |
+|      |          |                                  | every two cycles (specification, |                                  |
+|      |          |                                  | section 4.1), which takes some   |                                  |
+|      |          |                                  | draws of every list length below |                                  |
+|      |          |                                  | the locked 2.66: the sustained   |                                  |
+|      |          |                                  | workload, lists of 32 and lists  |                                  |
+|      |          |                                  | of 64 to 96 each fall below it   |                                  |
+|      |          |                                  | in some draws, down to 2.647.    |                                  |
+|      |          |                                  | Lists of 16 refine 2.553 to      |                                  |
+|      |          |                                  | 2.599, since a slot is also held |                                  |
+|      |          |                                  | about 193 cycles at a saturated  |                                  |
+|      |          |                                  | rate. The misses are listed in   |                                  |
+|      |          |                                  | signoff/pending.                 |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R6   | serious  | A straight segment crossing the  | t holds when the difference of f | Bench run cases (straight,       |
 |      |          | ray gives a zero difference of f | is zero, every t is clamped to 0 | end-on and beyond-the-end        |

@@ -336,19 +336,18 @@ rate at half the wiring of eight dedicated 256-bit links.
 A secant unit holds 20 pairs, and each pair makes six passes of 20 cycles, so a
 unit finishes one pair every six cycles. The block therefore refines at most
 8N/6 pairs a cycle, which is 2.67 at N = 2, and 8N/6 is the target. The locked
-bound is 2.66 (8N/6 less the ends of the measured window). The design refines
-2.6543 to 2.6656 pairs a cycle over draws of the sustained workload, and
-misses the bound in some of them. At lists of 16 candidates it refines 2.5684
-to 2.5949 (section 4.3). At N = 3 the refine rate would equal the cull rate,
-so bank conflicts and short lists would show directly in the measured rate.
+bound is 2.66 (8N/6 less the ends of the measured window). The dispatch loss
+below takes some draws at every list length below the bound, down to 2.647
+pairs a cycle, and lists of 16 candidates refine 2.553 to 2.599 (section 4.3).
+At N = 3 the refine rate would equal the cull rate, so bank conflicts and short
+lists would show directly in the measured rate.
 
 Each tile's dispatch gives its secant units at most one pair every two
 cycles between them, so that hit tokens leave the units at that rate too and
 the tile's result merge can share its port with cull rejects. A free entry
 slot that a unit shows in the cycle after a dispatch therefore passes empty
-while a pair waits, and returns 20 cycles later. In draw 23 of the workload one tile lets 481 slots pass so in
-17,047 cycles, and the others 16 to 75, and the block refines 2.6543 pairs a
-cycle (runs/chu_refine_draws.rst).
+while a pair waits, and returns 20 cycles later. Which tile falls into this
+pattern, and how often, depends on the draw.
 
 The fill port takes one 64-byte beat a cycle under the default bank mapping,
 because the eight segments of a steady beat fall in eight banks and are written
@@ -407,26 +406,37 @@ A beat of k indices takes at least ceil(k/4) issue cycles.
 The sustained workload uses lists of 16 to 32 candidates that all survive the
 cull, each list in full beats of 12 indices, the rest in its last beat, with
 indices in random banks. Rays are sent back to back with ``hit_ready`` held
-high. The refine rates that the design reaches on such traffic are given in
-the table below, as refined pairs a cycle over the steady-state window of
-1,600 records, over draws of the runs of section 13 (``make rates`` on commit
-2b9b2ab, RTL of commit a471a8e). Each draw builds the run's stimulus from its
-own seed.
+high. Lists of 64 to 96 candidates run the same way over a cluster of
+segments that culls none (section 13). The refine rates that the design
+reaches on such traffic are given in the table below, as refined pairs a cycle
+over a steady-state window of 1,600 records (600 for lists of 64 to 96), over
+draws of the runs of section 13 (``make rates`` with 1,200 draws on commit
+a3d92e4, RTL of commit a471a8e). Each draw builds the run's stimulus from its
+own seed. Draws of the same traffic made outside the project reached lower
+figures, down to 2.647 at lists of 32 and 2.649 on the workload
+(runs/chu_refine_draws.rst).
 
 +---------------------------+----------------+--------+------------------------+
 | Lists                     | Run            | Draws  | Refined pairs a cycle  |
 +===========================+================+========+========================+
-| 16 to 32 candidates       | ``workload``   | 48     | 2.6543 to 2.6656, 3    |
+| 16 to 32 candidates       | ``workload``   | 400    | 2.6527 to 2.6658, 8    |
 |                           |                |        | draws below 2.66       |
 +---------------------------+----------------+--------+------------------------+
-| 16 candidates             | ``lists16``    | 24     | 2.5684 to 2.5949       |
+| 16 candidates             | ``lists16``    | 200    | 2.5538 to 2.5974, all  |
+|                           |                |        | below 2.66             |
 +---------------------------+----------------+--------+------------------------+
-| 32 candidates             | ``lists32``    | 4      | 2.6634 to 2.6662       |
+| 32 candidates             | ``lists32``    | 400    | 2.6511 to 2.6662, 8    |
+|                           |                |        | draws below 2.66       |
++---------------------------+----------------+--------+------------------------+
+| 64 to 96 candidates       | ``lists64``    | 200    | 2.6551 to 2.6665, 1    |
+|                           |                |        | draw below 2.66        |
 +---------------------------+----------------+--------+------------------------+
 
 Lists of 16 miss 8N/6 by about 3%, because 31 slots held for about 193 cycles
 carry fewer pairs than the secant units refine, and the dispatch loss of
-section 4.1 adds to it. Both misses are listed in ``signoff/pending``.
+section 4.1 adds to it. That loss also takes some draws of every other list
+length below 2.66, lists of 32 and longer included. These misses are listed
+in ``signoff/pending``.
 
 5. Latency budget
 =================
@@ -1273,8 +1283,8 @@ and the only one under the limits' size of 76,000, but the block then refines
 2.66 refined pairs a cycle on the sustained workload. No placement or routing
 can recover that rate, because a secant unit finishes exactly one pair every
 six cycles. N = 2 is the smallest value that can meet the throughput goal,
-and refines 2.6543 to 2.6656 pairs a cycle over draws of the workload
-(section 4.3), so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
+and refines close to it, below the locked bound in some draws through the
+dispatch loss of section 4.1, so N = 2 stands. The tile at N = 2 has 2.2 times the planned cells and
 lies within the size check's 114,000. N = 3 would add a third loop of pair state and would set the
 refine rate equal to the cull rate, so that every bank conflict and short list
 would show in the measured rate.
@@ -1342,9 +1352,14 @@ by ``+test=NAME``. Their stimulus and the model's records are generated by
 +-----------------+-------------------------------------------------------------+
 | ``lists16``,    | The same traffic with lists of exactly 16 and 32            |
 | ``lists32``     | candidates, failing below 2.66. ``make rates`` runs draws   |
-|                 | of these and of ``workload`` outside the sign-off bench,    |
-|                 | and accepts fails on the rate alone while                   |
+|                 | of these, of ``lists64`` and of ``workload`` outside the    |
+|                 | sign-off bench, and accepts fails on the rate alone while   |
 |                 | ``signoff/pending`` lists them.                             |
++-----------------+-------------------------------------------------------------+
+| ``lists64``     | Lists of 64 to 96 candidates in random banks over a cluster |
+|                 | that culls none: every point within 4,000 of one centre at  |
+|                 | radius 1023, ``PATCH_SCALE`` 7. Window of records 100 to    |
+|                 | 700, failing below 2.66.                                    |
 +-----------------+-------------------------------------------------------------+
 | ``latency``     | Rays of one candidate, each drained before the next. Prints |
 |                 | ``FIGURE uncontended_latency_cycles``, the longest time     |
@@ -1539,10 +1554,12 @@ corner only, so figures that involve the SRAMs are estimates.
 |                           |                | (run 42)                     | top (whole sign-off runs of    |
 |                           |                |                              | runs 60 and 97)                |
 +---------------------------+----------------+------------------------------+--------------------------------+
-| Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | 2.6543 to 2.6656 over 48       |
-| (workload)                |                | (runs/chu_refine_rate.rst)   | draws of the sustained         |
-|                           |                |                              | workload, 2.5684 to 2.5949 at  |
-|                           |                |                              | lists of 16 (section 4.3)      |
+| Refined pairs a cycle     | 8N/6 = 2.67    | 2.632 before commit a471a8e  | Below 2.66 in some draws at    |
+| (workload)                |                | (runs/chu_refine_rate.rst)   | every list length, down to     |
+|                           |                |                              | 2.649 on the workload and      |
+|                           |                |                              | 2.647 at lists of 32; 2.553 to |
+|                           |                |                              | 2.599 at lists of 16 (sections |
+|                           |                |                              | 4.1 and 4.3)                   |
 +---------------------------+----------------+------------------------------+--------------------------------+
 | Uncontended latency in    | 154            | 149 in the tile alone (first | 152 (sign-off bench run,       |
 | cycles (latency)          |                | form)                        | release run)                   |

@@ -11,22 +11,49 @@ Refine rate over draws of the rate runs
 
 The sign-off bench runs one draw of the sustained workload, the stimulus that
 ``tests/gen_cases.py`` builds from the workload run's own seed, and read 2.6646
-refined pairs a cycle. ``make rates`` now builds each rate run again from
-further seeds (``gen_cases.py --draw N``, seed 1,000 times the run's seed plus
-N) and runs every draw in the simulator on the RTL of commit a471a8e, which is
-unchanged since. The table below gives the spread in refined pairs a cycle,
-from ``make rates`` on commit 2b9b2ab (build/rates/rates_summary.txt).
+refined pairs a cycle. ``make rates`` builds each rate run again from further
+seeds (``gen_cases.py --draw N``, seed 1,000 times the run's seed plus N) and
+runs every draw in the simulator on the RTL of commit a471a8e, which is
+unchanged since. The run ``lists64`` sends lists of 64 to 96 candidates over a
+cluster of segments that culls none (every point within 4,000 of one centre at
+radius 1023, ``PATCH_SCALE`` 7), and reads the window from record 100 to 700.
+
+The table below gives the spread in refined pairs a cycle over 1,200 draws,
+from ``make rates RATE_DRAWS="lists32:400 lists64:200 workload:400
+lists16:200" RATE_JOBS=14 RATE_SIM_THREADS=1`` on commit a3d92e4, 101 minutes
+(build/wide/rates/rates_summary.txt):
 
 ::
 
     Run        Draws   Lowest  Highest  Below bound  Lowest draw
-    workload      48   2.6543   2.6656            3           23
-    lists16       24   2.5684   2.5949           24            4
-    lists32        4   2.6634   2.6662            0            4
+    lists32      400   2.6511   2.6662            8          108
+    lists64      200   2.6551   2.6665            1          190
+    workload     400   2.6527   2.6658            8           86
+    lists16      200   2.5538   2.5974          200           97
 
-Three draws of the sustained workload fall below the locked 2.66, the lowest
-at 2.6543 (draw 23). The one committed draw, which the sign-off bench runs,
-lies within it.
+Every list length falls below the locked 2.66 in some draws, and lists of 16
+in all. The one committed draw of the workload, which the sign-off bench runs,
+lies within the spread. ``make rates`` with its default draws (48 of the
+workload, 24 of lists of 16, 8 of lists of 32 and 4 of lists of 64 to 96),
+the set that CI runs, covers a part of these seeds.
+
+Draws made outside the project, with the same list lengths, full beats,
+random banks and back-to-back rays, over other seeds and a cluster that culls
+none at every length, gave the figures below (1,600 draws of the workload,
+1,000 of lists of 16 and of lists of 32, and 600 of lists of 64 to 96). They
+are not rebuilt here. The documents take the lower of the two lowest figures
+of each length, rounded down, and the outer ends of the two spreads:
+
+::
+
+    Lists            Draws   Refined pairs a cycle   Below 2.66
+    16 to 32         1,600   2.6496 to 2.6662        30
+    16               1,000   2.5549 to 2.5988        all
+    32               1,000   2.6479 to 2.6663        20
+    64 to 96           600   2.6520 to 2.6667        2
+
+The lowest figures are therefore 2.649 on the workload, 2.647 at lists of 32,
+2.652 at lists of 64 to 96, and 2.553 to 2.599 at lists of 16.
 
 2. Cause
 ========
@@ -38,9 +65,12 @@ shows a free entry slot in the cycle after a dispatch, while the survivor
 register already holds the next pair, that slot passes the entry stage empty
 and comes round again 20 cycles later.
 
-A probe run counted these cycles in each tile over the whole of draw 23. The
-probe is a module bound into ``chu_dispatch`` and added to the bench's file
-list in a scratch folder; it is not committed, and is given here in full:
+A probe counted these cycles in each tile over the whole of three draws: draw
+23 of the workload (2.6543, from the set of 48 that ``make rates`` ran on
+commit 2b9b2ab, whose seeds are unchanged), and the lowest draws of lists of 32
+and of lists of 64 to 96 above. The probe is a module bound into
+``chu_dispatch`` and added to the bench's file list in a scratch folder; it is
+not committed, and is given here in full:
 
 ::
 
@@ -59,23 +89,26 @@ list in a scratch folder; it is not committed, and is given here in full:
     bind chu_dispatch dispatch_count u_count (.clk(clk), .rst(rst),
       .lost(head_valid & dispatched & (|unit_ready)), .dispatch(dispatch));
 
-Its output, over 17,047 cycles:
+Its output, dispatches and held-free cycles of each tile:
 
 ::
 
-    tile 0 dispatches 5319 held_free  16
-    tile 1 dispatches 5319 held_free  19
-    tile 2 dispatches 5316 held_free  24
-    tile 3 dispatches 5317 held_free  21
-    tile 4 dispatches 5193 held_free 481
-    tile 5 dispatches 5303 held_free  75
-    tile 6 dispatches 5312 held_free  33
-    tile 7 dispatches 5312 held_free  41
+           workload draw 23    lists32 draw 108    lists64 draw 190
+           2.6543, 17,047 cy   2.6511, 22,327 cy   2.6551, 23,952 cy
+    tile 0  5319   16           7068   44           7538   12
+    tile 1  5319   19           7056   93           7533   26
+    tile 2  5316   24           7079   14           7526   53
+    tile 3  5317   21           7078   14           7535   22
+    tile 4  5193  481           7071   26           7331  768
+    tile 5  5303   75           7070   37           7533   35
+    tile 6  5312   33           6828  928           7535   18
+    tile 7  5312   41           7070   51           7535   13
 
-Tile 4 loses 481 entry slots with a pair waiting and dispatches about 2.4%
-fewer pairs than tiles 0 to 3, which accounts for the draw's shortfall. At
-lists of 16 the same loss adds to the slot limit of the design specification,
-section 4.3.
+In each draw one tile loses several hundred entry slots with a pair waiting
+and dispatches about 2.4% to 3.5% fewer pairs than the others, which accounts for
+the draw's shortfall; which tile, and how many slots, differs from draw to
+draw. At lists of 16 the same loss adds to the slot limit of the design
+specification, section 4.3.
 
 3. Outcome
 ==========

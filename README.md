@@ -67,19 +67,19 @@ What is closed:
   (26 of 26, `make handoff-check`). The tile's own checks passed in the
   release run on 2fb2c72: scan shift 4 of 4, utilization 66.83%, SLVT 11.0%
   and router DRC zero.
-- Uncontended latency 152 cycles against 160, and lists of 32 within the
-  locked 2.66 in every draw (2.6634 to 2.6662, `make rates`).
+- Uncontended latency 152 cycles against 160.
 
 What is open:
 
-- The refine rate. Over the 48 draws of the sustained workload in
-  `make rates` the design refines 2.6543 to 2.6656 pairs a cycle, and 3
-  draws fall below the locked 2.66 (lowest 2.6543, draw 23). Lists of
-  exactly 16 candidates refine 2.5684 to 2.5949 over 24 draws, against the
-  requirements' 8N/6 = 2.667. The dispatch of each tile gives its secant
-  units at most one pair every two cycles, so a free entry slot shown in the
-  cycle after a dispatch passes empty while a pair waits, and returns 20
-  cycles later; in draw 23 one tile loses 481 slots so. At lists of 16, 31
+- The refine rate. The design refines below the locked 2.66 in some draws
+  at every list length, and at lists of exactly 16 candidates in every draw,
+  against the requirements' 8N/6 = 2.667. The lowest figures are 2.649 pairs
+  a cycle on the sustained workload (lists of 16 to 32), 2.647 at lists of
+  32 and 2.652 at lists of 64 to 96, and lists of 16 refine 2.553 to 2.599.
+  The dispatch of each tile gives its secant units at most one pair every
+  two cycles, so a free entry slot shown in the cycle after a dispatch
+  passes empty while a pair waits, and returns 20 cycles later; which tile
+  falls into this, and how often, depends on the draw. At lists of 16, 31
   usable slots held about 193 cycles also carry at most 2.57 pairs a cycle
   (specification, sections 4.1 and 4.3, runs/chu_refine_draws.rst). Listed
   in signoff/pending (`refine-rate`).
@@ -129,9 +129,10 @@ run and runs/signoff.csv the recorded sign-off figures.
 | SRAM clock lead, SS | about 40 ps (R15) | +11.0 to +48.2 ps | `make report-clocks`, run 97 |
 | Port registers from their mean | at most 30 ps at SS (R16); sign-off 35.7 ps, 5% of the period | 17.7 ps at SS midway between early and late (own report); 18.3 ps at SS, 23.9 ps at FF (sign-off's clocks check) | `make report-clocks`, run 97, and the sign-off run, top |
 | SRAM input transition | at most 227 ps, the SRAM tables' end | 204.7 ps at SS, 118.7 ps at FF | `make report-sram-slew`, run 97 |
-| Refined pairs a cycle, sustained workload (lists of 16 to 32) | 8N/6 = 2.667 (locked bound 2.66) | 2.6543 to 2.6656 over 48 draws, 3 below the bound, lowest 2.6543 (listed miss: one dispatch every two cycles at most, so a free entry slot passes empty while a pair waits); 2.6646 in the sign-off bench's draw | `make rates` on 2b9b2ab; bench run workload |
-| Refined pairs a cycle, lists of 32 | 8N/6 = 2.667 (bound 2.66) | 2.6634 to 2.6662 over 4 draws | `make rates` on 2b9b2ab |
-| Refined pairs a cycle, lists of 16 | 8N/6 = 2.667 (bound 2.66) | 2.5684 to 2.5949 over 24 draws, missed (listed: 31 slots held about 193 cycles, and the dispatch loss) | `make rates` on 2b9b2ab |
+| Refined pairs a cycle, sustained workload (lists of 16 to 32) | 8N/6 = 2.667 (locked bound 2.66) | lowest 2.649, below the bound in some draws (listed miss: one dispatch every two cycles at most, so a free entry slot passes empty while a pair waits); 2.6527 to 2.6658 over 400 draws of `make rates`, 8 below; 2.6646 in the sign-off bench's draw | `make rates` with 1,200 draws on a3d92e4, and draws made outside the project (runs/chu_refine_draws.rst); bench run workload |
+| Refined pairs a cycle, lists of 32 | 8N/6 = 2.667 (bound 2.66) | lowest 2.647, missed in some draws and listed (the dispatch loss); 2.6511 to 2.6662 over 400 draws of `make rates`, 8 below | `make rates` with 1,200 draws on a3d92e4, and draws made outside the project (runs/chu_refine_draws.rst) |
+| Refined pairs a cycle, lists of 64 to 96 | 8N/6 = 2.667 (bound 2.66) | lowest 2.652, missed in some draws and listed (the dispatch loss); 2.6551 to 2.6665 over 200 draws of `make rates`, 1 below | `make rates` with 1,200 draws on a3d92e4, and draws made outside the project (runs/chu_refine_draws.rst) |
+| Refined pairs a cycle, lists of 16 | 8N/6 = 2.667 (bound 2.66) | 2.553 to 2.599, missed in every draw and listed (31 slots held about 193 cycles, and the dispatch loss); 2.5538 to 2.5974 over 200 draws of `make rates` | `make rates` with 1,200 draws on a3d92e4, and draws made outside the project (runs/chu_refine_draws.rst) |
 | Uncontended latency | at most 160 cycles | 152 cycles | bench run latency |
 | Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release run, tile |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | sign-off run, top |
@@ -169,8 +170,9 @@ top, and the project's own checks. Other targets: `make route-all`,
 `make report-clocks`, `make report-links` (the worst path of each link class
 with its wire share and layers), `make report-insertion` (the insertion to
 each tile's clock pin and flops), `make report-sram-slew` (the transition at
-every SRAM input pin), `make rates` (48 draws of the sustained workload and
-24 and 4 of lists of 16 and 32, in the simulator), `make LEVEL=chu
+every SRAM input pin), `make rates` (48 draws of the sustained workload, 24
+of lists of 16, 8 of lists of 32 and 4 of lists of 64 to 96, side by side in
+the simulator; `RATE_DRAWS` and `RATE_JOBS` set others), `make LEVEL=chu
 scan-flush`, `make bumps`, `make images`, `make units` (unit benches), and
 `python3 tests/gen_cases.py` to regenerate the bench cases from the model
 (`--out DIR --draw N` builds a draw of a run from another seed).
