@@ -70,17 +70,15 @@ test or run that covers each.
 |      |          |                                  | The target is 8N/6 = 2.67 pairs  | against 2.66, with the misses    |
 |      |          |                                  | a cycle. The dispatch gives the  | listed.                          |
 |      |          |                                  | secant units at most one pair    |                                  |
-|      |          |                                  | every two cycles (specification, |                                  |
-|      |          |                                  | section 4.1), which takes some   |                                  |
-|      |          |                                  | draws of every list length below |                                  |
-|      |          |                                  | the locked 2.66: the sustained   |                                  |
-|      |          |                                  | workload, lists of 32 and lists  |                                  |
-|      |          |                                  | of 64 to 96 each fall below it   |                                  |
-|      |          |                                  | in some draws, down to 2.647.    |                                  |
-|      |          |                                  | Lists of 16 refine 2.553 to      |                                  |
-|      |          |                                  | 2.599, since a slot is also held |                                  |
-|      |          |                                  | about 193 cycles at a saturated  |                                  |
-|      |          |                                  | rate. The misses are listed in   |                                  |
+|      |          |                                  | every two cycles, which takes    |                                  |
+|      |          |                                  | some draws of every list length  |                                  |
+|      |          |                                  | below the locked 2.66, lists of  |                                  |
+|      |          |                                  | 32 and of 64 to 96 included      |                                  |
+|      |          |                                  | (specification, section 4.1).    |                                  |
+|      |          |                                  | Lists of 16 miss in every draw,  |                                  |
+|      |          |                                  | since a slot is also held about  |                                  |
+|      |          |                                  | 193 cycles at a saturated rate.  |                                  |
+|      |          |                                  | The misses are listed in         |                                  |
 |      |          |                                  | signoff/pending.                 |                                  |
 +------+----------+----------------------------------+----------------------------------+----------------------------------+
 | R6   | serious  | A straight segment crossing the  | t holds when the difference of f | Bench run cases (straight,       |

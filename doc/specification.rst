@@ -412,9 +412,8 @@ reaches on such traffic are given in the table below, as refined pairs a cycle
 over a steady-state window of 1,600 records (600 for lists of 64 to 96), over
 draws of the runs of section 13 (``make rates`` with 1,200 draws on commit
 a3d92e4, RTL of commit a471a8e). Each draw builds the run's stimulus from its
-own seed. Draws of the same traffic made outside the project reached lower
-figures, down to 2.647 at lists of 32 and 2.649 on the workload
-(runs/chu_refine_draws.rst).
+own seed. Draws of the same traffic made outside the project reached the
+lower figures of section 4.1 (runs/chu_refine_draws.rst).
 
 +---------------------------+----------------+--------+------------------------+
 | Lists                     | Run            | Draws  | Refined pairs a cycle  |
